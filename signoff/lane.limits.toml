@@ -1,0 +1,34 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = ["clk_dac"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["clk_half"]
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
+name = ["clk_qtr"]
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.120]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
