@@ -351,14 +351,21 @@ module timc_capture
   logic                  margin_low;
   logic                  level_outside;
   logic [LEVEL_BITS-1:0] level_tolerance;
-  logic [LEVEL_BITS:0]   level_high;
-  logic [LEVEL_BITS:0]   sweep_high;
+  logic [LEVEL_BITS:0]   level_ceiling;
+  logic [LEVEL_BITS-1:0] level_floor;
   logic [2:0]            result;
   logic [5:0]            offset_total;
 
-  assign level_tolerance = sweep_level >> block_tolerance;
-  assign level_high      = {1'b0, level} + {1'b0, level_tolerance};
-  assign sweep_high      = {1'b0, sweep_level} + {1'b0, level_tolerance};
+  // The level bounds are built during the lag scan, in two registered steps
+  // off the judgement's path. Only this block's own decision can set the sweep
+  // level before it is judged, and a clear only drops sweep_valid.
+  always_ff @(posedge clk_half) begin
+    if (state == SCAN) begin
+      level_tolerance <= sweep_level >> block_tolerance;
+      level_ceiling   <= {1'b0, sweep_level} + {1'b0, level_tolerance};
+      level_floor     <= sweep_level - level_tolerance;
+    end
+  end
 
   always_ff @(posedge clk_half) begin
     if ((state == JUDGE) && judge_ready) begin
@@ -366,8 +373,7 @@ module timc_capture
       excitation_low <= excitation < block_minimum;
       lag_edge       <= (best_index == 4'd0) || (best_index == 4'(LAST_LAG_INDEX));
       margin_low     <= 11'(best_score - second_score) < block_margin;
-      level_outside  <= sweep_valid
-                     && (({1'b0, level} > sweep_high) || ({1'b0, sweep_level} > level_high));
+      level_outside  <= sweep_valid && (({1'b0, level} > level_ceiling) || (level < level_floor));
     end
   end
 

@@ -73,28 +73,31 @@ module timc_replay
   // ==========================================================================
   // Reference window
   // ==========================================================================
-  // The window holds the two blocks read before the one at the memory output,
-  // which stands in as the newest third of the window.
-  logic [BLOCK-1:0][SAMPLE_BITS-1:0] window_old;
+  // The window spans the two blocks read before the one at the memory output,
+  // which stands in as its newest third. The oldest block is kept as signs only,
+  // because its values are selected for replay while it is still the middle one.
   logic [BLOCK-1:0][SAMPLE_BITS-1:0] window_middle;
-  logic [SPAN-1:0][SAMPLE_BITS-1:0]  window_sample;
+  logic [BLOCK-1:0]                  window_old_sign;
   logic [SPAN-1:0]                   window_sign;
   logic [4*OBS_BITS-1:0]             observed_word;
   logic [PER_WORD-1:0]               observed_sign;
 
   always_ff @(posedge clock) begin
     if (read_valid) begin
-      window_old    <= window_middle;
       window_middle <= reference_block;
+      for (int i = 0; i < BLOCK; i++) begin
+        window_old_sign[i] <= window_middle[i][SAMPLE_BITS-1];
+      end
     end
   end
 
-  assign window_sample = {reference_block, window_middle, window_old};
   assign observed_word = observed_words[read_obs_odd_stage];
 
   always_comb begin
-    for (int p = 0; p < SPAN; p++) begin
-      window_sign[p] = window_sample[p][SAMPLE_BITS-1];
+    for (int i = 0; i < BLOCK; i++) begin
+      window_sign[i]           = window_old_sign[i];
+      window_sign[BLOCK + i]   = window_middle[i][SAMPLE_BITS-1];
+      window_sign[2*BLOCK + i] = reference_block[SAMPLE_BITS*i + SAMPLE_BITS-1];
     end
     for (int m = 0; m < PER_WORD; m++) begin
       observed_sign[m] = observed_word[OBS_BITS*m + OBS_BITS-1];
@@ -233,7 +236,14 @@ module timc_replay
   // the lowest lag wins a tie and the tied score becomes the second best.
   logic [SCORE_BITS-1:0] scan_score;
 
-  assign scan_score = score[scan_index];
+  always_comb begin
+    scan_score = '0;
+    for (int k = 0; k < LAGS; k++) begin
+      if (scan_index == 4'(k)) begin
+        scan_score = score[k];
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (scan_valid) begin
@@ -258,23 +268,41 @@ module timc_replay
   // ==========================================================================
   // window_offset places the block's first replayed sample at window position
   // window_offset + 3, so every regressor of a word falls inside the window.
+  // Replayed values never reach the newest block, so they are selected from
+  // the middle block and the memory output one cycle ahead, off the residual
+  // subtraction's path.
+  logic [2*BLOCK-1:0][SAMPLE_BITS-1:0]    value_source;
+  logic [PER_WORD-1:0][SAMPLE_BITS-1:0]   value_selected;
   logic [PER_WORD-1:0][SAMPLE_BITS-1:0]   reference_value;
   logic [PER_WORD-1:0][TAPS-1:0]          regressor_sign;
   logic [PER_WORD-1:0][RESIDUAL_BITS-1:0] residual;
   logic                                   replay_word;
 
+  assign value_source = {reference_block, window_middle};
+
   always_comb begin
     for (int m = 0; m < PER_WORD; m++) begin
-      reference_value[m] = '0;
-      regressor_sign[m]  = '0;
+      value_selected[m] = '0;
+      regressor_sign[m] = '0;
       for (int c = 0; c < BLOCK; c++) begin
         if (window_offset == 4'(c)) begin
-          reference_value[m] = window_sample[c + 3 + PER_WORD*m];
+          value_selected[m] = value_source[c + 3 + PER_WORD*m];
           for (int t = 0; t < TAPS; t++) begin
             regressor_sign[m][t] = window_sign[c + 3 - CENTRE + PER_WORD*m + t];
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_valid && second_pass_stage) begin
+      reference_value <= value_selected;
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < PER_WORD; m++) begin
       residual[m] = RESIDUAL_BITS'($signed(observed_word[OBS_BITS*m +: OBS_BITS]))
                   - RESIDUAL_BITS'($signed({reference_value[m], 2'b00}));
     end
