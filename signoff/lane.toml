@@ -1,0 +1,96 @@
+# =============================================================================
+# lane.toml  Sign-off of the lane partition
+# =============================================================================
+include = "signoff/lane.limits.toml"
+design  = "designs/lane.json"
+
+[files]
+synth = "build/lane/synth.v"
+def   = "build/lane/final.def"
+gds   = "build/lane/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lane_func_case.sdc", "constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lane_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Outside share of each period, counted from the mean clock arrival at the
+# lane's registers.
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["win_data*", "win_valid", "rst_dac_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["out_data*", "out_valid"]
+modes     = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["coef_swap"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["coef_data*", "coef_index*", "coef_write", "rst_qtr_n"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["rep_*", "acc_tap*", "rst_half_n"]
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+
+[[timing.port]]
+name      = ["acc_data*"]
+modes     = ["func"]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name      = ["scan_mode", "scan_en", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["scan_in*", "win_*", "coef_*", "rep_*", "acc_tap*", "rst_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_out*", "out_*", "acc_data*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by the flow after the first global placement"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
