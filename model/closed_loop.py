@@ -16,9 +16,9 @@ TEST_SAMPLES = 1 << 15
 SIGNALS = {
     "broadband": {"low": 0.01, "high": 0.40, "rms": 1800.0},
     "lowpass":   {"low": 0.00, "high": 0.08, "rms": 2600.0},
-    "strong":    {"low": 0.00, "high": 0.04, "rms": 3200.0},
+    "strong":    {"low": 0.00, "high": 0.02, "rms": 4000.0},
 }
-TONE_BIN = {"broadband": 5501, "lowpass": 1201, "strong": 601}
+TONE_BIN = {"broadband": 5501, "lowpass": 1201, "strong": 301}
 
 
 # ----------------------------------------------------------------------------
@@ -42,6 +42,22 @@ def mismatch_db(dac, coefficients, test):
     error = dac.output(corrected) - dac.common_output(test)
     keep = slice(64, -64)
     return 10.0 * np.log10(np.mean(error[keep] ** 2) / np.mean(test[keep].astype(float) ** 2))
+
+
+def floor_db(dac, test):
+    """Least-squares optimum of the taps for this plant and signal."""
+    target = dac.common_output(test) - dac.output(test)
+    phase = np.arange(len(test)) % model.PHASES
+    columns = []
+    for sub_dac in range(model.PHASES):
+        for offset in model.offsets():
+            regressor = np.where(phase == sub_dac, np.roll(test, -offset), 0).astype(float)
+            columns.append(dac.output(regressor))
+    keep = slice(64, -64)
+    matrix = np.stack(columns, axis=1)[keep]
+    solution, *_ = np.linalg.lstsq(matrix, target[keep], rcond=None)
+    error = target[keep] - matrix @ solution
+    return 10.0 * np.log10(np.mean(error ** 2) / np.mean(test[keep].astype(float) ** 2))
 
 
 def image_dbc(dac, coefficients, frequency_bin):
@@ -95,7 +111,7 @@ def run(mu, sweeps, signal, seed, report_at):
         outcomes[outcome] += 1
         if adaptation.filled == 0 and adaptation.counts["update"] in report_at:
             figures.setdefault(adaptation.counts["update"], measure())
-    return figures, outcomes, adaptation
+    return figures, outcomes, adaptation, floor_db(dac, test)
 
 
 def main():
@@ -111,11 +127,12 @@ def main():
         print(f"signal {signal}: differential error / largest image (dB), by sweeps")
         print("mu    " + "".join(f"{count:>14d}" for count in [0] + report_at) + "   frozen  holds")
         for mu in arguments.mu:
-            figures, outcomes, adaptation = run(mu, arguments.sweeps, signal, arguments.seed, report_at)
+            figures, outcomes, adaptation, floor = run(mu, arguments.sweeps, signal, arguments.seed, report_at)
             cells = "".join(f"{figures[count][0]:7.1f}/{figures[count][1]:6.1f}"
                             for count in [0] + report_at)
             frozen = int(outcomes[1:].sum())
             print(f"{mu:<6d}{cells}   {frozen:6d}  {adaptation.counts['hold']:5d}")
+        print(f"least-squares floor of {model.TAPS} taps: {floor:.1f} dB")
 
 
 if __name__ == "__main__":

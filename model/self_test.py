@@ -263,8 +263,9 @@ def committed_vectors_are_current():
 
 @check
 def repeated_sweeps_reduce_the_mismatch():
-    figures, outcomes, _ = closed_loop.run(12, 20, "broadband", 7, [20])
+    figures, outcomes, _, floor = closed_loop.run(12, 20, "broadband", 7, [20])
     assert figures[20][0] < figures[0][0] - 3.0
+    assert floor < figures[20][0]
     assert outcomes[model.ACCEPTED] == 80
 
 

@@ -1,0 +1,703 @@
+=============================
+Wollongong-TIMC Specification
+=============================
+
+1. Design
+=========
+
+Wollongong-TIMC is the mismatch precorrector of one transmitter. It sits between the digital
+upconverter and the 8 GS/s eight-way time-interleaved DAC, takes eight 14-bit samples on every
+clk_dac cycle (1.0 GHz) and delivers eight corrected samples on every cycle. Each sample passes
+through a periodically time-varying FIR whose coefficients are chosen by the sub-DAC phase that will
+convert it. This is the real-sample form of a widely-linear corrector, and it cancels the gain,
+delay and bandwidth differences between the sub-DACs. A feedback path captures the input and the
+observation receiver's view of the DAC output, correlates the residual with the signs of the input,
+and steps the coefficients in the background. The correction structure and the estimator are those
+of digital reconstruction with reference-assisted adaptive filtering, as described in the review of
+time-interleaved converter mismatch calibration (Scientific Journal of Technology, volume 8, issue
+10), sections 3.1 and 3.2, applied here ahead of the converter.
+
+The design has two levels. The lane (``timc_lane``) is hardened once and placed four times. Lane
+``l`` serves sub-DAC phases ``2l`` and ``2l+1``. The top (``timc``) holds everything else, including
+all eight SRAMs. The ports, registers and ordering rules are given in the Wollongong-TIMC Interface
+and Register Map, which this specification does not repeat. The units are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Function
+   * - Distributor
+     - top
+     - clk_dac
+     - input port registers, current and previous word, one window register per lane
+   * - FIR
+     - lane
+     - clk_dac
+     - two phases of ``TAPS`` products each, round, add the through sample, saturate
+   * - Coefficients
+     - lane
+     - clk_qtr, clk_dac
+     - shadow set written by the engine, active set loaded from it on ``coef_swap``
+   * - Residue correlator
+     - lane
+     - clk_half
+     - ``2 TAPS`` sign-regressor accumulators fed by the replay
+   * - Output stage
+     - top
+     - clk_dac
+     - output port registers and ``dac_frame``
+   * - Feedback capture
+     - top
+     - clk_half, clk_obs
+     - reference and observed capture, lag search, excitation and level, replay
+   * - Tap-update engine
+     - top
+     - clk_qtr
+     - cross-lane sum, mean removal, master taps, tap banks, commit and swap
+   * - Register-ring bridge
+     - top
+     - clk_ring, clk_qtr
+     - ring node, access handshake, register file
+   * - Clock and reset generation
+     - top
+     - all
+     - test clock mux, root and divider clock gates, reset synchronizers
+
+``TAPS`` is set in the shared package within 4 to 7. It is 6 at present and is fixed at the first
+synthesis to bring the lane nearest 26,000 cells, so the whole design is about 119,000 cells (four
+lanes and 15,000 cells of the top's own).
+
+2. Correction arithmetic
+========================
+
+Samples are numbered across words, so sample ``n`` is sample ``n mod 8`` of word ``n / 8`` and is
+converted by phase ``p = n mod 8``. With ``T`` taps, tap ``t`` has the offset
+``d(t) = t - floor(T/2)`` (-3 to +2 for six taps). The corrected sample is
+
+    ``y[n] = sat14( x[n] + floor( (sum_t c[p][t] x[n + d(t)] + 2^14) / 2^15 ) )``
+
+The coefficients ``c`` are 16-bit two's complement with 15 fraction bits. The products are exact and
+are summed exactly, the sum is rounded half up to an integer (ties go towards plus infinity, so -1.5
+gives -1), the through sample is added, and the result is saturated to -8192 to 8191. Samples of
+words whose ``in_valid`` was low enter every window as zero, and their own outputs are zero with
+``dac_frame`` low. The widths that follow from this are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Derivation
+   * - Product
+     - 30
+     - 14-bit sample times 16-bit coefficient
+   * - Product sum
+     - 32
+     - at most 7 x 8192 x 32768 = 1.88 x 10^9, below 2^31
+   * - Rounded correction
+     - 17
+     - product sum shifted right by 15
+   * - Sum with the through sample
+     - 18
+     - before saturation to 14 bits
+
+With six taps a lane's two phases need a window of seven consecutive samples, from ``2l-3`` to
+``2l+3``. Lane 0 reaches three samples into the previous word and lane 3 two samples into the next
+one, so a word is corrected once the following word has arrived. ``model/timc_model.py`` is the
+bit-exact reference of this arithmetic, and ``tests/cases`` holds vectors generated from it.
+
+3. Latency
+==========
+
+Latency is counted from the clk_dac cycle in which a word is at ``in_data`` to the cycle in which
+its corrected samples are at ``dac_data``. It is one more than the number of register edges between
+the input port register and the output port register. The registers of the path are listed below, by
+the edge that loads them for a word that is at ``in_data`` in cycle ``c`` (edge ``e`` ends cycle
+``c + e``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - input port register
+     - top, west edge
+   * - 1
+     - current word register (the previous register takes word ``c - 1``, the port register word
+       ``c + 1``)
+     - top, west strip
+   * - 2
+     - window register of each lane
+     - top, west strip beside the lane
+   * - 3
+     - lane window register
+     - lane, west edge
+   * - 4 to 7
+     - FIR stages 1 to 4
+     - lane
+   * - 8
+     - lane output register (rounded, added, saturated)
+     - lane, east edge
+   * - 9
+     - output port register
+     - top, east edge
+
+The latency is therefore 10 cycles, one less than the limit of 11 that the DPD observation path
+assumes, and that cycle is kept in reserve. The path runs on clk_dac alone with no flow control, so
+the latency is the same after every reset and in every transmitter. The lane output register is less
+than 60 um from the output port register, so no transport register is needed between them. The
+testbench measures the latency in every run and prints ``FIGURE latency_cycles N``.
+
+4. Feedback and adaptation
+==========================
+
+4.1 Capture
+-----------
+
+A block covers 512 ns. The reference capture writes two input words on each clk_half edge for 256
+edges, the previous word to reference SRAM 0 and the current word to reference SRAM 1, so words of
+muted cycles are stored as zero. The first write is made at the start edge. If the start edge ends
+clk_dac cycle ``s``, reference word 0 is the word that was at ``in_data`` in cycle ``s - 3`` and
+reference word ``w`` the word of cycle ``s - 3 + w``. Its corrected form is at ``dac_data`` in cycle
+``s + 7 + w``.
+
+The observation receiver delivers four 16-bit samples per clk_obs cycle at four times the DAC code
+scale (2 GS/s), each of DAC sample ``4i + PHI`` counted from the block's alignment point. The
+observed words are written on clk_obs to the two register files, even words to the first and odd
+words to the second, and read on clk_half. The trigger reaches clk_obs through a two-flop
+synchronizer, so the start of the observed block is known only to within one clk_obs cycle, which is
+16 DAC samples or 4 lag steps. ``DELAY`` moves the block in steps of one clk_half cycle, which is
+also 4 lag steps. A block's lag therefore takes one of two values 4 apart, and both lie within -3 to
+3 only when the lower one is -3, -2 or -1. Its residue modulo 4 is set by the delay of the
+observation path, which the integration must trim by whole 2 GS/s samples of the receiver when
+``DELAY`` alone cannot bring it into that range. The lag of each block is reported in
+``LAST_RESULT``.
+
+4.2 First pass and judgement
+----------------------------
+
+The first replay pass reads the whole block once. It counts the excited reference samples, sums the
+magnitudes of all 4096 reference samples (the level), and scores each lag ``k`` from -4 to 4 by the
+number of observed samples 16 to 1007 whose sign bit equals that of the reference sample at that
+lag. Lags step by four DAC samples, so a lag never moves a residual to a phase outside the pair
+``PHI`` and ``PHI + 4``. A sign bit is the most significant bit, so zero counts as positive, here
+and in the regressors. The block is then judged in the order given in the Wollongong-TIMC Interface
+and Register Map, section 8, and its outcome is reported in ``LAST_RESULT``.
+
+The checks keep three kinds of block out of the estimate, as the review recommends for weakly
+excited or transient inputs (the review, section 5.2) and for correlation estimators whose structure
+degenerates (the review, section 3.1). A block below ``EXC_MIN`` carries too little signal. A best
+lag on the edge of the search, or one whose score leads the second best by less than ``LAG_MARGIN``,
+may be aligned wrongly, which on a narrowband signal would swap phases ``PHI`` and ``PHI + 4``. A
+block whose level differs from the first accepted block of its sweep by more than that level shifted
+right by ``LEVEL_TOL`` would turn a common gain error of the observation into a difference between
+phase pairs. A block whose phase pair is already filled is not accumulated, so every phase holds
+exactly one block when the update runs.
+
+4.3 Second pass and accumulators
+--------------------------------
+
+An accepted block is replayed once any running update has ended. Observed sample ``i`` from 16 to
+1007 gives the residual ``e = obs(i) - 4 ref(n)`` with ``n = 4i + PHI + 4k`` and the best lag ``k``,
+and the signs of ``ref(n + d(t))`` for every tap. The residual goes to local phase ``n mod 2`` of
+lane ``(n mod 8) / 2``, where each accumulator ``A[p][t]`` adds ``e`` for a positive regressor and
+``-e`` for a negative one. With six taps, for every lag from -4 to 4 and every tap, ``n + d(t)``
+lies between 45 and 4049, inside the reference block, so no residual uses a sample that was not
+captured. Each of the two phases of the block receives 496 residuals.
+
+The residual is at most 32767 + 4 x 8192 = 65535 in magnitude and fits 17 bits. A phase holds 496 of
+them, at most 496 x 65535 = 32,505,360, which is below 2^25, so the accumulators are 26 bits and
+never wrap. This bound depends on the phase mask, because a phase accumulated twice would reach 65
+million.
+
+4.4 Tap update
+--------------
+
+When all eight phases are filled, the engine runs the update of the Wollongong-TIMC Interface and
+Register Map, section 8, one tap per clk_qtr cycle. It forms ``D[p] = 8 A[p][t] - sum_p A[p][t]``,
+which is eight times the accumulator's difference from the phase mean, and subtracts ``D[p]``
+shifted left by ``15 - MU`` from the 34-bit master tap. The coefficient is the top 16 bits of the
+master tap and the 18 bits below it are fraction, so in coefficient units the step is
+``(A - mean) / 2^MU`` least significant bits, and changing ``MU`` changes the step but never the
+place of the coefficient.
+
+The correction has no work to do on errors that are common to all phases. A common gain or delay of
+the DAC or of the observation path raises every phase's accumulator alike and belongs to the DPD, so
+the mean is removed. Relative channel matching needs no absolute reference, as the review notes in
+section 3.2. The sum of ``D`` over the phases is exactly zero and the shift is exact, so the sum of
+the eight master taps of a tap never changes in an update. A truncating step would let rounding bias
+build up in that common part, which the mean removal cannot see (the review, section 4.2). If any
+phase of a tap would leave the range ``-2^33`` to ``2^33 - 2^17 - 1``, all eight phases of that tap
+keep their values and ``HOLD_COUNT`` counts it. The upper limit is chosen so that rounding to 16
+bits never overflows. The word sizes of the update are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Derivation
+   * - Accumulator ``A``
+     - 26
+     - section 4.3
+   * - Phase sum
+     - 29
+     - eight accumulators
+   * - ``D``
+     - 30
+     - at most 16 x 32,505,360 = 5.2 x 10^8, below 2^29
+   * - Step
+     - 45
+     - ``D`` shifted left by up to 15
+   * - Master tap
+     - 34
+     - 16 coefficient bits and ``MU_MAX + 3`` = 18 fraction bits
+
+A coefficient is the master tap rounded half up to 16 bits, at commit and at ``TAP_DATA`` reads. A
+commit writes the rounded taps to the lanes' shadow sets, with zero in the slots of taps at or above
+``TAPS``. A swap loads every lane's active set on the same clk_dac edge. A store copies the shadow
+words to the tap banks and a load returns them to the master taps with zero fraction, so a stored
+set is the committed one.
+
+4.5 Step size
+-------------
+
+An error of ``delta`` coefficient steps on tap ``t'`` of a phase adds
+``4 delta x[n + d(t')] / 2^15`` to each of its 496 residuals. The accumulator of tap ``t`` then
+grows by ``4 x 496 delta R(t, t') / 2^15``, where ``R(t, t')`` is the mean of ``x[n + d(t')]`` times
+the sign of ``x[n + d(t)]``. For a slowly varying input every ``R`` approaches the mean magnitude
+``E|x|``, so the loop gain of the strongest mode is
+
+    ``G = 4 x 496 x TAPS x E|x| / 2^(15 + MU)``
+
+which is ``2976 / 2^MU`` at six taps and a full-scale square wave (``E|x|`` = 8192). The loop is
+stable for ``G`` below 2 and converges without overshoot for ``G`` below 1. ``MU`` = 12, the reset
+value, gives ``G`` of at most 0.73 for any input, ``MU`` = 11 gives 1.45, and ``MU`` = 10 gives 2.9,
+which can diverge on a strong low-frequency input.
+
+The reference model's closed-loop run (``python3 model/closed_loop.py``, seed 7) bears this out. Its
+plant has eight sub-DACs with gain errors of 0.5% rms and skews of 1% of a sample period rms, an
+observation gain of 1.002 and noise of one observed code. The differential error, relative to the
+signal, is listed below for band-limited noise from 0.01 to 0.40 of the sample rate at 1800 codes
+rms. The least-squares optimum of six taps for this plant and signal is -49.6 dB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MU``
+     - Start
+     - 5 sweeps
+     - 20 sweeps
+     - 80 sweeps
+   * - 10
+     - -40.1 dB
+     - -43.5 dB
+     - -48.1 dB
+     - -49.4 dB
+   * - 11
+     - -40.1 dB
+     - -41.9 dB
+     - -45.9 dB
+     - -49.0 dB
+   * - 12
+     - -40.1 dB
+     - -41.0 dB
+     - -43.4 dB
+     - -48.1 dB
+
+The same run on band-limited noise from 0 to 0.02 of the sample rate at 4000 codes rms (``E|x|`` of
+about 3160, so ``G`` is 2.2 at ``MU`` = 9 and 1.1 at ``MU`` = 10) confirms the bound. ``MU`` = 9
+diverges, reaching -12.9 dB after 80 sweeps, while ``MU`` = 10 to 12 settle near -51 dB. On that
+signal the level check freezes 34 blocks, because the level of a narrowband block varies by more
+than one sixteenth.
+
+``MU`` = 12 is kept as the reset value because it is stable for every input. A system that knows its
+signal is broadband and below full scale can use 10 or 11 to converge two to four times faster.
+
+5. Memories
+===========
+
+All eight SRAMs are at the top, each behind a wrapper module, and are the kit's macros with their
+own LEF and Liberty. The project writes its own behavioural models, because the kit's Verilog models
+do not match their LEF views. The memories are listed below, with the power that the IR analysis
+assigns to each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Clocks
+     - Content
+     - Power
+   * - Reference capture
+     - 2
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - clk_half
+     - 256 words of 112 bits each, even and odd words of a block
+     - 6 mW each
+   * - Observed capture
+     - 2
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - write clk_obs, read clk_half
+     - 128 observed words each, even and odd
+     - 3 mW each
+   * - Tap banks
+     - 4
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - clk_qtr
+     - 64 sets of four shadow words of lane ``l``
+     - 2 mW each
+
+The SRAMs draw 26 mW in all for the IR analysis. Figures that rest on these abstract SRAM models are
+estimates.
+
+6. Clocks, modes and resets
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are listed below. Their names are fixed, because the sign-off limits use them. Hold
+uncertainty is 10 ps on every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Setup uncertainty
+   * - clk_dac
+     - 1.0 ns
+     - port ``clk_dac``, east edge
+     - 30 ps
+   * - clk_half
+     - 2.0 ns
+     - generated, divide by 2 of clk_dac
+     - 60 ps
+   * - clk_qtr
+     - 4.0 ns
+     - generated, divide by 4 of clk_dac
+     - 120 ps
+   * - clk_obs
+     - 2.0 ns
+     - port ``clk_obs``, north edge, asynchronous
+     - 60 ps
+   * - clk_ring
+     - 10.0 ns
+     - port ``clk_ring``, south edge, asynchronous
+     - 300 ps
+   * - scan_clk
+     - 10.0 ns
+     - port ``scan_clk``, shift mode only
+     - 300 ps
+
+A clock mux selected by ``scan_mode`` puts ``scan_clk`` on the clk_dac, clk_obs and clk_ring roots
+ahead of everything else. The dividers are integrated clock gates on the clk_dac root, enabled every
+second or fourth cycle by a counter, so the rising edges of clk_half and clk_qtr coincide with those
+of clk_dac. clk_dac itself passes through a gate of the same cell, so the three branches start with
+equal delay. That gate's enable comes from a register, because the timer passes no edge through an
+ASAP7 gate whose enable is a constant. The divider gates take ``scan_mode`` as test enable, so in
+shift mode all three branches carry ``scan_clk``. The generated clocks are defined on the gate
+outputs, and each lane receives the three synchronous clocks on its own ports.
+
+6.2 Insertion delay and skew
+----------------------------
+
+The planned insertion delays are equal for the three synchronous clocks. About 300 ps is spent from
+the ``clk_dac`` port to the lane clock pins and the top's flops, and about 250 ps inside the lane,
+so a lane flop sees about 550 ps. The resulting margins are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Place
+     - Limit
+     - Planned
+     - Margin
+   * - clk_dac
+     - top flops
+     - 350 ps
+     - 300 ps
+     - 50 ps
+   * - clk_dac
+     - lane flops
+     - 595 ps
+     - 550 ps
+     - 45 ps
+   * - clk_half, clk_qtr
+     - top flops
+     - 420 ps
+     - 300 ps
+     - 120 ps
+   * - clk_half, clk_qtr
+     - lane flops
+     - 714 ps
+     - 550 ps
+     - 164 ps
+
+Skew within a domain is held to 80 ps in the top and 100 ps at lane flops. Skew between the three
+synchronous clocks is kept under 40 ps, because every path between them sees it at both corners. The
+cross-ratio report gives the measured inter-clock skew and the insertion delay of each lane at both
+corners.
+
+6.3 Paths between the synchronous clocks
+----------------------------------------
+
+Paths between clk_dac, clk_half and clk_qtr are timed as synchronous, with no synchronizer, on the
+closest pair of edges (1 ns between clk_dac and either divided clock, 2 ns between clk_half and
+clk_qtr). A value crosses in a register that holds it for the whole period of the slower clock, and
+an event crosses as a toggle of a register, never as a one-cycle pulse, which the slower clock could
+miss or the faster one see twice.
+
+The only exception is the tap update. The path from the lane accumulators (clk_half) through
+``acc_data`` and the cross-lane sum into the master taps (clk_qtr) has a multicycle of 2 for setup
+and 1 for hold, both counted on the start clock. It rests on the accumulator enable, because
+``rep_valid`` and ``rep_clear`` are low in every clk_qtr cycle in which the engine reads the lanes,
+so the accumulators hold for the whole 4 ns. An assertion in the top's RTL checks this at every
+clk_half edge of such a cycle, and it runs in every testbench run. The ``acc_tap`` select is a
+clk_qtr register, so its path to the master taps is an ordinary clk_qtr path.
+
+6.4 Asynchronous crossings
+--------------------------
+
+The asynchronous crossings are listed below. Each carries an event as a toggle through a two-flop
+synchronizer, with its data held from before the toggle until the acknowledging toggle returns.
+Their data paths are limited to the period of the faster of the two clocks, and hold is not checked
+on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Held data
+   * - capture trigger
+     - clk_half
+     - clk_obs
+     - none
+   * - capture done
+     - clk_obs
+     - clk_half
+     - discarded flag, observed words in the register files
+   * - register request
+     - clk_ring
+     - clk_qtr
+     - command, address, write data
+   * - register acknowledge
+     - clk_qtr
+     - clk_ring
+     - status, read data
+   * - resets
+     - port
+     - own clock
+     - none (asserted asynchronously, released through two flops)
+
+6.5 Modes and scan
+------------------
+
+The sign-off modes are ``func`` and ``shift``. In ``func``, ``scan_mode`` and ``scan_en`` are 0 by
+case analysis. In ``shift`` both are 1 and ``scan_clk`` at 100 MHz is the only clock at both levels,
+defined at the lane on all three clock ports. Scan uses twelve chains, two in each lane and four at
+the top, on ``scan_in`` and ``scan_out`` as numbered in the Wollongong-TIMC Interface and Register
+Map, section 2. Every clock gate takes ``scan_en`` as test enable, except the root and divider
+gates, which take ``scan_mode``.
+
+6.6 Resets
+----------
+
+There are three resets. Each is asserted asynchronously and released through a two-flop synchronizer
+on its own clock. ``rst_dac_n`` resets the clk_dac, clk_half and clk_qtr logic and is released at a
+divider phase boundary, so the three domains leave reset on the same clk_dac edge. The dividers keep
+running in reset, so that the synchronous resets of clk_half and clk_qtr see clock edges. All other
+flip-flops use synchronous resets, because the kit's scan flops have no asynchronous reset. A port
+ignores its valid input while the logic behind it is in reset. What a reset of one domain alone does
+to its own and the other domains is given in the Wollongong-TIMC Interface and Register Map, section
+10.
+
+Each handshake is reset by the AND of both sides' resets, asserted at once on both sides and
+released through each side's own synchronizer. Because the two sides leave reset on different edges,
+each side masks its toggle detector while its link reset is asserted and for two of its own clock
+edges after release, so that a reset of one side is never taken as a new toggle. A transfer cut
+short by a reset is reported as aborted: a ring access is answered with status 3, and a capture
+block is discarded.
+
+6.7 Clock gating
+----------------
+
+Transmit is muted by ``in_valid`` low while clk_dac keeps running, and the muted power of the
+standard cells must stay below 15% of the full load. The top's clock gates are listed below. The
+lane's four gates are given in the Wollongong-TIMC Interface and Register Map, section 3.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Root
+     - Clocks
+     - Open when
+   * - root
+     - clk_dac
+     - the free-running clk_dac branch
+     - always in function, from a register
+   * - dividers
+     - clk_dac
+     - clk_half and clk_qtr
+     - every second or fourth cycle
+   * - history
+     - clk_dac free
+     - current, previous and window registers
+     - registered ``in_valid``, a valid word in the history or a valid window
+   * - output
+     - clk_dac free
+     - output port registers
+     - a valid lane output, or ``dac_frame`` still high
+   * - replay
+     - clk_half
+     - replay logic of the capture
+     - first or second pass running
+   * - engine
+     - clk_qtr
+     - engine state and master taps
+     - a pending or running update, commit, swap, store or load, or a ``TAP_DATA`` write
+
+The gates follow four rules. The input port registers stay on the free-running branch, so a word
+that arrives after a mute is captured and opens the history gate one cycle before it reaches the
+gated registers. The lane's active coefficients have their own gate on the lane's free-running root,
+so a swap during a mute takes effect, and the engine gate opens for any pending request, so a commit
+or swap never stalls. Every functional gate is open while its domain is in reset, so the synchronous
+resets act, and reset release waits until clk_qtr has seen two edges with the gates open. No gate
+has a constant enable.
+
+7. Floorplan
+============
+
+A lane of 26,000 cells at an average of 0.12 um2 a cell holds 3,120 um2 of cells, which is 5,380 um2
+at 58% utilization. At a height to width of 1:2 that is a rectangle about 52 um high and 104 um
+wide. The lane routes on M1 to M5 and brings its supply pins out on M5. Its ``win_`` pins are on the
+west edge, its other signal pins on the east edge and its clock pins at the centre of the east edge.
+
+The four lanes stand in one column, lane 0 to the north, with channels of 12 um between them, so the
+column is 104 um wide and 4 x 52 + 3 x 12 = 244 um high. The data flows west to east across every
+lane alike. The regions around the column are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - West strip
+     - about 15 um wide
+     - input port registers in sample order (sample 0 to the north), history registers and each
+       lane's window register beside it
+   * - East strip
+     - about 50 um wide
+     - tap bank ``l`` beside lane ``l`` (42 um of the lane's 52 um), mirrored so its pins face the
+       lane, then the update engine centred on the column, the output port registers in sample order
+       and the clock root opposite the centre channel
+   * - North strip
+     - about 90 um high
+     - observed register files next to the ``obs_`` pins, the two reference SRAMs (84 um high), the
+       capture, lag search and replay logic
+   * - South strip
+     - about 15 um high
+     - ring bridge, register file and test control
+
+The outline is therefore about 15 + 104 + 50 = 169 um wide and 15 + 244 + 90 = 349 um high, taken as
+170 x 350 um, and is resized after the first synthesis. The pins follow the data flow: ``in_data``
+and ``in_valid`` on the west edge, ``dac_data``, ``dac_frame``, ``clk_dac`` and ``rst_dac_n`` on the
+east edge, the observation ports on the north edge, and the ring, scan and their clocks and resets
+on the south edge. The top routes on M1 to M7, and above the lanes M6 and M7 carry the top's
+signals. M8 and M9 carry power only.
+
+8. Power grid
+=============
+
+The top's grid has meshes on M8 and M9, strapped down through M7 and M6 to the lanes' M5 supply pins
+and to the M1 rails of the top's own rows. Each SRAM has its own M5 grid. Each rail has its own
+bumps at a 50 um pitch, and each bump feeds the M9 straps under its 16 um pad. The IR analysis
+places its sources as points on those straps, because a single point per bump concentrates the
+current where a lane draws most.
+
+The static drop of 3% per rail is shared between the levels, since their drops add. The top takes
+2.5% and the lane 0.5%, which at the typical supply of 0.7 V is 17.5 mV and 3.5 mV. The full load at
+the typical corner is about 74 mW (four lanes at about 10 mW, the top at about 8 mW and the SRAMs at
+26 mW), so the density is about 74 mW / (0.170 x 0.350 mm2) = 1.2 W/mm2 over the die and about 10 mW
+/ (0.052 x 0.104 mm2) = 1.9 W/mm2 over a lane. The current is about 106 mA, a few milliamperes for
+each of the roughly two dozen bumps of a rail.
+
+9. Targets
+==========
+
+The targets of the design are listed below with the plan against each and the check that measures
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Plan
+     - Measured by
+   * - Throughput
+     - 8 samples per clk_dac cycle
+     - 8, no flow control
+     - testbench, ``test=workload``
+   * - Latency
+     - at most 11 cycles
+     - 10
+     - testbench, ``FIGURE latency_cycles`` in every run
+   * - Setup uncertainty
+     - 30 ps clk_dac, 60 ps clk_half and clk_obs, 120 ps clk_qtr, 300 ps clk_ring and scan_clk
+     - as the limit
+     - sign-off timing
+   * - Hold uncertainty
+     - 10 ps
+     - as the limit
+     - sign-off timing
+   * - Skew within a domain
+     - 80 ps top, 100 ps lane flops
+     - under the limit, 40 ps between the synchronous clocks
+     - cross-ratio report
+   * - Insertion delay, clk_dac
+     - 350 ps top, 595 ps lane flops
+     - 300 ps, 550 ps
+     - cross-ratio report, both corners
+   * - Insertion delay, clk_half and clk_qtr
+     - 420 ps top, 714 ps lane flops
+     - 300 ps, 550 ps
+     - cross-ratio report, both corners
+   * - SLVT share
+     - at most 28% of cells
+     - SLVT only where timing needs it
+     - the project's cell count script
+   * - Muted power
+     - at most 15% of full load
+     - gating of section 6.7
+     - activity of ``test=mute`` against ``test=workload``
+   * - Static IR drop
+     - 3% per rail
+     - 2.5% top, 0.5% lane
+     - sign-off power grid analysis at both levels
+   * - Lane utilization
+     - 58%
+     - 5,380 um2 lane
+     - floorplan check in CI
+   * - Channels between lanes
+     - at most 12 um
+     - 12 um
+     - floorplan check in CI
