@@ -204,6 +204,7 @@ module timc_capture
   assign observation_lost = observation_waiting
                          && ((done_event && done_discarded) || !obs_link_reset_n_half);
 
+  // Trigger to clk_obs
   always_ff @(posedge clk_half) begin
     if (!obs_link_reset_n_half) begin
       trigger_toggle <= 1'b0;
@@ -231,7 +232,7 @@ module timc_capture
   assign observed_index  = step[7:0] - 8'(read_shift);
   assign read_scored     = (observed_index >= 8'(FIRST_SCORED)) && (observed_index <= 8'(LAST_SCORED));
 
-  // Even words go to memory 0 and odd words to memory 1.
+  // Reference memories, even and odd words
   timc_ref_ram u_reference_even (
     .clock      (clk_half),
     .enable     (reference_write || read_request),
@@ -250,6 +251,7 @@ module timc_capture
     .read_data  (reference_block[2*WORD_BITS-1:WORD_BITS])
   );
 
+  // Observation memories, even and odd words
   timc_obs_ram u_observed_even (
     .write_clock   (clk_obs_root),
     .write_enable  (observation_write_enable[0]),
@@ -284,6 +286,7 @@ module timc_capture
   logic [SCORE_BITS-1:0]      best_score;
   logic [SCORE_BITS-1:0]      second_score;
 
+  // Replay clock, open in reset
   timc_clock_gate u_replay_gate (
     .clock       (clk_half),
     .enable      ((state == FIRST_PASS) || (state == SCAN) || (state == SECOND_PASS) || !half_reset_n),
@@ -317,6 +320,7 @@ module timc_capture
     .rep_sign        (rep_sign)
   );
 
+  // Local phase of both residuals
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       rep_phase[l] = {2{block_phi[0]}};
@@ -367,6 +371,7 @@ module timc_capture
     end
   end
 
+  // Block tests
   always_ff @(posedge clk_half) begin
     if ((state == JUDGE) && judge_ready) begin
       repeated       <= filled_mask[{1'b0, block_phi}] && filled_mask[{1'b1, block_phi}];
@@ -377,6 +382,7 @@ module timc_capture
     end
   end
 
+  // Outcome in judging order
   always_comb begin
     if (repeated) begin
       result = RESULT_REPEATED;
@@ -556,11 +562,13 @@ module timc_capture
       ignored_toggle  <= 1'b0;
     end
     else begin
+      // Discarded block
       if ((state == CAPTURE) && observation_lost) begin
         last_result    <= RESULT_DISCARDED;
         discard_toggle <= !discard_toggle;
       end
 
+      // Judged block
       if (state == DECIDE) begin
         last_result     <= result;
         last_lag        <= best_index - 4'(LAG_STEPS);
@@ -578,12 +586,14 @@ module timc_capture
         end
       end
 
+      // Requests while busy
       if ((state != IDLE) && capture_event) begin
         ignored_toggle <= !ignored_toggle;
       end
     end
   end
 
+  // Busy flags
   assign capture_busy = state == CAPTURE;
   assign replay_busy  = (state != IDLE) && (state != CAPTURE);
 

@@ -104,12 +104,14 @@ module timc_obs_capture
   // ==========================================================================
   // Block store
   // ==========================================================================
+  // Word qualification
   assign store_word     = ((state == OBS_WAIT) || (state == OBS_STORE)) && valid_port;
   assign word_index     = (state == OBS_STORE) ? count[7:0] : 8'd0;
   assign finish_full    = (state == OBS_STORE) && valid_port && (count == 9'(OBS_WORDS - 1));
   assign finish_gap     = (state == OBS_STORE) && !valid_port;
   assign finish_timeout = (state == OBS_WAIT) && !valid_port && (count == 9'(TIMEOUT_CYCLES - 1));
 
+  // Arm, wait, store, report
   always_ff @(posedge clock) begin
     if (!link_reset_n) begin
       state          <= OBS_IDLE;

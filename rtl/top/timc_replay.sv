@@ -115,6 +115,7 @@ module timc_replay
   logic                           increment_valid;
   logic [LAGS-1:0][SCORE_BITS-1:0] score;
 
+  // Sign matches per lag
   always_comb begin
     for (int r = 0; r < SPAN / 4; r++) begin
       phase_sign[r] = window_sign[4*r + int'(phi)];
@@ -142,6 +143,7 @@ module timc_replay
     end
   end
 
+  // Running scores
   always_ff @(posedge clock) begin
     if (search_clear) begin
       score <= '0;
@@ -169,6 +171,7 @@ module timc_replay
   logic [4:0]                       block_excited;
   logic                             block_valid;
 
+  // Magnitudes, excited samples, group sums
   always_comb begin
     for (int i = 0; i < BLOCK; i++) begin
       magnitude_low[i] = reference_block[SAMPLE_BITS*i +: MAGNITUDE]
@@ -209,6 +212,7 @@ module timc_replay
     end
   end
 
+  // Block sums
   always_ff @(posedge clock) begin
     if (group_valid) begin
       block_level   <= 18'(group_level_stage[0]) + 18'(group_level_stage[1])
@@ -218,6 +222,7 @@ module timc_replay
     end
   end
 
+  // Running level and excitation
   always_ff @(posedge clock) begin
     if (search_clear) begin
       level      <= '0;
@@ -232,8 +237,8 @@ module timc_replay
   // ==========================================================================
   // Best and second best lag
   // ==========================================================================
-  // One lag is compared per cycle. Only a higher score displaces the best, so
-  // the lowest lag wins a tie and the tied score becomes the second best.
+  // Only a higher score displaces the best, so the lowest lag wins a tie and
+  // the tied score becomes the second best.
   logic [SCORE_BITS-1:0] scan_score;
 
   always_comb begin
@@ -301,6 +306,7 @@ module timc_replay
     end
   end
 
+  // Residuals
   always_comb begin
     for (int m = 0; m < PER_WORD; m++) begin
       residual[m] = RESIDUAL_BITS'($signed(observed_word[OBS_BITS*m +: OBS_BITS]))
@@ -334,6 +340,7 @@ module timc_replay
     end
   end
 
+  // Lane valid bits
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       rep_valid <= '0;
