@@ -10,9 +10,9 @@ upconverter and the 8 GS/s eight-way time-interleaved DAC, takes eight 14-bit sa
 clk_dac cycle (1.0 GHz) and delivers eight corrected samples on every cycle. Each sample passes
 through a periodically time-varying FIR whose coefficients are chosen by the sub-DAC phase that will
 convert it. This is the real-sample form of a widely-linear corrector, and it cancels the gain,
-delay and bandwidth differences between the sub-DACs. A feedback path captures the input and the
-observation receiver's view of the DAC output, correlates the residual with the signs of the input,
-and steps the coefficients in the background. The correction structure and the estimator are those
+delay and bandwidth differences between the sub-DACs as far as its taps reach. A feedback path
+captures the input and the observation receiver's view of the DAC output, correlates the residual
+with the signs of the input, and steps the coefficients in the background. The correction structure and the estimator are those
 of digital reconstruction with reference-assisted adaptive filtering, as described in the review of
 time-interleaved converter mismatch calibration (Scientific Journal of Technology, volume 8, issue
 10), sections 3.1 and 3.2, applied here ahead of the converter.
@@ -66,7 +66,7 @@ and Register Map, which this specification does not repeat. The units are listed
      - all
      - test clock mux, root and divider clock gates, reset synchronizers
 
-``TAPS`` is set in the shared package within 4 to 7. It is 6 at present and is fixed at the first
+``TAPS`` is set in the package ``timc_pkg`` within 4 to 7. It is 6 at present and is fixed at the first
 synthesis to bring the lane nearest 26,000 cells, so the whole design is about 119,000 cells (four
 lanes and 15,000 cells of the top's own).
 
@@ -174,9 +174,9 @@ synchronizer, so the start of the observed block is known only to within one clk
 16 DAC samples or 4 lag steps. ``DELAY`` moves the block in steps of one clk_half cycle, which is
 also 4 lag steps. A block's lag therefore takes one of two values 4 apart, and both lie within -3 to
 3 only when the lower one is -3, -2 or -1. Its residue modulo 4 is set by the delay of the
-observation path, which the integration must trim by whole 2 GS/s samples of the receiver when
-``DELAY`` alone cannot bring it into that range. The lag of each block is reported in
-``LAST_RESULT``.
+observation path and not by ``DELAY``. Where the lower value is a multiple of 4, the integration
+must delay the receiver's samples by one 2 GS/s sample (one lag step). The lag of each block is
+reported in ``LAST_RESULT``.
 
 4.2 First pass and judgement
 ----------------------------
