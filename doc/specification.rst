@@ -12,10 +12,10 @@ through a periodically time-varying FIR whose coefficients are chosen by the sub
 convert it. This is the real-sample form of a widely-linear corrector, and it cancels the gain,
 delay and bandwidth differences between the sub-DACs as far as its taps reach. A feedback path
 captures the input and the observation receiver's view of the DAC output, correlates the residual
-with the signs of the input, and steps the coefficients in the background. The correction structure and the estimator are those
-of digital reconstruction with reference-assisted adaptive filtering, as described in the review of
-time-interleaved converter mismatch calibration (Scientific Journal of Technology, volume 8, issue
-10), sections 3.1 and 3.2, applied here ahead of the converter.
+with the signs of the input, and steps the coefficients in the background. The correction structure
+and the estimator are those of digital reconstruction with reference-assisted adaptive filtering, as
+described in the review of time-interleaved converter mismatch calibration (Scientific Journal of
+Technology, volume 8, issue 10), sections 3.1 and 3.2, applied here ahead of the converter.
 
 The design has two levels. The lane (``timc_lane``) is hardened once and placed four times. Lane
 ``l`` serves sub-DAC phases ``2l`` and ``2l+1``. The top (``timc``) holds everything else, including
@@ -66,9 +66,9 @@ and Register Map, which this specification does not repeat. The units are listed
      - all
      - test clock mux, root and divider clock gates, reset synchronizers
 
-``TAPS`` is set in the package ``timc_pkg`` within 4 to 7. It is 6 at present and is fixed at the first
-synthesis to bring the lane nearest 26,000 cells, so the whole design is about 119,000 cells (four
-lanes and 15,000 cells of the top's own).
+``TAPS`` is set in the package ``timc_pkg`` within 4 to 7. It is 6 at present and is fixed at the
+first synthesis to bring the lane nearest 26,000 cells, so the whole design is about 119,000 cells
+(four lanes and 15,000 cells of the top's own).
 
 2. Correction arithmetic
 ========================
