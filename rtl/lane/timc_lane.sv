@@ -56,8 +56,7 @@ module timc_lane
   // Scan mode holds every gate open, so that capture cycles clock every flop.
   assign test_enable = scan_en | scan_mode;
 
-  // Each gate stays open while its own reset is asserted, so that the
-  // synchronous resets act during a mute.
+  // Enables, open in reset
   assign fir_enable        = win_valid | fir_busy | ~rst_dac_n;
   assign active_enable     = coef_swap | ~rst_dac_n;
   assign shadow_enable     = coef_write | ~rst_qtr_n;

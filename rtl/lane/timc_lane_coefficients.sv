@@ -31,6 +31,7 @@ module timc_lane_coefficients
       localparam int WORD = SLOT / SLOTS_PER_WORD;
       localparam int LANE = SLOT % SLOTS_PER_WORD;
 
+      // Write by word
       always_ff @(posedge shadow_clock) begin
         if (!shadow_reset_n) begin
           shadow[q][t] <= '0;

@@ -20,9 +20,6 @@ module timc_lane_correlator
   // ---------------------------------------------------------------------------
   // Accumulators
   // ---------------------------------------------------------------------------
-  // A subtracted residual is added inverted with a carry in, so that no
-  // negation lies ahead of the adder.
-  //
   // The clock runs only for a valid pair, a clear or reset, so the
   // accumulators need no load enable of their own.
   for (genvar q = 0; q < 2; q++) begin : g_phase
@@ -31,6 +28,10 @@ module timc_lane_correlator
       logic [1:0]          carry;
       logic [ACC_BITS-1:0] sum;
 
+      // Residual terms
+      //
+      // A subtracted residual enters inverted with a carry in, which keeps a
+      // negation off the input path.
       for (genvar r = 0; r < 2; r++) begin : g_term
         logic                     selected;
         logic                     subtract;
@@ -44,6 +45,7 @@ module timc_lane_correlator
         assign carry[r] = selected & subtract;
       end
 
+      // Accumulate
       assign sum = accumulator[q][t] + term[0] + term[1] + ACC_BITS'(carry[0]) + ACC_BITS'(carry[1]);
 
       always_ff @(posedge clock) begin

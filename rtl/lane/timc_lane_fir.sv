@@ -26,9 +26,6 @@ module timc_lane_fir
   localparam int STAGE1_ROWS  = 23;
   localparam int STAGE2_ROWS  = 6;
 
-  // The sum holds TAPS products and the scaled through sample, each below
-  // 2^28 in magnitude, hence the width above.
-  //
   // Sign weights of the Booth rows and the through sample, and the rounding
   // half, gathered into one constant row.
   localparam longint BOOTH_OFFSET = -(longint'(1) << COEF_BITS) * (((longint'(1) << (2 * DIGITS)) - 1) / 3);
@@ -50,7 +47,6 @@ module timc_lane_fir
   // ---------------------------------------------------------------------------
   // Booth digits
   // ---------------------------------------------------------------------------
-  // Sample j serves tap j of phase 0 and tap j-1 of phase 1.
   logic [DIGITS-1:0] digit_one    [WINDOW];
   logic [DIGITS-1:0] digit_two    [WINDOW];
   logic [DIGITS-1:0] digit_negate [WINDOW];
