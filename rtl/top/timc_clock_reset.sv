@@ -58,7 +58,7 @@ module timc_clock_reset (
   // ==========================================================================
 
   // The free-running branch has a gate of its own to match the dividers'
-  // delay. Its enable is a register rather than a tie, because the timer
+  // delay. Its enable is a register rather than a tie, because static timing
   // passes no edge through the kit's gate with a constant enable, so
   // synthesis must keep it. It is clocked from the root so that it can
   // never stop its own clock.

@@ -88,14 +88,19 @@ module timc_distributor
     for (genvar tap = 0; tap < WINDOW; tap++) begin : g_sample
       localparam int SAMPLE = 2 * lane - CENTRE + tap;
 
+      localparam int TO     = tap * SAMPLE_BITS;
+      localparam int BEFORE = (SAMPLE + PHASES) * SAMPLE_BITS;
+      localparam int AFTER  = (SAMPLE - PHASES) * SAMPLE_BITS;
+      localparam int WITHIN = SAMPLE * SAMPLE_BITS;
+
       if (SAMPLE < 0) begin : g_previous
-        assign window_next[tap*SAMPLE_BITS +: SAMPLE_BITS] = word_previous[(SAMPLE+PHASES)*SAMPLE_BITS +: SAMPLE_BITS];
+        assign window_next[TO +: SAMPLE_BITS] = word_previous[BEFORE +: SAMPLE_BITS];
       end
       else if (SAMPLE >= PHASES) begin : g_next
-        assign window_next[tap*SAMPLE_BITS +: SAMPLE_BITS] = next_word[(SAMPLE-PHASES)*SAMPLE_BITS +: SAMPLE_BITS];
+        assign window_next[TO +: SAMPLE_BITS] = next_word[AFTER +: SAMPLE_BITS];
       end
       else begin : g_current
-        assign window_next[tap*SAMPLE_BITS +: SAMPLE_BITS] = word_current[SAMPLE*SAMPLE_BITS +: SAMPLE_BITS];
+        assign window_next[TO +: SAMPLE_BITS] = word_current[WITHIN +: SAMPLE_BITS];
       end
     end
 
