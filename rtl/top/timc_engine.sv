@@ -195,15 +195,12 @@ module timc_engine
   logic [PHASES-1:0][MASTER_BITS-1:0]  master_read;
   logic [PHASES-1:0][MASTER_BITS-1:0]  master_next;
 
-  // Tap under update
+  // The taps of a phase rotate by one place in every update cycle, so the tap
+  // under update is always in place 0 and the taps are back in order when the
+  // update ends.
   always_comb begin
     for (int p = 0; p < PHASES; p++) begin
-      master_read[p] = '0;
-      for (int t = 0; t < TAPS; t++) begin
-        if (acc_tap == 3'(t)) begin
-          master_read[p] = master[p][t];
-        end
-      end
+      master_read[p] = master[p][0];
     end
   end
 
@@ -237,8 +234,11 @@ module timc_engine
     else begin
       for (int p = 0; p < PHASES; p++) begin
         for (int t = 0; t < TAPS; t++) begin
-          if (acc_reading && !hold && acc_tap == 3'(t)) begin
-            master[p][t] <= master_next[p];
+          if (acc_reading && t == TAPS - 1) begin
+            master[p][t] <= hold ? master[p][0] : master_next[p];
+          end
+          else if (acc_reading) begin
+            master[p][t] <= master[p][(t + 1) % TAPS];
           end
           else if (load_valid && load_word[1] == p[0] && load_word[0] == t[2]) begin
             master[p][t] <= {bank_read_data[p/2][COEF_BITS*(t%4) +: COEF_BITS], {MASTER_FRACTION{1'b0}}};
@@ -255,12 +255,18 @@ module timc_engine
   // Register read
   // ===========================================================================
   logic [MASTER_BITS-1:0] master_selected;
+  logic [3:0]             read_offset;
+  logic [2:0]             read_place;
+
+  // Undo the rotation while an update runs
+  assign read_offset = {1'b0, tap_write_tap} - {1'b0, acc_reading ? acc_tap : 3'd0};
+  assign read_place  = read_offset[3] ? 3'(read_offset + 4'(TAPS)) : read_offset[2:0];
 
   always_comb begin
     master_selected = '0;
     for (int p = 0; p < PHASES; p++) begin
       for (int t = 0; t < TAPS; t++) begin
-        if (tap_write_phase == 3'(p) && tap_write_tap == 3'(t)) begin
+        if (tap_write_phase == 3'(p) && tap_write_tap < 3'(TAPS) && read_place == 3'(t)) begin
           master_selected = master[p][t];
         end
       end
