@@ -157,6 +157,9 @@ module timc_engine
   // ===========================================================================
   // Update sequence
   // ===========================================================================
+  // The lanes' accumulators reach the master taps as a two-cycle clk_half
+  // path. That holds because the capture keeps rep_valid and rep_clear low in
+  // every cycle in which acc_reading is high.
   logic [3:0] step_shift;
   logic       hold;
 
@@ -214,11 +217,11 @@ module timc_engine
 
   logic [LANES-1:0][COEF_WORD_BITS-1:0] bank_read_data;
   logic [1:0]                           load_word;
-  logic [2:0]                           tap_write_tap;
-  logic [2:0]                           tap_write_phase;
+  logic [2:0]                           index_tap;
+  logic [2:0]                           index_phase;
 
-  assign tap_write_tap   = tap_index[2:0];
-  assign tap_write_phase = tap_index[5:3];
+  assign index_tap   = tap_index[2:0];
+  assign index_phase = tap_index[5:3];
 
   // Update, load and register writes
   // The three never meet: register writes are refused while an update or a
@@ -243,7 +246,7 @@ module timc_engine
           else if (load_valid && load_word[1] == p[0] && load_word[0] == t[2]) begin
             master[p][t] <= {bank_read_data[p/2][COEF_BITS*(t%4) +: COEF_BITS], {MASTER_FRACTION{1'b0}}};
           end
-          else if (tap_write && tap_write_phase == 3'(p) && tap_write_tap == 3'(t)) begin
+          else if (tap_write && index_phase == 3'(p) && index_tap == 3'(t)) begin
             master[p][t] <= {tap_write_data, {MASTER_FRACTION{1'b0}}};
           end
         end
@@ -259,14 +262,14 @@ module timc_engine
   logic [2:0]             read_place;
 
   // Undo the rotation while an update runs
-  assign read_offset = {1'b0, tap_write_tap} - {1'b0, acc_reading ? acc_tap : 3'd0};
+  assign read_offset = {1'b0, index_tap} - {1'b0, acc_reading ? acc_tap : 3'd0};
   assign read_place  = read_offset[3] ? 3'(read_offset + 4'(TAPS)) : read_offset[2:0];
 
   always_comb begin
     master_selected = '0;
     for (int p = 0; p < PHASES; p++) begin
       for (int t = 0; t < TAPS; t++) begin
-        if (tap_write_phase == 3'(p) && tap_write_tap < 3'(TAPS) && read_place == 3'(t)) begin
+        if (index_phase == 3'(p) && index_tap < 3'(TAPS) && read_place == 3'(t)) begin
           master_selected = master[p][t];
         end
       end
