@@ -56,7 +56,7 @@ def correction_matches_direct_form():
 
 @check
 def rounding_is_half_up():
-    coefficients = np.zeros((8, 6), np.int64)
+    coefficients = np.zeros((8, model.TAPS), np.int64)
     coefficients[:, 3] = 0x4000
     words = np.array([[3, -3, 1, -1, 5, -5, 0, 2]])
     output = model.correct(words, np.array([True]), coefficients)
@@ -66,9 +66,9 @@ def rounding_is_half_up():
 @check
 def saturation_at_both_rails():
     words = np.full((3, 8), 8191)
-    output = model.correct(words, np.ones(3, bool), np.full((8, 6), 0x7FFF))
+    output = model.correct(words, np.ones(3, bool), np.full((8, model.TAPS), 0x7FFF))
     assert (output == 8191).all()
-    output = model.correct(words, np.ones(3, bool), np.full((8, 6), -0x8000))
+    output = model.correct(words, np.ones(3, bool), np.full((8, model.TAPS), -0x8000))
     assert (output == -8192).all()
 
 
@@ -77,7 +77,7 @@ def muted_words_enter_as_zero():
     random = np.random.default_rng(12)
     words = random.integers(-8192, 8192, size=(20, 8))
     valid = np.array([True, False] * 10)
-    coefficients = random.integers(-32768, 32768, size=(8, 6))
+    coefficients = random.integers(-32768, 32768, size=(8, model.TAPS))
     cleaned = np.where(valid[:, None], words, 0)
     assert np.array_equal(model.correct(words, valid, coefficients),
                           model.correct(cleaned, valid, coefficients))
@@ -239,7 +239,7 @@ def commit_slots_and_bank_round_trip():
     rounded = model.round_master(adaptation.master)
     assert adaptation.shadow[1][2] & 0xFFFF == rounded[3, 0] & 0xFFFF
     assert (adaptation.shadow[3][1] >> 16) & 0xFFFF == rounded[6, 5] & 0xFFFF
-    assert adaptation.shadow[3][1] >> 32 == 0
+    assert adaptation.shadow[3][1] >> (16 * (model.TAPS - 4)) == 0
     adaptation.swap()
     assert np.array_equal(adaptation.active, rounded)
     adaptation.store(63)

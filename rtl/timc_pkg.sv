@@ -7,7 +7,7 @@ package timc_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int TAPS           = 6;
+  localparam int TAPS           = 7;
   localparam int CENTRE         = TAPS / 2;
   localparam int LANES          = 4;
   localparam int PHASES         = 8;
