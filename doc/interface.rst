@@ -135,13 +135,14 @@ registers.
      - 1
      -
      - south
-     - selects ``scan_clk`` onto every clock root
+     - selects ``scan_clk`` onto every clock root, and is the test enable of the root and divider
+       gates
    * - ``scan_en``
      - in
      - 1
      -
      - south
-     - shift enable of every chain and test enable of every clock gate
+     - shift enable of every chain and test enable of every functional clock gate
    * - ``scan_in``
      - in
      - 12
@@ -285,8 +286,9 @@ other state on this path, so the latency is the same after every reset.
 
 The active set is loaded at the end of each clk_dac cycle in which ``coef_swap`` is high. The window
 presented at ``win_data`` in that same cycle is the first one computed with the new set, and every
-earlier window is computed wholly with the old set. The shadow set must not be written in the cycle
-of a swap (the top never does).
+earlier window is computed wholly with the old set. The active set takes the shadow set as it was
+before the edge that ends the swap cycle, so a shadow write at that same edge reaches the active set
+only at the next swap (the top never writes the shadow in a swap cycle).
 
 In each clk_half cycle with ``rep_valid`` high, each accumulator ``A[q][t]`` of the lane adds, for
 each residual ``r`` (0 and 1) whose ``rep_phase`` bit equals ``q``, the residual ``e_r`` if its
@@ -313,7 +315,7 @@ The lane has four clock gates. Each is open while its own synchronous reset is a
    * - FIR
      - clk_dac
      - window, FIR pipeline and output registers
-     - ``win_valid`` or any valid word in the pipeline
+     - ``win_valid``, any valid word in the pipeline or the output register, or reset
    * - active coefficients
      - clk_dac
      - active set
@@ -327,7 +329,9 @@ The lane has four clock gates. Each is open while its own synchronous reset is a
      - accumulators
      - ``rep_valid`` or ``rep_clear``
 
-When the FIR gate closes, ``out_valid`` is low and ``out_data`` holds its last value.
+When the FIR gate closes, ``out_valid`` is low and ``out_data`` holds whatever the pipeline last
+computed, which is not a valid output. Every gate's test enable is ``scan_en`` or ``scan_mode``, so
+that the gates stay open in test mode.
 
 4. Data path timing at the top
 ==============================
@@ -387,7 +391,8 @@ low. The bytes are listed below.
      - write data bits 7:0 (read: zero)
      - data bits 7:0
 
-A node forwards every byte from ``ring_in_*`` to ``ring_out_*`` one clk_ring cycle later, except the
+A node forwards every byte from ``ring_in_*`` to ``ring_out_*`` two clk_ring cycles later (a port
+register at each end), except the
 bytes of a request whose hop count is zero, which it consumes. In a forwarded request the node
 decrements the hop count. Responses (byte 0 bit 7 set) are forwarded unchanged. A run of valid
 bytes of any length other than five is forwarded in the same way, and, if its hop count is zero, is
@@ -443,7 +448,8 @@ value clears them.
      - W, R
      - 0
      - write 1 to request: bit 0 capture, bit 1 commit, bit 2 swap, bit 3 store, bit 4 load,
-       bit 5 clear sweep. Reads give the requests still pending.
+       bit 5 clear sweep. Reads give bit 0 while a capture, replay or update is pending or
+       running, bits 4:1 while that operation is pending or running, and bit 5 as zero.
    * - 0x03
      - ``MODE``
      - RW
@@ -604,8 +610,15 @@ A clear-sweep command does the same without an update.
 
 A coefficient is a master tap rounded half up to 16 bits. A commit writes the rounded master taps to
 the four lanes' shadow sets (word ``w`` of lane ``l`` holds slots ``4w`` to ``4w+3``). A swap
-pulses ``coef_swap``. A store writes the four shadow words of each lane to tap bank ``l`` at
-addresses ``4 BANK_SET + w``, and a load reads them back into the master taps with zero fraction.
+pulses ``coef_swap``. A store writes the rounded master taps, in the layout of the four shadow
+words of lane ``l``, to tap bank ``l`` at addresses ``4 BANK_SET + w``, and a load reads them back
+into the master taps with zero fraction.
+
+A sample of zero has a positive sign, both for the regressors and in the lag search. ``TAP_DATA``
+reads zero for a tap at or above ``T`` and ignores writes to it. A discarded block sets the outcome
+in ``LAST_RESULT`` to 6 and leaves its lag field, ``LAST_EXCITATION`` and ``LAST_LEVEL`` unchanged.
+A write response echoes the data written, and a read of an unknown address returns zero. When more
+than one status applies, unknown command wins over unknown address, and unknown address over busy.
 
 9. When requests meet
 =====================
@@ -622,7 +635,7 @@ outcomes of requests that meet on one resource are listed below.
    * - Ring write of ``TAP_DATA`` while an update or load runs or is pending
      - status 4, nothing written
    * - Ring read of ``TAP_DATA`` while an update or load runs
-     - the value before the operation (the engine writes a tap only at the end of its cycle)
+     - the current value: a tap already stepped by the running update reads its new value
    * - Commit and swap requested in one write
      - commit first, then swap
    * - Swap requested while a commit runs
@@ -635,13 +648,31 @@ outcomes of requests that meet on one resource are listed below.
      - the second pass waits for the update to end
    * - Two ring requests outstanding
      - bytes during the response are dropped and counted
+   * - A block ready to be judged while an update is pending or running
+     - judging waits until the update and its clear have ended (the full mask would otherwise
+       count the block as repeated)
+   * - Clear sweep requested during a second pass
+     - applied after the pass and its fill, so the block just replayed is cleared too
+   * - Clear sweep requested while an update is pending
+     - merged with the clear that ends the update
+   * - Write of a counter in the same cycle as one of its events
+     - the counter is cleared and the event is lost
+   * - A request for this node while its previous access is still outstanding
+     - dropped, each byte counted in ``RING_ERROR_COUNT``
+   * - ``TAP_DATA`` write during a commit or store
+     - allowed, so the words written can mix old and new values of that tap
    * - Writes to ``MU``, ``PHI``, ``DELAY`` and the thresholds during a capture
      - take effect from the next capture; ``MU`` from the next update
 
 10. Resets
 ==========
 
-Each reset is asserted asynchronously and released through a synchronizer on its own clock.
+Each reset is asserted asynchronously and released through a synchronizer on its own clock. While
+``rst_dac_n`` is low the divider gates pass every clk_dac edge, so that the synchronous resets of the
+clk_half and clk_qtr logic act. After ``rst_dac_n`` rises, the divider starts on the third clk_dac
+edge, and the clk_dac, clk_half and clk_qtr resets are released together on the fifteenth, which is a
+clk_qtr edge after two divided clk_qtr edges with every gate open. The effect of each reset alone is
+listed below.
 
 .. list-table::
    :header-rows: 1

@@ -66,16 +66,37 @@ and Register Map, which this specification does not repeat. The units are listed
      - all
      - test clock mux, root and divider clock gates, reset synchronizers
 
-``TAPS`` is set in the package ``timc_pkg`` within 4 to 7. It is 6 at present and is fixed at the
-first synthesis to bring the lane nearest 26,000 cells, so the whole design is about 119,000 cells
-(four lanes and 15,000 cells of the top's own).
+``TAPS`` is set in the package ``timc_pkg`` within 4 to 7, to bring the lane nearest the planned
+26,000 cells. The first synthesis of the lane gave the counts below, so ``TAPS`` is 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - Lane cells
+     - Lane cell area (um2)
+   * - 4
+     - 7,978
+     - 1,244
+   * - 5
+     - 9,043
+     - 1,423
+   * - 6
+     - 10,447
+     - 1,659
+   * - 7
+     - 11,893
+     - 1,837
+
+The lane is therefore less than half the planned size, and the plan's estimate of 26,000 cells at six
+taps does not hold for this pipeline. No logic is added to reach a size.
 
 2. Correction arithmetic
 ========================
 
 Samples are numbered across words, so sample ``n`` is sample ``n mod 8`` of word ``n / 8`` and is
 converted by phase ``p = n mod 8``. With ``T`` taps, tap ``t`` has the offset
-``d(t) = t - floor(T/2)`` (-3 to +2 for six taps). The corrected sample is
+``d(t) = t - floor(T/2)`` (-3 to +3 for seven taps). The corrected sample is
 
     ``y[n] = sat14( x[n] + floor( (sum_t c[p][t] x[n + d(t)] + 2^14) / 2^15 ) )``
 
@@ -104,8 +125,8 @@ words whose ``in_valid`` was low enter every window as zero, and their own outpu
      - 18
      - before saturation to 14 bits
 
-With six taps a lane's two phases need a window of seven consecutive samples, from ``2l-3`` to
-``2l+3``. Lane 0 reaches three samples into the previous word and lane 3 two samples into the next
+With seven taps a lane's two phases need a window of eight consecutive samples, from ``2l-3`` to
+``2l+4``. Lane 0 reaches three samples into the previous word and lane 3 three samples into the next
 one, so a word is corrected once the following word has arrived. ``model/timc_model.py`` is the
 bit-exact reference of this arithmetic, and ``tests/cases`` holds vectors generated from it.
 
@@ -206,8 +227,8 @@ An accepted block is replayed once any running update has ended. Observed sample
 1007 gives the residual ``e = obs(i) - 4 ref(n)`` with ``n = 4i + PHI + 4k`` and the best lag ``k``,
 and the signs of ``ref(n + d(t))`` for every tap. The residual goes to local phase ``n mod 2`` of
 lane ``(n mod 8) / 2``, where each accumulator ``A[p][t]`` adds ``e`` for a positive regressor and
-``-e`` for a negative one. With six taps, for every lag from -4 to 4 and every tap, ``n + d(t)``
-lies between 45 and 4049, inside the reference block, so no residual uses a sample that was not
+``-e`` for a negative one. With seven taps, for every lag from -4 to 4 and every tap, ``n + d(t)``
+lies between 45 and 4050, inside the reference block, so no residual uses a sample that was not
 captured. Each of the two phases of the block receives 496 residuals.
 
 The residual is at most 32767 + 4 x 8192 = 65535 in magnitude and fits 17 bits. A phase holds 496 of
@@ -275,9 +296,9 @@ the sign of ``x[n + d(t)]``. For a slowly varying input every ``R`` approaches t
 
     ``G = 4 x 496 x TAPS x E|x| / 2^(15 + MU)``
 
-which is ``2976 / 2^MU`` at six taps and a full-scale square wave (``E|x|`` = 8192). The loop is
+which is ``3472 / 2^MU`` at seven taps and a full-scale square wave (``E|x|`` = 8192). The loop is
 stable for ``G`` below 2 and converges without overshoot for ``G`` below 1. ``MU`` = 12, the reset
-value, gives ``G`` of at most 0.73 for any input, ``MU`` = 11 gives 1.45, and ``MU`` = 10 gives 2.9,
+value, gives ``G`` of at most 0.85 for any input, ``MU`` = 11 gives 1.70, and ``MU`` = 10 gives 3.4,
 which can diverge on a strong low-frequency input.
 
 The reference model's closed-loop run (``python3 model/closed_loop.py``, seed 7) bears this out. Its
