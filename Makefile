@@ -1,0 +1,103 @@
+# =============================================================================
+# Makefile  Synthesis and layout of the lane and the top
+# =============================================================================
+
+BUILD    := build
+THREADS  := 4
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR  := $(PLATFORM)/lib/NLDM
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+VTS         := RVT LVT SLVT
+vt_libs      = $(foreach vt,$(VTS),\
+                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS   := $(call vt_libs,SS)
+FAST_LIBS   := $(call vt_libs,FF)
+TYPICAL_LIBS:= $(call vt_libs,TT)
+SYNTH_LIBS  := $(SLOW_LIBS)
+
+# DFFHQx4 has no scan twin, and the other flops with a true output have none
+# either, so synthesis maps every register to a DFFHQN.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# -----------------------------------------------------------------------------
+# Lane
+# -----------------------------------------------------------------------------
+lane_TOP        := timc_lane
+lane_RTL        := rtl/timc_pkg.sv rtl/common/timc_clock_gate.sv $(sort $(wildcard rtl/lane/*.sv))
+lane_SDC        := constraints/lane_func.sdc
+lane_BOXES      :=
+lane_MACRO_LIBS :=
+
+lane_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized
+lane_1_synth             := $(BUILD)/lane/synth.v $(lane_SDC) flow/lane/config.mk
+lane_2_1_floorplan       := flow/lane/floorplan.tcl flow/common/scan_swap.tcl flow/common/pins.tcl
+lane_2_4_floorplan_pdn   := flow/lane/pdn.tcl
+lane_3_3_place_gp        := flow/lane/stitch.tcl flow/common/scan_stitch.tcl
+lane_3_4_place_resized   := flow/common/repair_placed.tcl
+lane_FLOW_FILES          := $(foreach stage,$(lane_STAGES),$(lane_$(stage)))
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+.DELETE_ON_ERROR:
+
+.PHONY: all synth-lane place-lane abstract-lane pictures ci-flow early clean
+
+all: place-lane abstract-lane pictures
+
+synth-lane:    $(BUILD)/lane/synth.v
+place-lane:    $(BUILD)/lane/placed.def
+abstract-lane: $(BUILD)/lane/lane.lef $(BUILD)/lane/lane_slow.lib \
+               $(BUILD)/lane/lane_fast.lib $(BUILD)/lane/lane_typical.lib
+pictures:      runs/lane_placed.png
+
+early: $(BUILD)/lane/placed.def
+
+$(BUILD)/lane/synth.v: $(lane_RTL) $(lane_SDC) tools/synth.tcl
+	$(call synthesize,lane)
+
+$(BUILD)/lane/placed.def: $(lane_FLOW_FILES) flow/common/placed.tcl
+	$(call place,lane,3_place)
+	$(call placed_report,lane,3_place,$@)
+
+# Views are written from an SDC without set_driving_cell.
+$(BUILD)/%/abstract.sdc: $(BUILD)/%/placed.def
+	grep -v '^set_driving_cell' $($*_SDC) > $@
+
+$(BUILD)/lane/lane_slow.lib $(BUILD)/lane/lane.lef: $(BUILD)/lane/placed.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
+	$(call abstract,lane,3_place,slow,$(SLOW_LIBS),$(abspath $(BUILD)/lane/lane.lef))
+
+$(BUILD)/lane/lane_fast.lib: $(BUILD)/lane/placed.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
+	$(call abstract,lane,3_place,fast,$(FAST_LIBS),)
+
+$(BUILD)/lane/lane_typical.lib: $(BUILD)/lane/placed.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
+	$(call abstract,lane,3_place,typical,$(TYPICAL_LIBS),)
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+runs/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_LEFS) $($*_MACRO_LEFS)" \
+	DEF_IN=$(abspath $<) PICTURE=$(abspath $@) \
+	openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+# Lane from RTL through global placement, with the checks of placed.tcl.
+ci-flow: $(BUILD)/lane/synth.v $(lane_FLOW_FILES) flow/common/placed.tcl
+	$(call place,lane,3_3_place_gp)
+	$(call placed_report,lane,3_3_place_gp,$(BUILD)/lane/global_placed.def)
+
+clean:
+	rm -rf $(BUILD)/lane $(BUILD)/timc
+
+include tools/flow.mk

@@ -1,0 +1,23 @@
+# =============================================================================
+# abstract.tcl  Abstract LEF and one corner's timing view
+# =============================================================================
+# Settings come from the environment: DESIGN_DB, DESIGN_SDC, LIBS, CORNER,
+# LIB_OUT and LEF_OUT. One corner is loaded per session, because a session
+# with several gives every view the slow corner's clock-to-output.
+
+foreach lib $env(LIBS) {
+    read_liberty $lib
+}
+read_db $env(DESIGN_DB)
+
+# The SDC has no set_driving_cell, which would add the driver's delay to
+# every arc of the model.
+read_sdc $env(DESIGN_SDC)
+source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name [current_design]_$env(CORNER) $env(LIB_OUT)
+
+if {$env(LEF_OUT) ne ""} {
+    write_abstract_lef -bloat_occupied_layers $env(LEF_OUT)
+}

@@ -1,0 +1,122 @@
+# =============================================================================
+# placed.tcl  Timing, checks and DEF of a placed level
+# =============================================================================
+# Settings come from the environment: LEVEL, DESIGN_DB, DESIGN_SDC, LIBS,
+# REPORT and DEF_OUT. The run fails on an unconstrained endpoint, a
+# constraint that matched nothing, an illegal placement or an open supply.
+
+foreach lib $env(LIBS) {
+    read_liberty $lib
+}
+read_db $env(DESIGN_DB)
+read_sdc $env(DESIGN_SDC)
+source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+set report $env(REPORT)
+set out [open $report w]
+set failures {}
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+puts $out "level        $env(LEVEL)"
+puts $out [format "die          %.3f x %.3f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+puts $out [format "core         %.3f x %.3f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+puts $out [format "cells        %d" $cells]
+puts $out [format "cell area    %.1f um2" $cell_area]
+puts $out [format "macro area   %.1f um2" $macro_area]
+puts $out [format "utilization  %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# -----------------------------------------------------------------------------
+# Timing per clock
+# -----------------------------------------------------------------------------
+puts $out "\nclock        WNS (ps)    TNS (ps)    endpoints failing"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst 0.0
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay max -to $clock -group_path_count 100000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+        set worst [expr {min($worst, $slack)}]
+    }
+    puts $out [format "%-12s %8.1f %11.1f %8d" $name $worst $total $failing]
+}
+
+puts $out "\nworst paths"
+close $out
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay max -group_path_count 1 -fields {fanout} >> $report
+set out [open $report a]
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+close $out
+check_setup -verbose -unconstrained_endpoints -no_clock > $report.setup
+set text [read [set channel [open $report.setup]]]
+close $channel
+set out [open $report a]
+puts $out "\nconstraint checks"
+puts $out [string trim $text]
+if {[string trim $text] ne ""} {
+    lappend failures "unconstrained endpoints or unclocked registers"
+}
+
+if {[catch {check_placement -verbose} message]} {
+    puts $out "placement  $message"
+    lappend failures "illegal placement"
+} else {
+    puts $out "placement  legal"
+}
+
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supply
+        }
+    }
+}
+puts $out "open supply pins  $open_supply"
+if {$open_supply} {
+    lappend failures "$open_supply supply pins on no net"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        puts $out "grid $net: $message"
+        lappend failures "grid $net not connected"
+    }
+}
+
+puts $out "\nresult       [expr {[llength $failures] ? "FAIL: [join $failures {, }]" : "PASS"}]"
+close $out
+
+write_def $env(DEF_OUT)
+exit [expr {[llength $failures] ? 1 : 0}]

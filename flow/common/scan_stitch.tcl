@@ -1,0 +1,120 @@
+# =============================================================================
+# scan_stitch.tcl  Stitch scan chains by placed location
+# =============================================================================
+
+# Cells that only a dead scan output net kept alive go with it.
+proc scan_remove_dead_net {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        scan_remove_dead_net $input
+    }
+}
+
+proc scan_port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 811 "scan stitch: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc scan_output_net {block inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Serpentine order over bands of rows, then cut into equal chains. A chain
+# never ends on a synchronizer's first stage, whose output would then reach
+# a port without a second flop behind it.
+proc scan_stitch {scan_ins scan_outs {band_rows 8} {keep_off_end "*first_stage*"}} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set band [expr {$band_rows * $row_height}]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend flops [list $row $key $inst]
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set flops [lsort -integer -index 0 $flops]
+
+    set chains [llength $scan_ins]
+    set total  [llength $flops]
+    if {$total < $chains} {
+        utl::error FLW 812 "scan stitch: $total scan flops for $chains chains"
+    }
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $total / $chains}]
+        set last  [expr {($chain + 1) * $total / $chains - 1}]
+        set order [lmap entry [lrange $flops $first $last] {lindex $entry 2}]
+
+        set end [expr {[llength $order] - 1}]
+        for {set index $end} {$index > 0} {incr index -1} {
+            if {![string match $keep_off_end [[lindex $order $index] getName]]} {
+                break
+            }
+        }
+        if {$index != $end} {
+            set tail [lindex $order $index]
+            set order [lreplace $order $index $index]
+            lappend order $tail
+        }
+
+        set previous [scan_port_net $block [lindex $scan_ins $chain]]
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne "NULL"} {
+                $si disconnect
+            }
+            $si connect $previous
+            set previous [scan_output_net $block $inst]
+        }
+
+        set out_port [$block findBTerm [lindex $scan_outs $chain]]
+        set old_net [$out_port getNet]
+        if {$old_net ne "NULL"} {
+            $out_port disconnect
+            scan_remove_dead_net $old_net
+        }
+        $out_port connect $previous
+
+        utl::info FLW 813 "scan chain $chain: [llength $order] flops,\
+            [lindex $scan_ins $chain] to [lindex $scan_outs $chain]"
+    }
+}

@@ -1,0 +1,45 @@
+# =============================================================================
+# config.mk  Flow settings of the lane partition
+# =============================================================================
+
+LANE_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(LANE_DIR)/../..)
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+export DESIGN_NAME      = timc_lane
+export DESIGN_NICKNAME  = lane
+export PLATFORM         = asap7
+export SDC_FILE         = $(PROJECT_DIR)/constraints/lane_func.sdc
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+export ASAP7_USE_VT     = RVT LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+export CORE_UTILIZATION   = 58
+export CORE_ASPECT_RATIO  = 0.5
+export CORE_MARGIN        = 1
+export POST_FLOORPLAN_TCL = $(LANE_DIR)/floorplan.tcl
+export PDN_TCL            = $(LANE_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M5
+export MIN_CLK_ROUTING_LAYER  = M4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.66
+export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/stitch.tcl
+export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_placed.tcl
+
+export SKIP_REPORT_METRICS   = 1

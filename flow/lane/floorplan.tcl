@@ -1,0 +1,77 @@
+# =============================================================================
+# floorplan.tcl  Lane die, scan flops and pins
+# =============================================================================
+
+set here [file dirname [file normalize [info script]]]
+source $here/../common/scan_swap.tcl
+source $here/../common/pins.tcl
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+scan_swap scan_en
+
+# -----------------------------------------------------------------------------
+# Die
+# -----------------------------------------------------------------------------
+# The die is sized again once the scan flops are in, so that the lane holds
+# CORE_UTILIZATION of the cells that are placed, at the height to width ratio
+# CORE_ASPECT_RATIO, on whole rows and sites.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set site       [[lindex [$block getRows] 0] getSite]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
+set height    [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}]
+set rows      [expr {2 * round($height / $row_height / 2.0)}]
+set sites     [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+
+set margin_x  [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y  [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set core_x    [expr {$sites * $site_width}]
+set core_y    [expr {$rows * $row_height}]
+
+initialize_floorplan \
+    -die_area  [list 0 0 [expr {$core_x + 2 * $margin_x}] [expr {$core_y + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_x}] [expr {$margin_y + $core_y}]] \
+    -site      [$site getName]
+source $::env(MAKE_TRACKS)
+
+utl::info FLW 831 [format "lane: cells %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $core_x $core_y [expr {100.0 * $cell_area / ($core_x * $core_y)}]]
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# Windows enter on the west edge in sample order, sample 0 to the north, as
+# the top's distributor lays them out. Everything else faces the top's east
+# strip, with the three clocks at the centre of the east edge.
+set top    [expr {$core_y + $margin_y - 1.0}]
+set bottom [expr {$margin_y + 1.0}]
+set centre [expr {($core_y + 2 * $margin_y) / 2.0}]
+set layer  M4
+
+place_side_pins [concat win_valid [bus_bits win_data]] west $top $bottom $layer
+
+set north {}
+foreach bus {out_valid out_data coef_swap coef_write coef_index coef_data} {
+    lappend north {*}[bus_bits $bus]
+}
+set south {}
+foreach bus {acc_tap acc_data rep_valid rep_clear rep_phase rep_residual rep_sign
+             rst_dac_n rst_half_n rst_qtr_n scan_mode scan_en scan_in scan_out} {
+    lappend south {*}[bus_bits $bus]
+}
+
+place_side_pins $north                    east $top                     [expr {$centre + 1.0}] $layer
+place_side_pins {clk_dac clk_half clk_qtr} east [expr {$centre + 0.5}] [expr {$centre - 0.5}] $layer
+place_side_pins $south                    east [expr {$centre - 1.0}] $bottom                 $layer
