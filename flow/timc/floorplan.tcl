@@ -152,8 +152,22 @@ put_macro [lindex $observed 1] \
 # Keep-outs
 # -----------------------------------------------------------------------------
 # Rows stop 2 um short of every macro, which leaves room for the hold buffers
-# that the SRAM inputs need, and keeps the channels' rows wide enough for taps.
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 14.0
+# that the SRAM inputs need, and rows too short for taps are dropped.
+# Placement blockages over the same halos keep global placement out of them
+# too, which otherwise spreads cells over the cut rows.
+set halo 2.0
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14.0
+
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+        [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+}
 
 # -----------------------------------------------------------------------------
 # Clock root
