@@ -65,16 +65,74 @@ define place
 	$(call orfs,$(1)) $(call orfs_results,$(1))/$(2).odb
 endef
 
-# $(call placed_report,LEVEL,STAGE,DEF): timing, checks and DEF of a stage
+# $(call placed_report,LEVEL,STAGE,DEF,LEGAL): timing, checks and DEF of a stage
 define placed_report
 	@cd $(BUILD)/$(1) && \
 	LEVEL=$(1) DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DESIGN_SDC=$(abspath $($(1)_SDC)) \
 	LIBS="$(SLOW_LIBS) $($(1)_MACRO_LIBS)" \
-	REPORT=$(abspath $(BUILD)/$(1)/$(2).rpt) DEF_OUT=$(abspath $(3)) \
+	REPORT=$(abspath $(BUILD)/$(1)/$(2).rpt) DEF_OUT=$(abspath $(3)) LEGAL=$(4) \
 	$(LAYPNR) -threads $(THREADS) -exit $(abspath flow/common/placed.tcl) \
 	  > $(abspath $(BUILD)/$(1)/$(2).report.log) 2>&1 \
 	  || { sed -n '/^constraint checks/,$$p' $(abspath $(BUILD)/$(1)/$(2).rpt) | head -20; exit 1; }
 	@! grep -E 'WARNING STA-[0-9]+\].* not found' $(BUILD)/$(1)/$(2).report.log \
 	  || { echo "$($(1)_SDC): a constraint matches nothing"; exit 1; }
 	@sed -n '1,/^worst paths/p' $(BUILD)/$(1)/$(2).rpt
+endef
+
+# $(call abstract,LEVEL,STAGE,CORNER,LIBS,LEF): one corner's view per session
+define abstract
+	@cd $(BUILD)/$(1) && \
+	DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DESIGN_SDC=$(abspath $(BUILD)/$(1)/abstract.sdc) \
+	LIBS="$(4)" CORNER=$(3) LIB_OUT=$(abspath $(BUILD)/$(1)/$(1)_$(3).lib) LEF_OUT=$(5) \
+	$(LAYPNR) -threads $(THREADS) -exit $(abspath flow/common/abstract.tcl) \
+	  > $(abspath $(BUILD)/$(1)/abstract_$(3).log) 2>&1 \
+	  || { tail -20 $(abspath $(BUILD)/$(1)/abstract_$(3).log); exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+# eqcheck refuses paths through a link and inputs in its working folder, so
+# it runs in the real build folder with its inputs in in/. The scan outputs
+# are taken off both designs and scan_en is held at 0. With three clocks the
+# pulse rule is off, so glitches on clocks and resets are not checked here.
+# Registers pair one to one only by name, which the arrays' names defeat,
+# so the proof runs in mode replace.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(call equivalence,LEVEL,STAGE,CLOCKS)
+define equivalence
+	@rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
+	@cd $(BUILD)/$(1)/eqcheck && \
+	DESIGN_DB=$(call orfs_results,$(1))/$(2).odb REMOVE_PORTS="scan_out*" \
+	NETLIST_OUT=$$(pwd -P)/in/netlist.v \
+	$(LAYPNR) -exit $(abspath tools/eq_netlist.tcl) > netlist.log 2>&1 \
+	  || { tail -20 netlist.log; exit 1; }
+	@$(GATESYN) ref --top $($(1)_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	  $(foreach box,$($(1)_BOXES),--blackbox $(box)) --remove-port scan_out \
+	  -o $(BUILD)/$(1)/eqcheck/in/reference.v --findings $(BUILD)/$(1)/eqcheck/in/reference.found \
+	  $($(1)_RTL) > $(BUILD)/$(1)/eqcheck/reference.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/eqcheck/reference.log; exit 1; }
+	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	   echo "verilog_design1_top: $($(1)_TOP)"; \
+	   echo "verilog_design2_top: $($(1)_TOP)"; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS) $($(1)_MACRO_LIBS)))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(3)))]"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "control_rule: off"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 1200"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > $(BUILD)/$(1)/eqcheck/job.yaml
+	@cd $$(cd $(BUILD)/$(1)/eqcheck && pwd -P) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' run.log; exit $$status
 endef
