@@ -49,7 +49,7 @@ lane_FLOW_FILES          := $(foreach stage,$(lane_STAGES),$(lane_$(stage)))
 # -----------------------------------------------------------------------------
 .DELETE_ON_ERROR:
 
-.PHONY: all synth-lane place-lane abstract-lane pictures ci-flow early clean
+.PHONY: all synth-lane place-lane abstract-lane pictures ci-flow ci-equivalence early clean
 
 all: place-lane abstract-lane pictures
 
@@ -66,7 +66,7 @@ $(BUILD)/lane/synth.v: $(lane_RTL) $(lane_SDC) tools/synth.tcl
 
 $(BUILD)/lane/placed.def: $(lane_FLOW_FILES) flow/common/placed.tcl
 	$(call place,lane,3_place)
-	$(call placed_report,lane,3_place,$@)
+	$(call placed_report,lane,3_place,$@,1)
 
 # Views are written from an SDC without set_driving_cell.
 $(BUILD)/%/abstract.sdc: $(BUILD)/%/placed.def
@@ -95,7 +95,11 @@ runs/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 # Lane from RTL through global placement, with the checks of placed.tcl.
 ci-flow: $(BUILD)/lane/synth.v $(lane_FLOW_FILES) flow/common/placed.tcl
 	$(call place,lane,3_3_place_gp)
-	$(call placed_report,lane,3_3_place_gp,$(BUILD)/lane/global_placed.def)
+	$(call placed_report,lane,3_3_place_gp,$(BUILD)/lane/global_placed.def,0)
+
+# The CI netlist against the RTL.
+ci-equivalence: ci-flow
+	$(call equivalence,lane,3_3_place_gp,clk_dac clk_half clk_qtr)
 
 clean:
 	rm -rf $(BUILD)/lane $(BUILD)/timc

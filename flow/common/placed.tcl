@@ -2,8 +2,10 @@
 # placed.tcl  Timing, checks and DEF of a placed level
 # =============================================================================
 # Settings come from the environment: LEVEL, DESIGN_DB, DESIGN_SDC, LIBS,
-# REPORT and DEF_OUT. The run fails on an unconstrained endpoint, a
-# constraint that matched nothing, an illegal placement or an open supply.
+# REPORT, DEF_OUT and LEGAL (1 once detailed placed). The run fails on an
+# unconstrained endpoint, an unclocked register, an illegal placement or
+# macro, or an open supply; a constraint that matches nothing only warns
+# here, and the make recipe fails on that warning.
 
 foreach lib $env(LIBS) {
     read_liberty $lib
@@ -51,10 +53,10 @@ puts $out [format "utilization  %.1f %%" [expr {100.0 * ($cell_area + $macro_are
 # -----------------------------------------------------------------------------
 # Timing per clock
 # -----------------------------------------------------------------------------
-puts $out "\nclock        WNS (ps)    TNS (ps)    endpoints failing"
+puts $out "\nclock        slack (ps)  WNS (ps)    TNS (ps)  failing"
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set worst 0.0
+    set worst inf
     set total 0.0
     set failing 0
     foreach path [find_timing_paths -path_delay max -to $clock -group_path_count 100000 \
@@ -66,7 +68,7 @@ foreach clock [all_clocks] {
         }
         set worst [expr {min($worst, $slack)}]
     }
-    puts $out [format "%-12s %8.1f %11.1f %8d" $name $worst $total $failing]
+    puts $out [format "%-12s %10.1f %9.1f %11.1f %8d" $name $worst [expr {min(0.0, $worst)}] $total $failing]
 }
 
 puts $out "\nworst paths"
@@ -89,11 +91,44 @@ if {[string trim $text] ne ""} {
     lappend failures "unconstrained endpoints or unclocked registers"
 }
 
-if {[catch {check_placement -verbose} message]} {
-    puts $out "placement  $message"
-    lappend failures "illegal placement"
-} else {
-    puts $out "placement  legal"
+# Cells are legal only after detailed placement; before it only the macros
+# are held to their places.
+set legal [expr {[info exists env(LEGAL)] && $env(LEGAL)}]
+if {$legal} {
+    if {[catch {check_placement -verbose} message]} {
+        puts $out "placement  $message"
+        lappend failures "illegal placement"
+    } else {
+        puts $out "placement  legal"
+    }
+}
+
+set grid   [[ord::get_db_tech] getManufacturingGrid]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set bad_macros 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    lassign [$macro getOrigin] x y
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
+                      && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    set placed [expr {[$macro getPlacementStatus] in {PLACED FIRM LOCKED FIXED}}]
+    set on_grid [expr {$x % $grid == 0 && $y % $grid == 0}]
+    set overlap 0
+    foreach other $macros {
+        if {$other ne $macro && [$box overlaps [$other getBBox]]
+            && [$box xMax] != [[$other getBBox] xMin] && [$box xMin] != [[$other getBBox] xMax]
+            && [$box yMax] != [[$other getBBox] yMin] && [$box yMin] != [[$other getBBox] yMax]} {
+            set overlap 1
+        }
+    }
+    if {!($inside && $placed && $on_grid && !$overlap)} {
+        puts $out "illegal macro  [$macro getName] inside $inside placed $placed grid $on_grid overlap $overlap"
+        incr bad_macros
+    }
+}
+puts $out "macros  [llength $macros], illegal $bad_macros"
+if {$bad_macros} {
+    lappend failures "$bad_macros illegal macros"
 }
 
 set open_supply 0
@@ -108,8 +143,9 @@ puts $out "open supply pins  $open_supply"
 if {$open_supply} {
     lappend failures "$open_supply supply pins on no net"
 }
+set grid_check [expr {$legal ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$grid_check} message]} {
         puts $out "grid $net: $message"
         lappend failures "grid $net not connected"
     }
