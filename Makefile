@@ -38,9 +38,9 @@ lane_MACRO_LIBS :=
 
 lane_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized
 lane_1_synth             := $(BUILD)/lane/synth.v $(lane_SDC) flow/lane/config.mk
-lane_2_1_floorplan       := flow/lane/floorplan.tcl flow/common/scan_swap.tcl flow/common/pins.tcl
+lane_2_1_floorplan       := flow/common/scan_swap.tcl flow/lane/floorplan.tcl flow/common/pins.tcl
 lane_2_4_floorplan_pdn   := flow/lane/pdn.tcl
-lane_3_3_place_gp        := flow/lane/stitch.tcl flow/common/scan_stitch.tcl
+lane_3_3_place_gp        := flow/common/scan_stitch.tcl
 lane_3_4_place_resized   := flow/common/repair_placed.tcl
 lane_FLOW_FILES          := $(foreach stage,$(lane_STAGES),$(lane_$(stage)))
 

@@ -1,6 +1,8 @@
 # =============================================================================
 # scan_stitch.tcl  Stitch scan chains by placed location
 # =============================================================================
+# Run after global placement with SCAN_IN_PORTS and SCAN_OUT_PORTS set, one
+# chain for each pair of ports.
 
 # Cells that only a dead scan output net kept alive go with it.
 proc scan_remove_dead_net {net} {
@@ -118,3 +120,5 @@ proc scan_stitch {scan_ins scan_outs {band_rows 8} {keep_off_end "*first_stage*"
             [lindex $scan_ins $chain] to [lindex $scan_outs $chain]"
     }
 }
+
+scan_stitch $::env(SCAN_IN_PORTS) $::env(SCAN_OUT_PORTS)

@@ -1,9 +1,10 @@
 # =============================================================================
 # scan_swap.tcl  Replace plain flip-flops by scan flip-flops
 # =============================================================================
-# Each DFFHQN becomes the SDFH of the same drive and threshold, with SE on
-# scan_en and SI left for the stitching after global placement. Both cells
-# store the complement of D, so the function does not change. Flops with an
+# Run before the floorplan with SCAN_ENABLE_PORT set. Each DFFHQN becomes
+# the SDFH of the same drive and threshold, with SE on the scan enable and SI
+# left for the stitching after global placement. Both cells store the
+# complement of D, so the function does not change. Flops with an
 # asynchronous reset have no scan twin in the kit and stay as they are.
 
 proc scan_swap {enable_port} {
@@ -47,3 +48,5 @@ proc scan_swap {enable_port} {
     utl::info FLW 803 "scan swap: $swapped flip-flops replaced by scan flip-flops"
     return $swapped
 }
+
+scan_swap $::env(SCAN_ENABLE_PORT)

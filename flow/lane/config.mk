@@ -28,6 +28,8 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES)
 export CORE_UTILIZATION   = 58
 export CORE_ASPECT_RATIO  = 0.5
 export CORE_MARGIN        = 1
+export SCAN_ENABLE_PORT   = scan_en
+export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_FLOORPLAN_TCL = $(LANE_DIR)/floorplan.tcl
 export PDN_TCL            = $(LANE_DIR)/pdn.tcl
 
@@ -39,7 +41,9 @@ export MIN_CLK_ROUTING_LAYER  = M4
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.66
-export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/stitch.tcl
+export SCAN_IN_PORTS         = scan_in[0] scan_in[1]
+export SCAN_OUT_PORTS        = scan_out[0] scan_out[1]
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_placed.tcl
 
 export SKIP_REPORT_METRICS   = 1

@@ -1,15 +1,8 @@
 # =============================================================================
-# floorplan.tcl  Lane die, scan flops and pins
+# floorplan.tcl  Lane die and pins
 # =============================================================================
 
-set here [file dirname [file normalize [info script]]]
-source $here/../common/scan_swap.tcl
-source $here/../common/pins.tcl
-
-# -----------------------------------------------------------------------------
-# Scan flops
-# -----------------------------------------------------------------------------
-scan_swap scan_en
+source [file dirname [file normalize [info script]]]/../common/pins.tcl
 
 # -----------------------------------------------------------------------------
 # Die
