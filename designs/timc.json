@@ -78,7 +78,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "timc_lane"
   ],
   "platform": "asap7",
   "flow": {
