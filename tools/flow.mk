@@ -38,7 +38,7 @@ define orfs
 	  WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) FLOW_VARIANT=base \
 	  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth.v) \
-	  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" $($(1)_ORFS_OVERRIDES) \
 	  -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
 endef
 
@@ -69,7 +69,7 @@ endef
 define placed_report
 	@cd $(BUILD)/$(1) && \
 	LEVEL=$(1) DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DESIGN_SDC=$(abspath $($(1)_SDC)) \
-	LIBS="$(SLOW_LIBS) $($(1)_MACRO_LIBS)" \
+	LIBS="$(abspath $(SLOW_LIBS) $($(1)_MACRO_LIBS))" \
 	REPORT=$(abspath $(BUILD)/$(1)/$(2).rpt) DEF_OUT=$(abspath $(3)) LEGAL=$(4) \
 	$(LAYPNR) -threads $(THREADS) -exit $(abspath flow/common/placed.tcl) \
 	  > $(abspath $(BUILD)/$(1)/$(2).report.log) 2>&1 \
