@@ -45,21 +45,47 @@ lane_3_4_place_resized   := flow/common/repair_placed.tcl
 lane_FLOW_FILES          := $(foreach stage,$(lane_STAGES),$(lane_$(stage)))
 
 # -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+# The lanes are hardened blocks here, read as the placed lane's abstract and
+# timing views, and the SRAMs are the kit's macros.
+SRAMS           := fakeram_256x128 fakeregfile_128x64 fakeram_256x64
+
+timc_TOP        := timc
+timc_RTL        := rtl/timc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+timc_SDC        := constraints/timc_func.sdc
+timc_BOXES      :=
+timc_MACRO_LIBS := $(BUILD)/lane/lane_slow.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+timc_MACRO_LEFS := $(BUILD)/lane/lane.lef $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
+
+timc_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized
+timc_1_synth             := $(BUILD)/timc/synth.v $(timc_SDC) flow/timc/config.mk \
+                            $(BUILD)/lane/lane.lef $(BUILD)/lane/lane_slow.lib $(BUILD)/lane/lane_fast.lib
+timc_2_1_floorplan       := flow/common/scan_swap.tcl flow/timc/floorplan.tcl flow/common/pins.tcl
+timc_2_4_floorplan_pdn   := flow/timc/pdn.tcl
+timc_3_3_place_gp        := flow/common/scan_stitch.tcl
+timc_3_4_place_resized   := flow/common/repair_placed.tcl
+timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 .DELETE_ON_ERROR:
 
-.PHONY: all synth-lane place-lane abstract-lane pictures ci-flow ci-equivalence early clean
+.PHONY: all synth-lane place-lane abstract-lane synth-timc place-timc pictures \
+        ci-flow ci-equivalence early clean
 
-all: place-lane abstract-lane pictures
+all: place-lane abstract-lane place-timc pictures
 
 synth-lane:    $(BUILD)/lane/synth.v
 place-lane:    $(BUILD)/lane/placed.def
 abstract-lane: $(BUILD)/lane/lane.lef $(BUILD)/lane/lane_slow.lib \
                $(BUILD)/lane/lane_fast.lib $(BUILD)/lane/lane_typical.lib
-pictures:      runs/lane_placed.png
+synth-timc:    $(BUILD)/timc/synth.v
+place-timc:    $(BUILD)/timc/placed.def
+pictures:      runs/lane_placed.png runs/timc_placed.png
 
-early: $(BUILD)/lane/placed.def
+early: $(BUILD)/lane/placed.def $(BUILD)/timc/placed.def
 
 $(BUILD)/lane/synth.v: $(lane_RTL) $(lane_SDC) tools/synth.tcl
 	$(call synthesize,lane)
@@ -67,6 +93,13 @@ $(BUILD)/lane/synth.v: $(lane_RTL) $(lane_SDC) tools/synth.tcl
 $(BUILD)/lane/placed.def: $(lane_FLOW_FILES) flow/common/placed.tcl
 	$(call place,lane,3_place)
 	$(call placed_report,lane,3_place,$@,1)
+
+$(BUILD)/timc/synth.v: $(timc_RTL) $(timc_SDC) $(BUILD)/lane/lane_slow.lib tools/synth.tcl
+	$(call synthesize,timc)
+
+$(BUILD)/timc/placed.def: $(timc_FLOW_FILES) flow/common/placed.tcl
+	$(call place,timc,3_place)
+	$(call placed_report,timc,3_place,$@,1)
 
 # Views are written from an SDC without set_driving_cell.
 $(BUILD)/%/abstract.sdc: $(BUILD)/%/placed.def

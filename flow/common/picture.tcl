@@ -18,4 +18,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -width 1200 $env(PICTURE)
+save_image -width 800 $env(PICTURE)

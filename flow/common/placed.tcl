@@ -115,9 +115,9 @@ foreach macro $macros {
     set on_grid [expr {$x % $grid == 0 && $y % $grid == 0}]
     set overlap 0
     foreach other $macros {
-        if {$other ne $macro && [$box overlaps [$other getBBox]]
-            && [$box xMax] != [[$other getBBox] xMin] && [$box xMin] != [[$other getBBox] xMax]
-            && [$box yMax] != [[$other getBBox] yMin] && [$box yMin] != [[$other getBBox] yMax]} {
+        set near [$other getBBox]
+        if {$other ne $macro && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+            && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
             set overlap 1
         }
     }

@@ -1,0 +1,58 @@
+# =============================================================================
+# config.mk  Flow settings of the top
+# =============================================================================
+
+TIMC_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(TIMC_DIR)/../..)
+LANE_BUILD  := $(PROJECT_DIR)/build/lane
+SRAMS       := fakeram_256x128 fakeregfile_128x64 fakeram_256x64
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+export DESIGN_NAME      = timc
+export DESIGN_NICKNAME  = timc
+export PLATFORM         = asap7
+export SDC_FILE         = $(PROJECT_DIR)/constraints/timc_func.sdc
+
+# -----------------------------------------------------------------------------
+# Libraries, macros and corners
+# -----------------------------------------------------------------------------
+# The lanes come from the placed lane's abstract and its views of each
+# corner. The SRAMs have one typical view, which stands at both corners.
+export ASAP7_USE_VT     = RVT LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export ADDITIONAL_LEFS  = $(LANE_BUILD)/lane.lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS  = $(LANE_BUILD)/lane_slow.lib $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(LANE_BUILD)/lane_fast.lib \
+                          $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The floorplan hook sizes the die around the lane column and places the
+# macros and pins. The first outline only gives it rows to read the site from.
+export CORE_UTILIZATION   = 30
+export CORE_MARGIN        = 1
+export SCAN_ENABLE_PORT   = scan_en
+export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TIMC_DIR)/floorplan.tcl
+export PDN_TCL            = $(TIMC_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export MIN_CLK_ROUTING_LAYER  = M4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export SCAN_IN_PORTS         = scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+export SCAN_OUT_PORTS        = scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_placed.tcl
+
+export SKIP_REPORT_METRICS   = 1

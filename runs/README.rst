@@ -1,0 +1,59 @@
+Runs
+====
+
+Each run below was made with ``make`` from the commit named in its record,
+with 4 threads. Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal
+clocks and wires estimated from the placement, unless a record says
+otherwise. Figures of the top rest on the lane's abstract and on the SRAMs'
+typical-only models, so they are estimates. Routing was not run, so the
+overflow column gives global placement's final overflow and the DRC column
+stays empty.
+
+1. Run table
+------------
+
+The runs are listed below in the order in which they were made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - lane-placed-1
+     - lane
+     - detailed placement
+     - 0 (worst slack +70.3, clk_half)
+     - 0
+     - not run
+     - 0.0997
+     - not run
+     - 2,693.9
+     - lane-placed-1.rst
+   * - lane-ci-1
+     - lane
+     - global placement and proof
+     - 0 (worst slack positive on every clock)
+     - 0
+     - not run
+     - 0.0997
+     - not run
+     - 2,631.7
+     - lane-placed-1.rst
+   * - timc-placed-1
+     - timc
+     - detailed placement
+     - -24.4 (clk_ring, scan enable only)
+     - -148.7
+     - not run
+     - 0.0983
+     - not run
+     - 4,599.2 and 24,729.0 of macros
+     - timc-placed-1.rst
