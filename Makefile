@@ -73,7 +73,7 @@ timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
 .DELETE_ON_ERROR:
 
 .PHONY: all synth-lane place-lane abstract-lane synth-timc place-timc pictures \
-        ci-flow ci-equivalence early clean
+        ci ci-flow ci-equivalence early clean
 
 all: place-lane abstract-lane place-timc pictures
 
@@ -134,7 +134,35 @@ ci-flow: $(BUILD)/lane/synth.v $(lane_FLOW_FILES) flow/common/placed.tcl
 ci-equivalence: ci-flow
 	$(call equivalence,lane,3_3_place_gp,clk_dac clk_half clk_qtr)
 
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# One line a step, then the count. A step that can't run fails.
+CI_STEPS := \
+  "design-lane|signoff run signoff/lane.toml --only lock,design,bench" \
+  "design-timc|signoff run signoff/timc.toml --only lock,design,bench" \
+  "flow-lane|$(MAKE) --no-print-directory ci-flow" \
+  "equivalence-lane|$(MAKE) --no-print-directory ci-equivalence" \
+  "floorplan-lane|python3 scripts/check_floorplan.py lane $(BUILD)/lane/global_placed.def flow/lane/config.mk" \
+  "early-lane|signoff run signoff/lane.toml --early $(BUILD)/lane/global_placed.def" \
+  "synth-timc|$(MAKE) --no-print-directory synth-timc" \
+  "early-timc|signoff run signoff/timc.toml --early $(BUILD)/timc/synth.v"
+
+ci:
+	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  name=$${step%%|*}; command=$${step#*|}; \
+	  if $$command > $(BUILD)/ci/$$name.log 2>&1; then \
+	    echo "PASS  $$name"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$name  ($(BUILD)/ci/$$name.log)"; tail -5 $(BUILD)/ci/$$name.log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 clean:
-	rm -rf $(BUILD)/lane $(BUILD)/timc
+	rm -rf $(BUILD)/lane $(BUILD)/timc $(BUILD)/ci
 
 include tools/flow.mk
