@@ -5,9 +5,9 @@ Each run below was made with ``make`` from the commit named in its record,
 with 4 threads. Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal
 clocks and wires estimated from the placement, unless a record says
 otherwise. Figures of the top rest on the lane's abstract and on the SRAMs'
-typical-only models, so they are estimates. Routing was not run, so the
-overflow column gives global placement's final overflow and the DRC column
-stays empty.
+typical-only models, so they are estimates. Routing was not run in
+make, so the overflow column gives global placement's final overflow, with
+a global route trial where one was made, and the DRC column stays empty.
 
 1. Run table
 ------------
@@ -33,7 +33,7 @@ The runs are listed below in the order in which they were made.
      - 0 (worst slack +70.3, clk_half)
      - 0
      - not run
-     - 0.0997
+     - 0.0997 (global route trial: 1)
      - not run
      - 2,693.9
      - lane-placed-1.rst
@@ -53,7 +53,7 @@ The runs are listed below in the order in which they were made.
      - -24.4 (clk_ring, scan enable only)
      - -148.7
      - not run
-     - 0.0983
+     - 0.0983 (global route trial: 0)
      - not run
      - 4,599.2 and 24,729.0 of macros
      - timc-placed-1.rst

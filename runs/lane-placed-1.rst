@@ -31,6 +31,8 @@ The figures of the run are listed below.
      - +91.3, +70.3, +123.3 ps
    * - Global placement overflow
      - 0.0997
+   * - Global route trial on M2 to M5
+     - 1 overflow (M4), 29.4 % of the resources, 108,587 um of wire
    * - Equivalence of the CI netlist with the RTL
      - equivalent (mode replace, scan_en held at 0)
 
@@ -59,5 +61,8 @@ the tie cells, port buffers and repair buffers are added.
 The constant compressor bits belong in the RTL, which should size each row
 of ``stage1`` to the bits that can change. The utilization of the placed lane
 lies 1.1 points above the floorplan check's band of 58 +/- 3 %, while the
-globally placed DEF that CI checks lies within it. Routing, the clock tree and
-hold were not run.
+globally placed DEF that CI checks lies within it. The global route trial
+was a separate session on the placed database, outside make, with the
+platform's 0.25 layer adjustment; its tightest spot reached 98 % of what
+detailed routing can fill. The clock tree, detailed routing and hold were not
+run.

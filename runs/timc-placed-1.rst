@@ -32,6 +32,8 @@ The figures of the run are listed below.
      - +37.7, +36.2, -13.5, +105.5, -24.4 ps
    * - Global placement overflow
      - 0.0983
+   * - Global route trial on M2 to M7
+     - no overflow, 10.2 % of the resources, 362,442 um of wire
 
 Every failing endpoint is reached from ``scan_en``, which the functional SDC
 times against clk_dac with a 500 ps input delay. Three are the lanes'
@@ -65,5 +67,7 @@ pins off their edges (``clk_obs`` and ``clk_ring`` on the east edge,
 
 The power grid script should leave ``pdngen`` to the flow, and the pins
 should be placed as fixed. The scan enable needs either a multicycle path to
-the slower clocks or a pipeline stage per domain. The clock tree, routing
-and hold were not run.
+the slower clocks or a pipeline stage per domain. The global route trial was
+a separate session on the placed database, outside make, with a 0.25 layer
+adjustment; its tightest spot, in the east strip, reached 96 %. The clock
+tree, detailed routing and hold were not run.
