@@ -53,7 +53,7 @@ define stage_inputs
 	fi
 endef
 
-# $(call place,LEVEL): the stock flow through detailed placement
+# $(call place,LEVEL,STAGE): the stock flow up to a stage, or through finish
 define place
 	mkdir -p $(call orfs_results,$(1))
 	cmp -s $(BUILD)/$(1)/synth.v $(call orfs_results,$(1))/1_2_yosys.v \
@@ -62,15 +62,15 @@ define place
 	  || cp $($(1)_SDC) $(call orfs_results,$(1))/1_2_yosys.sdc
 	$(foreach stage,$($(1)_STAGES),$(call stage_inputs,$(1),$(stage),$($(1)_$(stage)))
 	)
-	$(call orfs,$(1)) $(call orfs_results,$(1))/$(2).odb
+	$(call orfs,$(1)) $(if $(filter finish,$(2)),finish,$(call orfs_results,$(1))/$(2).odb)
 endef
 
-# $(call placed_report,LEVEL,STAGE,DEF,LEGAL): timing, checks and DEF of a stage
+# $(call placed_report,LEVEL,STAGE,DEF,LEGAL,CLOCKED): timing, checks and DEF of a stage
 define placed_report
 	@cd $(BUILD)/$(1) && \
 	LEVEL=$(1) DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DESIGN_SDC=$(abspath $($(1)_SDC)) \
 	LIBS="$(abspath $(SLOW_LIBS) $($(1)_MACRO_LIBS))" \
-	REPORT=$(abspath $(BUILD)/$(1)/$(2).rpt) DEF_OUT=$(abspath $(3)) LEGAL=$(4) \
+	REPORT=$(abspath $(BUILD)/$(1)/$(2).rpt) DEF_OUT=$(abspath $(3)) LEGAL=$(4) CLOCKED=$(or $(5),0) \
 	$(LAYPNR) -threads $(THREADS) -exit $(abspath flow/common/placed.tcl) \
 	  > $(abspath $(BUILD)/$(1)/$(2).report.log) 2>&1 \
 	  || { sed -n '/^constraint checks/,$$p' $(abspath $(BUILD)/$(1)/$(2).rpt) | head -20; exit 1; }
