@@ -36,12 +36,15 @@ lane_SDC        := constraints/lane_func.sdc
 lane_BOXES      :=
 lane_MACRO_LIBS :=
 
-lane_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized
+lane_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 4_1_cts \
+                            5_2_route
 lane_1_synth             := $(BUILD)/lane/synth.v $(lane_SDC) flow/lane/config.mk
 lane_2_1_floorplan       := flow/common/scan_swap.tcl flow/lane/floorplan.tcl flow/common/pins.tcl
 lane_2_4_floorplan_pdn   := flow/lane/pdn.tcl
 lane_3_3_place_gp        := flow/common/scan_stitch.tcl
 lane_3_4_place_resized   := flow/common/repair_placed.tcl
+lane_4_1_cts             := flow/common/clock_wires.tcl flow/common/repair_clocked.tcl
+lane_5_2_route           := tools/routed_repair.tcl
 lane_FLOW_FILES          := $(foreach stage,$(lane_STAGES),$(lane_$(stage)))
 
 # -----------------------------------------------------------------------------
@@ -72,13 +75,16 @@ timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
 # -----------------------------------------------------------------------------
 .DELETE_ON_ERROR:
 
-.PHONY: all synth-lane place-lane abstract-lane synth-timc place-timc pictures \
+.PHONY: all synth-lane place-lane cts-lane route-lane final-lane abstract-lane synth-timc place-timc pictures \
         ci ci-flow ci-equivalence early clean
 
 all: place-lane abstract-lane place-timc pictures
 
 synth-lane:    $(BUILD)/lane/synth.v
 place-lane:    $(BUILD)/lane/placed.def
+cts-lane:      $(BUILD)/lane/clocked.def
+route-lane:    $(BUILD)/lane/routed.def
+final-lane:    $(BUILD)/lane/final.def
 abstract-lane: $(BUILD)/lane/lane.lef $(BUILD)/lane/lane_slow.lib \
                $(BUILD)/lane/lane_fast.lib $(BUILD)/lane/lane_typical.lib
 synth-timc:    $(BUILD)/timc/synth.v
@@ -94,6 +100,20 @@ $(BUILD)/lane/placed.def: $(lane_FLOW_FILES) flow/common/placed.tcl
 	$(call place,lane,3_place)
 	$(call placed_report,lane,3_place,$@,1)
 
+$(BUILD)/lane/clocked.def: $(BUILD)/lane/placed.def $(lane_FLOW_FILES)
+	$(call place,lane,4_cts)
+	$(call placed_report,lane,4_cts,$@,1,1)
+
+$(BUILD)/lane/routed.def: $(BUILD)/lane/clocked.def $(lane_FLOW_FILES)
+	$(call place,lane,5_route)
+	$(call placed_report,lane,5_route,$@,1,1)
+
+$(BUILD)/lane/final.def: $(BUILD)/lane/routed.def $(lane_FLOW_FILES)
+	$(call place,lane,finish)
+	cp $(call orfs_results,lane)/6_final.gds $(BUILD)/lane/final.gds
+	cp $(call orfs_results,lane)/6_final.v $(BUILD)/lane/final.v
+	cp $(call orfs_results,lane)/6_final.def $@
+
 $(BUILD)/timc/synth.v: $(timc_RTL) $(timc_SDC) $(BUILD)/lane/lane_slow.lib tools/synth.tcl
 	$(call synthesize,timc)
 
@@ -102,17 +122,17 @@ $(BUILD)/timc/placed.def: $(timc_FLOW_FILES) flow/common/placed.tcl
 	$(call placed_report,timc,3_place,$@,1)
 
 # Views are written from an SDC without set_driving_cell.
-$(BUILD)/%/abstract.sdc: $(BUILD)/%/placed.def
-	grep -v '^set_driving_cell' $($*_SDC) > $@
+$(BUILD)/lane/abstract.sdc: $(lane_SDC)
+	grep -v '^set_driving_cell' $< > $@
 
-$(BUILD)/lane/lane_slow.lib $(BUILD)/lane/lane.lef: $(BUILD)/lane/placed.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
-	$(call abstract,lane,3_place,slow,$(SLOW_LIBS),$(abspath $(BUILD)/lane/lane.lef))
+$(BUILD)/lane/lane_slow.lib $(BUILD)/lane/lane.lef: $(BUILD)/lane/final.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
+	$(call abstract,lane,6_final,slow,$(SLOW_LIBS),$(abspath $(BUILD)/lane/lane.lef))
 
-$(BUILD)/lane/lane_fast.lib: $(BUILD)/lane/placed.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
-	$(call abstract,lane,3_place,fast,$(FAST_LIBS),)
+$(BUILD)/lane/lane_fast.lib: $(BUILD)/lane/final.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
+	$(call abstract,lane,6_final,fast,$(FAST_LIBS),)
 
-$(BUILD)/lane/lane_typical.lib: $(BUILD)/lane/placed.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
-	$(call abstract,lane,3_place,typical,$(TYPICAL_LIBS),)
+$(BUILD)/lane/lane_typical.lib: $(BUILD)/lane/final.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
+	$(call abstract,lane,6_final,typical,$(TYPICAL_LIBS),)
 
 # -----------------------------------------------------------------------------
 # Pictures

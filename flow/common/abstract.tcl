@@ -1,5 +1,5 @@
 # =============================================================================
-# abstract.tcl  Abstract LEF and one corner's timing view
+# abstract.tcl  Abstract LEF and one corner's view of a routed level
 # =============================================================================
 # Settings come from the environment: DESIGN_DB, DESIGN_SDC, LIBS, CORNER,
 # LIB_OUT and LEF_OUT. One corner is loaded per session, because a session
@@ -11,10 +11,12 @@ foreach lib $env(LIBS) {
 read_db $env(DESIGN_DB)
 
 # The SDC has no set_driving_cell, which would add the driver's delay to
-# every arc of the model.
+# every arc of the model. The routed lane is extracted, with its tree.
+set ::clock_tree_built 1
 read_sdc $env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
 source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 write_timing_model -library_name [current_design]_$env(CORNER) $env(LIB_OUT)
 

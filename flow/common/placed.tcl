@@ -2,7 +2,8 @@
 # placed.tcl  Timing, checks and DEF of a placed level
 # =============================================================================
 # Settings come from the environment: LEVEL, DESIGN_DB, DESIGN_SDC, LIBS,
-# REPORT, DEF_OUT and LEGAL (1 once detailed placed). The run fails on an
+# REPORT, DEF_OUT, LEGAL (1 once detailed placed) and CLOCKED (1 once the
+# tree is built). The run fails on an
 # unconstrained endpoint, an unclocked register, an illegal placement or
 # macro, or an open supply; a constraint that matches nothing only warns
 # here, and the make recipe fails on that warning.
@@ -11,9 +12,31 @@ foreach lib $env(LIBS) {
     read_liberty $lib
 }
 read_db $env(DESIGN_DB)
+
+# Once the tree is built, the SDC counts port budgets from its mean arrival.
+set clocked [expr {[info exists env(CLOCKED)] && $env(CLOCKED)}]
+if {$clocked} {
+    set ::clock_tree_built 1
+}
 read_sdc $env(DESIGN_SDC)
+if {$clocked} {
+    set_propagated_clock [all_clocks]
+}
 source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+
+# A routed level is extracted; before that, wires are estimated.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 set report $env(REPORT)
 set out [open $report w]
@@ -43,6 +66,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 puts $out "level        $env(LEVEL)"
+puts $out "parasitics   [expr {$routed ? {extracted} : {estimated from the placement}}]"
 puts $out [format "die          %.3f x %.3f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 puts $out [format "core         %.3f x %.3f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 puts $out [format "cells        %d" $cells]
@@ -71,8 +95,24 @@ foreach clock [all_clocks] {
     puts $out [format "%-12s %10.1f %9.1f %11.1f %8d" $name $worst [expr {min(0.0, $worst)}] $total $failing]
 }
 
+if {$clocked} {
+    puts $out "\nhold"
+    puts $out "clock        slack (ps)"
+    foreach clock [all_clocks] {
+        set worst inf
+        foreach path [find_timing_paths -path_delay min -to $clock -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+        puts $out [format "%-12s %10.1f" [get_name $clock] $worst]
+    }
+}
+
 puts $out "\nworst paths"
 close $out
+if {$clocked} {
+    report_clock_skew >> $report
+    report_clock_latency >> $report
+}
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay max -group_path_count 1 -fields {fanout} >> $report
 set out [open $report a]

@@ -46,4 +46,27 @@ export SCAN_OUT_PORTS        = scan_out[0] scan_out[1]
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_placed.tcl
 
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The tree is estimated on M5, where it is routed, and its skew is bounded
+# to half the specification's 100 ps at the lane's flops. Timing is repaired
+# by the hook, after the SDC is read again with the tree built, so that the
+# port budgets count from the tree's mean arrival.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/clock_wires.tcl
+export CTS_ARGS               = -max_skew 50 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/repair_clocked.tcl
+export LEVEL_SDC              = $(SDC_FILE)
+export LEVEL_SETUP_MARGIN     = 0
+export LEVEL_HOLD_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = $(LEVEL_SETUP_MARGIN)
+export HOLD_SLACK_MARGIN      = $(LEVEL_HOLD_MARGIN)
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# Setup and hold are repaired again on the extracted route.
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/tools/routed_repair.tcl
+
 export SKIP_REPORT_METRICS   = 1

@@ -68,3 +68,34 @@ foreach bus {acc_tap acc_data rep_valid rep_clear rep_phase rep_residual rep_sig
 place_side_pins $north                    east $top                     [expr {$centre + 1.0}] $layer
 place_side_pins {clk_dac clk_half clk_qtr} east [expr {$centre + 0.5}] [expr {$centre - 0.5}] $layer
 place_side_pins $south                    east [expr {$centre - 1.0}] $bottom                 $layer
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+# The four gates stand at the clock pins, one row apart, so that each tree
+# starts at the east edge centre and spreads west from there.
+set core_box   [$block getCoreArea]
+set gate_x     [expr {round(([$core_box xMax] - 4.0 * $dbu) / [$site getWidth]) * [$site getWidth]}]
+set centre_row [expr {round(($centre * $dbu - [$core_box yMin]) / [$site getHeight])}]
+
+set rows_at {}
+foreach row [$block getRows] {
+    dict set rows_at [[$row getBBox] yMin] [$row getOrient]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates [list [$inst getName] $inst]
+    }
+}
+set offset -2
+foreach entry [lsort -index 0 $gates] {
+    set inst [lindex $entry 1]
+    set y [expr {[$core_box yMin] + ($centre_row + $offset) * [$site getHeight]}]
+    $inst setOrient [dict get $rows_at $y]
+    $inst setLocation [expr {$gate_x - [[$inst getMaster] getWidth]}] $y
+    $inst setPlacementStatus FIRM
+    incr offset
+}
+utl::info FLW 832 "lane: [llength $gates] clock gates placed at the clock pins"

@@ -1,0 +1,21 @@
+# =============================================================================
+# repair_clocked.tcl  Setup and hold repair once the tree is built
+# =============================================================================
+
+# The port budgets count from the tree's mean arrival, which the SDC finds
+# only once clock_tree_built is set, so it is read again here.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -hold \
+    -setup_margin $::env(LEVEL_SETUP_MARGIN) \
+    -hold_margin  $::env(LEVEL_HOLD_MARGIN) \
+    -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
