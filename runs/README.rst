@@ -57,3 +57,23 @@ The runs are listed below in the order in which they were made.
      - not run
      - 4,599.2 and 24,729.0 of macros
      - timc-placed-1.rst
+   * - lane-routed-1
+     - lane
+     - finish (GDS)
+     - 0 (worst slack +65.5, clk_half)
+     - 0
+     - -2.2 ps slow (scan_en only), +1.2 ps fast
+     - global route repaired, 0 left
+     - 0
+     - 2,844.0
+     - lane-routed-1.rst
+   * - timc-placed-2
+     - timc
+     - detailed placement
+     - 0 (worst slack +12.6, clk_ring)
+     - 0
+     - not run
+     - 0.0992
+     - not run
+     - 4,631.9 and 24,729.0 of macros
+     - timc-placed-2.rst
