@@ -110,8 +110,9 @@ testbench runs are named by their ``test=`` argument. The findings are listed be
      - On a narrowband signal a lag search in single samples can pick an alignment that swaps phases
        ``PHI`` and ``PHI + 4``.
      - high
-     - Lags step by four samples, from -4 to 4, and a block is frozen unless its best score leads
-       the second by ``LAG_MARGIN``.
+     - Lags step by four samples, from -6 to 6, and a block is frozen unless its best score leads
+       the second by ``LAG_MARGIN``. The range was first -4 to 4, which froze half the blocks when
+       the observation path put the lag on a multiple of 4 (seen in ``test=sweep``).
      - ``test=sweep``
    * - R2-5
      - The two sides of a handshake leave their synchronous resets on different edges, and the side

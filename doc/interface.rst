@@ -581,14 +581,14 @@ a fixed number of clk_dac cycles before the start edge, given in the specificati
 ``n`` (0 to 4095) is sample ``n mod 8`` of word ``n / 8``. ``DELAY`` clk_half cycles after the
 start, the trigger is sent to the clk_obs domain. The
 alignment point is reference sample 0: observed sample ``i`` is compared with reference sample
-``4i + PHI + 4k`` for a lag ``k`` in -4 to 4.
+``4i + PHI + 4k`` for a lag ``k`` in -6 to 6.
 
 The first replay pass measures, over all 4096 reference samples, the excitation (the count of
 samples whose magnitude exceeds ``EXC_THRESHOLD``) and the level (the sum of their magnitudes), and
 over observed samples 16 to 1007 the score of each lag (the count of samples whose observed sign
 equals the sign of the reference sample at that lag). The best lag is the one with the highest
 score, the lowest ``k`` on a tie. The block is then judged in this order: a repeated phase pair
-(``PHI`` and ``PHI+4`` already filled), excitation below ``EXC_MIN``, best lag at -4 or 4, best
+(``PHI`` and ``PHI+4`` already filled), excitation below ``EXC_MIN``, best lag at -6 or 6, best
 score not exceeding the second best by at least ``LAG_MARGIN``, level outside the tolerance. The
 level is within tolerance if it differs from the level of the sweep's first accepted block by at
 most that level shifted right by ``LEVEL_TOL``. The first accepted block of a sweep sets the

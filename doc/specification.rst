@@ -193,17 +193,17 @@ observed words are written on clk_obs to the two register files, even words to t
 words to the second, and read on clk_half. The trigger reaches clk_obs through a two-flop
 synchronizer, so the start of the observed block is known only to within one clk_obs cycle, which is
 16 DAC samples or 4 lag steps. ``DELAY`` moves the block in steps of one clk_half cycle, which is
-also 4 lag steps. A block's lag therefore takes one of two values 4 apart, and both lie within -3 to
-3 only when the lower one is -3, -2 or -1. Its residue modulo 4 is set by the delay of the
-observation path and not by ``DELAY``. Where the lower value is a multiple of 4, the integration
-must delay the receiver's samples by one 2 GS/s sample (one lag step). The lag of each block is
+also 4 lag steps. A block's lag therefore takes one of two values 4 apart, whose residue modulo 4 is
+set by the delay of the observation path and not by ``DELAY``. The search covers ``k`` from -6 to 6,
+and both values lie off its edges whenever the lower one is between -5 and 1. One ``DELAY`` setting
+meets this for every residue, so no trim of the receiver is needed. The lag of each block is
 reported in ``LAST_RESULT``.
 
 4.2 First pass and judgement
 ----------------------------
 
 The first replay pass reads the whole block once. It counts the excited reference samples, sums the
-magnitudes of all 4096 reference samples (the level), and scores each lag ``k`` from -4 to 4 by the
+magnitudes of all 4096 reference samples (the level), and scores each lag ``k`` from -6 to 6 by the
 number of observed samples 16 to 1007 whose sign bit equals that of the reference sample at that
 lag. Lags step by four DAC samples, so a lag never moves a residual to a phase outside the pair
 ``PHI`` and ``PHI + 4``. A sign bit is the most significant bit, so zero counts as positive, here
@@ -227,8 +227,8 @@ An accepted block is replayed once any running update has ended. Observed sample
 1007 gives the residual ``e = obs(i) - 4 ref(n)`` with ``n = 4i + PHI + 4k`` and the best lag ``k``,
 and the signs of ``ref(n + d(t))`` for every tap. The residual goes to local phase ``n mod 2`` of
 lane ``(n mod 8) / 2``, where each accumulator ``A[p][t]`` adds ``e`` for a positive regressor and
-``-e`` for a negative one. With seven taps, for every lag from -4 to 4 and every tap, ``n + d(t)``
-lies between 45 and 4050, inside the reference block, so no residual uses a sample that was not
+``-e`` for a negative one. With seven taps, for every lag from -6 to 6 and every tap, ``n + d(t)``
+lies between 37 and 4058, inside the reference block, so no residual uses a sample that was not
 captured. Each of the two phases of the block receives 496 residuals.
 
 The residual is at most 32767 + 4 x 8192 = 65535 in magnitude and fits 17 bits. A phase holds 496 of
