@@ -37,6 +37,6 @@ package timc_pkg;
   localparam int OBS_WORDS      = 256;
   localparam int OBS_FIRST      = 16;
   localparam int OBS_LAST       = 1007;
-  localparam int LAG_STEPS      = 4;
+  localparam int LAG_RANGE      = 6;
 
 endpackage

@@ -53,7 +53,8 @@ module timc_capture
   localparam int LEVEL_BITS      = 26;
   localparam int SCORE_BITS      = 10;
   localparam int EXCITATION_BITS = 13;
-  localparam int LAST_LAG_INDEX  = 2 * LAG_STEPS;
+  localparam int LAST_LAG_INDEX  = 2 * LAG_RANGE;
+  localparam int SCORE_SHIFT     = 2;
   localparam int FIRST_SCORED    = OBS_FIRST / 4;
   localparam int LAST_SCORED     = OBS_LAST / 4;
   localparam int PASS_END        = REF_WORDS / 2 + 1;
@@ -226,9 +227,11 @@ module timc_capture
   logic [2*WORD_BITS-1:0] reference_block;
   logic [1:0][4*OBS_BITS-1:0] observed_words;
 
+  // The lag scores take the observed word two blocks behind the reference
+  // read, which is where the replay's sign history expects it.
   assign reference_write = (state == CAPTURE) && reference_writing;
   assign read_request    = ((state == FIRST_PASS) || (state == SECOND_PASS)) && !step[8];
-  assign read_shift      = (state == SECOND_PASS) ? block_shift : 2'd1;
+  assign read_shift      = (state == SECOND_PASS) ? block_shift : 2'(SCORE_SHIFT);
   assign observed_index  = step[7:0] - 8'(read_shift);
   assign read_scored     = (observed_index >= 8'(FIRST_SCORED)) && (observed_index <= 8'(LAST_SCORED));
 
@@ -404,11 +407,12 @@ module timc_capture
     end
   end
 
-  // Lag k = best_index - 4 puts the first replayed sample of observed word j
+  // Lag k = best_index - 6 puts the first replayed sample of observed word j
   // at reference sample 16j + PHI + 4k. Counting from three samples earlier,
   // the top two bits give the window's block delay and the low four bits its
-  // offset inside the window.
-  assign offset_total = 6'(block_phi) + {best_index, 2'b00} + 6'd13;
+  // offset inside the window. The sum runs from 5 to 56, so a lag of -6 with
+  // PHI 0 reads the observed word with no block delay.
+  assign offset_total = 6'(block_phi) + {best_index, 2'b00} + 6'(29 - 4 * LAG_RANGE);
 
   // ==========================================================================
   // Sequencer
@@ -571,7 +575,7 @@ module timc_capture
       // Judged block
       if (state == DECIDE) begin
         last_result     <= result;
-        last_lag        <= best_index - 4'(LAG_STEPS);
+        last_lag        <= best_index - 4'(LAG_RANGE);
         last_excitation <= excitation;
         last_level      <= level[LEVEL_BITS-1 -: 16];
         if ((result == RESULT_EXCITATION) || (result == RESULT_LAG_EDGE)

@@ -5,7 +5,7 @@
 module timc_replay
   import timc_pkg::*;
 #(
-  localparam int LAGS            = 2 * LAG_STEPS + 1,
+  localparam int LAGS            = 2 * LAG_RANGE + 1,
   localparam int LEVEL_BITS      = 26,
   localparam int SCORE_BITS      = 10,
   localparam int EXCITATION_BITS = 13
@@ -108,22 +108,40 @@ module timc_replay
   // First pass: lag scores
   // ==========================================================================
   // Only samples of phase PHI can meet an observed sample, one every four
-  // window positions, and lag k of observed sample m meets entry m + k + 4.
-  logic [SPAN/4-1:0]              phase_sign;
-  logic [LAGS-1:0][2:0]           match_count;
-  logic [LAGS-1:0][2:0]           score_increment;
-  logic                           increment_valid;
+  // positions. The first pass reads the observed word two blocks behind the
+  // memory output, and lags of up to 24 samples either way then reach two
+  // blocks older than the window, so their phase PHI signs are kept as well.
+  // Lag index k of observed sample m meets entry m + k + 2.
+  localparam int PER_BLOCK   = BLOCK / 4;
+  localparam int HISTORY     = 2 * PER_BLOCK;
+  localparam int ENTRIES     = HISTORY + SPAN / 4;
+  localparam int FIRST_ENTRY = HISTORY - LAG_RANGE;
+
+  logic [HISTORY-1:0]              phase_history;
+  logic [ENTRIES-1:0]              phase_sign;
+  logic [LAGS-1:0][2:0]            match_count;
+  logic [LAGS-1:0][2:0]            score_increment;
+  logic                            increment_valid;
   logic [LAGS-1:0][SCORE_BITS-1:0] score;
+
+  // The history shifts on every replay clock, without read_valid as enable,
+  // to keep that signal's load down. Reads of a pass are back to back, so it
+  // holds the right blocks from the fifth read on, ahead of the first scored
+  // word at the seventh.
+  always_ff @(posedge clock) begin
+    phase_history <= {phase_sign[HISTORY +: PER_BLOCK], phase_history[PER_BLOCK +: PER_BLOCK]};
+  end
 
   // Sign matches per lag
   always_comb begin
+    phase_sign[HISTORY-1:0] = phase_history;
     for (int r = 0; r < SPAN / 4; r++) begin
-      phase_sign[r] = window_sign[4*r + int'(phi)];
+      phase_sign[HISTORY + r] = window_sign[4*r + int'(phi)];
     end
     for (int k = 0; k < LAGS; k++) begin
       match_count[k] = '0;
       for (int m = 0; m < PER_WORD; m++) begin
-        match_count[k] = match_count[k] + 3'(observed_sign[m] == phase_sign[m + k]);
+        match_count[k] = match_count[k] + 3'(observed_sign[m] == phase_sign[m + k + FIRST_ENTRY]);
       end
     end
   end
