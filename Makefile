@@ -61,13 +61,14 @@ timc_BOXES      :=
 timc_MACRO_LIBS := $(BUILD)/lane/lane_slow.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 timc_MACRO_LEFS := $(BUILD)/lane/lane.lef $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
 
-timc_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized
+timc_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 4_1_cts
 timc_1_synth             := $(BUILD)/timc/synth.v $(timc_SDC) flow/timc/config.mk \
                             $(BUILD)/lane/lane.lef $(BUILD)/lane/lane_slow.lib $(BUILD)/lane/lane_fast.lib
 timc_2_1_floorplan       := flow/common/scan_swap.tcl flow/timc/floorplan.tcl flow/common/pins.tcl
 timc_2_4_floorplan_pdn   := flow/timc/pdn.tcl
 timc_3_3_place_gp        := flow/common/scan_stitch.tcl
 timc_3_4_place_resized   := flow/common/repair_placed.tcl
+timc_4_1_cts             := flow/common/clock_wires.tcl flow/common/repair_clocked.tcl
 timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
 
 # -----------------------------------------------------------------------------
@@ -75,7 +76,8 @@ timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
 # -----------------------------------------------------------------------------
 .DELETE_ON_ERROR:
 
-.PHONY: all synth-lane place-lane cts-lane route-lane final-lane abstract-lane synth-timc place-timc pictures \
+.PHONY: all synth-lane place-lane cts-lane route-lane final-lane abstract-lane synth-timc place-timc \
+        cts-timc pictures \
         ci ci-flow ci-equivalence early clean
 
 all: place-lane abstract-lane place-timc pictures
@@ -89,6 +91,7 @@ abstract-lane: $(BUILD)/lane/lane.lef $(BUILD)/lane/lane_slow.lib \
                $(BUILD)/lane/lane_fast.lib $(BUILD)/lane/lane_typical.lib
 synth-timc:    $(BUILD)/timc/synth.v
 place-timc:    $(BUILD)/timc/placed.def
+cts-timc:      $(BUILD)/timc/clocked.def
 pictures:      runs/lane_placed.png runs/timc_placed.png
 
 early: $(BUILD)/lane/placed.def $(BUILD)/timc/placed.def
@@ -120,6 +123,10 @@ $(BUILD)/timc/synth.v: $(timc_RTL) $(timc_SDC) $(BUILD)/lane/lane_slow.lib tools
 $(BUILD)/timc/placed.def: $(timc_FLOW_FILES) flow/common/placed.tcl
 	$(call place,timc,3_place)
 	$(call placed_report,timc,3_place,$@,1)
+
+$(BUILD)/timc/clocked.def: $(BUILD)/timc/placed.def $(timc_FLOW_FILES)
+	$(call place,timc,4_cts)
+	$(call placed_report,timc,4_cts,$@,1,1)
 
 # Views are written from an SDC without set_driving_cell.
 $(BUILD)/lane/abstract.sdc: $(lane_SDC)

@@ -77,3 +77,13 @@ The runs are listed below in the order in which they were made.
      - not run
      - 4,631.9 and 24,729.0 of macros
      - timc-placed-2.rst
+   * - timc-cts-1
+     - timc
+     - clock tree
+     - -286.1 (test inputs only; +16.8 without them)
+     - -40,076.5
+     - +21.4 without the test inputs
+     - not run
+     - not run
+     - 4,819.7 and 24,729.0 of macros
+     - timc-cts-1.rst

@@ -54,9 +54,11 @@ proc scan_output_net {block inst} {
     return $net
 }
 
-# Serpentine order over bands of rows, then cut into equal chains. A chain
-# never ends on a synchronizer's first stage, whose output would then reach
-# a port without a second flop behind it.
+# Flops are ordered by clock, then in a serpentine over bands of rows, and
+# the order is cut into equal chains, so that a chain changes clock only
+# where one clock's flops run out. A chain never ends on a synchronizer's
+# first stage, whose output would then reach a port without a second flop
+# behind it.
 proc scan_stitch {scan_ins scan_outs {band_rows 8} {keep_off_end "*first_stage*"}} {
     set block [ord::get_db_block]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -70,10 +72,13 @@ proc scan_stitch {scan_ins scan_outs {band_rows 8} {keep_off_end "*first_stage*"
         lassign [$inst getLocation] x y
         set row [expr {$y / $band}]
         set key [expr {$row % 2 ? -$x : $x}]
-        lappend flops [list $row $key $inst]
+        set pin [sta::find_pin "[$inst getName]/CLK"]
+        set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+        lappend flops [list $clocks $row $key $inst]
     }
+    set flops [lsort -integer -index 2 $flops]
     set flops [lsort -integer -index 1 $flops]
-    set flops [lsort -integer -index 0 $flops]
+    set flops [lsort -index 0 $flops]
 
     set chains [llength $scan_ins]
     set total  [llength $flops]
@@ -84,7 +89,7 @@ proc scan_stitch {scan_ins scan_outs {band_rows 8} {keep_off_end "*first_stage*"
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $total / $chains}]
         set last  [expr {($chain + 1) * $total / $chains - 1}]
-        set order [lmap entry [lrange $flops $first $last] {lindex $entry 2}]
+        set order [lmap entry [lrange $flops $first $last] {lindex $entry 3}]
 
         set end [expr {[llength $order] - 1}]
         for {set index $end} {$index > 0} {incr index -1} {

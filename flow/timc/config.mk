@@ -55,4 +55,21 @@ export SCAN_OUT_PORTS        = scan_out[8] scan_out[9] scan_out[10] scan_out[11]
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_placed.tcl
 
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The trees start at the root gates on the east edge and reach the lanes'
+# clock pins with the lanes' own tree delays counted. Skew is held to 60 ps,
+# inside the specification's 80 ps at the top's flops. The test muxes and
+# root gates stay single, as the floorplan placed them.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/clock_wires.tcl
+export CTS_ARGS               = -max_skew 60 -repair_clock_nets -no_gate_clones
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/repair_clocked.tcl
+export LEVEL_SDC              = $(SDC_FILE)
+export LEVEL_SETUP_MARGIN     = 0
+export LEVEL_HOLD_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = $(LEVEL_SETUP_MARGIN)
+export HOLD_SLACK_MARGIN      = $(LEVEL_HOLD_MARGIN)
+
 export SKIP_REPORT_METRICS   = 1
