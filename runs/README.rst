@@ -67,6 +67,16 @@ The runs are listed below in the order in which they were made.
      - 0
      - 2,844.0
      - lane-routed-1.rst
+   * - lane-routed-1, rebuilt
+     - lane
+     - finish (GDS)
+     - 0 (worst slack +89.3, clk_qtr)
+     - 0
+     - -22.6 ps slow, -18.1 ps fast (``scan_in`` only)
+     - global route repaired, 0 left
+     - 0
+     - 2,825.0
+     - lane-routed-1.rst
    * - timc-placed-2
      - timc
      - detailed placement

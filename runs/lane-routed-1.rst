@@ -62,3 +62,43 @@ A minimum input delay that counts the top's own clock-to-output would
 remove most of the port hold padding. The inter-clock difference inside the
 lane is left to the top's tree, which sees it in the views, and was not
 balanced here. Sign-off was not run on the routed lane.
+
+4. Rebuild with chains ordered by clock
+---------------------------------------
+
+The lane was built again from the same RTL once the chains were ordered by
+clock (commit d780088). The router again finished with no violation, and
+the figures moved as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First build
+     - Rebuild
+   * - Placed cells after routing
+     - 18,348, 2,844.0 um2
+     - 17,979, 2,825.0 um2
+   * - Hold buffers at the tree, after global and detailed routing
+     - 1,431, 191, 154
+     - 1,115, 125, 0
+   * - Worst setup slack clk_dac, clk_half, clk_qtr
+     - +173.3, +65.5, +85.8 ps
+     - +180.5, +93.9, +89.3 ps
+   * - Worst hold slack at the slow corner
+     - -2.2 ps (``scan_en``)
+     - -22.6 ps (``scan_in`` to the first flop of a chain)
+   * - Worst hold slack at the fast corner
+     - +1.2 ps
+     - -18.1 ps (the same path)
+
+The rebuild's hold miss is the path from a ``scan_in`` port into the SI pin
+of ``u_fir.g_phase[0].stage3[0][10]``, the first flop of a chain, whose
+clock comes about 30 ps after the mean arrival from which the port's budget
+counts. The routed repair, in a session with both corners loaded, measured
++10.3 ps on the same layout and changed nothing, while a session with one
+corner, as sign-off runs, measures -22.6 ps at the slow corner and -18.1 ps
+at the fast one. The two sessions choose different reference registers for
+the port budgets. This miss stays open: the hold repair has to be judged in
+sessions of one corner each, or the chains have to start at a register whose
+clock comes no later than the mean.
