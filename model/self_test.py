@@ -95,8 +95,9 @@ def residual_and_accumulator_widths():
     replayed = (model.OBS_LAST - model.OBS_FIRST + 1) // 2
     assert replayed == 496
     assert replayed * largest_residual < (1 << (model.ACC_BITS - 1))
-    lowest = 4 * model.OBS_FIRST - 4 * 4 + min(model.offsets())
-    highest = 4 * model.OBS_LAST + 3 + 4 * 4 + max(model.offsets())
+    lowest = 4 * model.OBS_FIRST + 4 * min(model.LAGS) + min(model.offsets())
+    highest = 4 * model.OBS_LAST + 3 + 4 * max(model.LAGS) + max(model.offsets())
+    assert (lowest, highest) == (37, 4058)
     assert lowest >= 0 and highest < model.REF_SAMPLES
 
 
@@ -106,18 +107,47 @@ def periodic_block(phi, lag, scale=1):
     return make_vectors.block_views(period, observed, phi, 0, lag)
 
 
+def random_block(phi, lag, seed):
+    """Reference block and observation of an aperiodic input at one lag."""
+    margin = 32
+    stream = np.random.default_rng(seed).integers(-7000, 7001, size=model.REF_SAMPLES + 2 * margin)
+    reference = stream[margin:margin + model.REF_SAMPLES]
+    observed = 4 * stream[margin + 4 * (np.arange(model.OBS_SAMPLES) + lag) + phi]
+    return reference, observed
+
+
 @check
 def lag_search_finds_the_lag():
     settings = dict(model.RESET_SETTINGS)
     for phi in range(4):
-        for lag in range(-3, 4):
-            reference, observed = periodic_block(phi, lag)
+        for lag in model.LAGS:
+            reference, observed = random_block(phi, lag, 20 + phi)
             measure = model.first_pass(reference, observed, phi, settings)
             assert measure["lag"] == lag
-            assert model.judge(measure, phi, 0, None, settings) == model.ACCEPTED
-        reference, observed = periodic_block(phi, 4)
-        measure = model.first_pass(reference, observed, phi, settings)
-        assert model.judge(measure, phi, 0, None, settings) == model.LAG_EDGE
+            edge = lag in (model.LAGS[0], model.LAGS[-1])
+            outcome = model.LAG_EDGE if edge else model.ACCEPTED
+            assert model.judge(measure, phi, 0, None, settings) == outcome
+
+
+@check
+def every_path_delay_has_a_delay_setting():
+    # The lag of a block is one of two values 4 apart, fixed modulo 4 by the path
+    inside = list(model.LAGS)[1:-1]
+    for residue in range(4):
+        assert any(lag % 4 == residue and lag + 4 in inside for lag in inside), residue
+
+
+@check
+def periodic_input_settles_only_lags_near_zero():
+    # A four-word period repeats every 8 lags, so a lag outside -1 to 1 ties
+    # with another inside the search and freezes. The adaptation vectors hold
+    # only at -1 to 1.
+    settings = dict(model.RESET_SETTINGS)
+    for lag, outcome in ((-2, model.LAG_MARGIN), (-1, model.ACCEPTED), (0, model.ACCEPTED),
+                         (1, model.ACCEPTED), (2, model.LAG_EDGE)):
+        reference, observed = periodic_block(1, lag)
+        measure = model.first_pass(reference, observed, 1, settings)
+        assert model.judge(measure, 1, 0, None, settings) == outcome, lag
 
 
 @check
@@ -128,7 +158,6 @@ def lag_ties_take_the_lowest_and_freeze():
     measure = model.first_pass(reference, observed, 0, settings)
     assert measure["best"] == measure["second"] and measure["lag"] == -4
     settings["lag_margin"] = 0
-    measure["lag"] = -2
     assert model.judge(measure, 0, 0, None, settings) == model.ACCEPTED
     settings["lag_margin"] = 1
     assert model.judge(measure, 0, 0, None, settings) == model.LAG_MARGIN
@@ -137,12 +166,14 @@ def lag_ties_take_the_lowest_and_freeze():
 @check
 def judgement_order_and_level_window():
     settings = dict(model.RESET_SETTINGS)
-    measure = {"excitation": 100, "level": 1000, "lag": 4, "best": 10, "second": 10}
+    measure = {"excitation": 100, "level": 1000, "lag": 6, "best": 10, "second": 10}
     assert model.judge(measure, 1, 0b00100010, None, settings) == model.REPEATED
     assert model.judge(measure, 1, 0, None, settings) == model.EXCITATION
     measure["excitation"] = 512
     assert model.judge(measure, 1, 0, None, settings) == model.LAG_EDGE
-    measure["lag"] = 3
+    measure["lag"] = -6
+    assert model.judge(measure, 1, 0, None, settings) == model.LAG_EDGE
+    measure["lag"] = 5
     assert model.judge(measure, 1, 0, None, settings) == model.LAG_MARGIN
     measure["best"] = 26
     assert model.judge(measure, 1, 0, 1000, settings) == model.ACCEPTED

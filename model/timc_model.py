@@ -27,7 +27,7 @@ OBS_WORDS       = 256
 OBS_SAMPLES     = OBS_WORDS * 4
 OBS_FIRST       = 16
 OBS_LAST        = 1007
-LAGS            = range(-4, 5)
+LAGS            = range(-6, 7)
 
 MASTER_LOW      = -(1 << (MASTER_BITS - 1))
 MASTER_HIGH     = (1 << (MASTER_BITS - 1)) - (1 << (MASTER_FRACTION - 1)) - 1
