@@ -138,16 +138,15 @@ def every_path_delay_has_a_delay_setting():
 
 
 @check
-def periodic_input_settles_only_lags_near_zero():
-    # A four-word period repeats every 8 lags, so a lag outside -1 to 1 ties
-    # with another inside the search and freezes. The adaptation vectors hold
-    # only at -1 to 1.
+def periodic_input_settles_every_inner_lag():
+    # An eight-word period repeats every 16 lags, so every lag inside the
+    # search is found without a tie, and only the edges freeze.
     settings = dict(model.RESET_SETTINGS)
-    for lag, outcome in ((-2, model.LAG_MARGIN), (-1, model.ACCEPTED), (0, model.ACCEPTED),
-                         (1, model.ACCEPTED), (2, model.LAG_EDGE)):
+    for lag in range(-6, 7):
         reference, observed = periodic_block(1, lag)
         measure = model.first_pass(reference, observed, 1, settings)
-        assert model.judge(measure, 1, 0, None, settings) == outcome, lag
+        wanted = model.LAG_EDGE if abs(lag) == 6 else model.ACCEPTED
+        assert model.judge(measure, 1, 0, None, settings) == wanted, lag
 
 
 @check
