@@ -305,7 +305,7 @@ The reference model's closed-loop run (``python3 model/closed_loop.py``, seed 7)
 plant has eight sub-DACs with gain errors of 0.5% rms and skews of 1% of a sample period rms, an
 observation gain of 1.002 and noise of one observed code. The differential error, relative to the
 signal, is listed below for band-limited noise from 0.01 to 0.40 of the sample rate at 1800 codes
-rms. The least-squares optimum of six taps for this plant and signal is -49.6 dB.
+rms. The least-squares optimum of seven taps for this plant and signal is -51.0 dB.
 
 .. list-table::
    :header-rows: 1
@@ -317,25 +317,26 @@ rms. The least-squares optimum of six taps for this plant and signal is -49.6 dB
      - 80 sweeps
    * - 10
      - -40.1 dB
-     - -43.5 dB
-     - -48.1 dB
-     - -49.4 dB
+     - -44.0 dB
+     - -49.9 dB
+     - -50.8 dB
    * - 11
      - -40.1 dB
-     - -41.9 dB
-     - -45.9 dB
-     - -49.0 dB
+     - -42.1 dB
+     - -46.9 dB
+     - -50.6 dB
    * - 12
      - -40.1 dB
-     - -41.0 dB
-     - -43.4 dB
-     - -48.1 dB
+     - -41.1 dB
+     - -43.9 dB
+     - -49.8 dB
 
 The same run on band-limited noise from 0 to 0.02 of the sample rate at 4000 codes rms (``E|x|`` of
-about 3160, so ``G`` is 2.2 at ``MU`` = 9 and 1.1 at ``MU`` = 10) confirms the bound. ``MU`` = 9
-diverges, reaching -12.9 dB after 80 sweeps, while ``MU`` = 10 to 12 settle near -51 dB. On that
-signal the level check freezes 34 blocks, because the level of a narrowband block varies by more
-than one sixteenth.
+about 3160, so ``G`` is 2.6 at ``MU`` = 9 and 1.3 at ``MU`` = 10) settles near -51 dB at ``MU`` = 10
+to 12 after 80 sweeps. On that signal the level check freezes 34 blocks, because the level of a
+narrowband block varies by more than one sixteenth. The run at ``MU`` = 9 on this signal did not
+complete its 80 sweeps within 40 minutes and was stopped, so its outcome is not known. With six taps
+the same setting diverged.
 
 ``MU`` = 12 is kept as the reset value because it is stable for every input. A system that knows its
 signal is broadband and below full scale can use 10 or 11 to converge two to four times faster.
