@@ -1,95 +1,114 @@
 // ============================================================================
-// timc_lane_compressor.sv  Carry-save reduction of summand rows
+// timc_lane_compressor.sv  One carry-save level of a column bit heap
 // ============================================================================
 
 module timc_lane_compressor #(
-  parameter int INPUTS  = 3,
-  parameter int OUTPUTS = 2,
-  parameter int WIDTH   = 8
+  parameter int                           WIDTH       = 8,
+  parameter int                           COUNT_BITS  = 8,
+  parameter int                           IN_BITS     = 8,
+  parameter int                           OUT_BITS    = 8,
+  parameter logic [WIDTH*COUNT_BITS-1:0]  IN_HEIGHTS  = '0,
+  parameter logic [WIDTH*COUNT_BITS-1:0]  OUT_HEIGHTS = '0,
+  parameter logic [WIDTH*COUNT_BITS-1:0]  FULL        = '0,
+  parameter logic [WIDTH*COUNT_BITS-1:0]  HALF        = '0,
+  parameter logic [WIDTH*COUNT_BITS-1:0]  CONSTANT    = '0
 ) (
-  input  logic [WIDTH-1:0] rows_in  [INPUTS],
-  output logic [WIDTH-1:0] rows_out [OUTPUTS]
+  input  logic [IN_BITS-1:0]  heap_in,
+  output logic [OUT_BITS-1:0] heap_out
 );
 
   // ---------------------------------------------------------------------------
-  // Level sizes
+  // Heap layout
   // ---------------------------------------------------------------------------
-  function automatic int rows_after(int rows, int levels);
-    int remaining;
-    remaining = rows;
-    for (int level = 0; level < levels; level++) begin
-      remaining = remaining - remaining / 3;
-    end
-    return remaining;
+  // Both heaps hold their columns one after the other, from bit weight 0 up.
+  // In each output column the full-adder sums come first, then the half-adder
+  // sums, the bits passed through, and the carries from the column below.
+  function automatic int field(logic [WIDTH*COUNT_BITS-1:0] counts, int column);
+    return int'(counts[column*COUNT_BITS +: COUNT_BITS]);
   endfunction
 
-  function automatic int level_count(int rows, int target);
-    int levels;
-    levels = 0;
-    while (rows_after(rows, levels) > target) begin
-      levels = levels + 1;
-    end
-    return levels;
-  endfunction
-
-  function automatic int level_base(int rows, int level);
+  function automatic int in_base(int column);
     int base;
     base = 0;
-    for (int index = 0; index < level; index++) begin
-      base = base + rows_after(rows, index);
+    for (int index = 0; index < column; index++) begin
+      base = base + field(IN_HEIGHTS, index);
     end
     return base;
   endfunction
 
-  localparam int LEVELS = level_count(INPUTS, OUTPUTS);
-  localparam int FINAL  = rows_after(INPUTS, LEVELS);
-  localparam int TOTAL  = level_base(INPUTS, LEVELS + 1);
-
-  // ---------------------------------------------------------------------------
-  // Adder levels
-  // ---------------------------------------------------------------------------
-  logic [WIDTH-1:0] rows [TOTAL];
-
-  for (genvar row = 0; row < INPUTS; row++) begin : g_input
-    assign rows[row] = rows_in[row];
-  end
-
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int SOURCE = level_base(INPUTS, level);
-    localparam int TARGET = level_base(INPUTS, level + 1);
-    localparam int COUNT  = rows_after(INPUTS, level);
-    localparam int GROUPS = COUNT / 3;
-
-    // Full adders
-    for (genvar group = 0; group < GROUPS; group++) begin : g_adder
-      logic [WIDTH-1:0] a;
-      logic [WIDTH-1:0] b;
-      logic [WIDTH-1:0] c;
-      logic [WIDTH-2:0] majority;
-
-      assign a        = rows[SOURCE + 3*group];
-      assign b        = rows[SOURCE + 3*group + 1];
-      assign c        = rows[SOURCE + 3*group + 2];
-      assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
-
-      assign rows[TARGET + 2*group]     = a ^ b ^ c;
-      assign rows[TARGET + 2*group + 1] = {majority, 1'b0};
+  function automatic int out_base(int column);
+    int base;
+    base = 0;
+    for (int index = 0; index < column; index++) begin
+      base = base + field(OUT_HEIGHTS, index);
     end
+    return base;
+  endfunction
 
-    // Rows left over
-    for (genvar row = 3 * GROUPS; row < COUNT; row++) begin : g_pass
-      assign rows[TARGET + row - GROUPS] = rows[SOURCE + row];
-    end
-  end
+  function automatic int carry_base(int column);
+    int items;
+    items = field(IN_HEIGHTS, column) + field(CONSTANT, column);
+    return out_base(column) + items - 2 * field(FULL, column) - field(HALF, column);
+  endfunction
 
   // ---------------------------------------------------------------------------
-  // Result
+  // Columns
   // ---------------------------------------------------------------------------
-  for (genvar row = 0; row < OUTPUTS; row++) begin : g_output
-    if (row < FINAL) begin : g_row
-      assign rows_out[row] = rows[TOTAL - FINAL + row];
-    end else begin : g_empty
-      assign rows_out[row] = '0;
+  for (genvar column = 0; column < WIDTH; column++) begin : g_column
+    localparam int COUNT   = field(IN_HEIGHTS, column);
+    localparam int ITEMS   = COUNT + field(CONSTANT, column);
+    localparam int FULLS   = field(FULL, column);
+    localparam int HALVES  = field(HALF, column);
+    localparam int PASSES  = ITEMS - 3 * FULLS - 2 * HALVES;
+    localparam int IN_BASE = in_base(column);
+    localparam int SUMS    = out_base(column);
+    localparam int CARRIES = column + 1 < WIDTH ? carry_base(column + 1) : 0;
+
+    if (ITEMS > 0) begin : g_items
+      logic [ITEMS-1:0] items;
+
+      // The constant one, where there is one, is item 0, so that it always
+      // meets two variable bits in the first full adder.
+      if (ITEMS > COUNT) begin : g_constant
+        assign items = {heap_in[IN_BASE +: COUNT], 1'b1};
+      end else begin : g_variable
+        assign items = heap_in[IN_BASE +: COUNT];
+      end
+
+      // Full adders
+      for (genvar group = 0; group < FULLS; group++) begin : g_full
+        logic a;
+        logic b;
+        logic c;
+
+        assign a                     = items[3*group];
+        assign b                     = items[3*group + 1];
+        assign c                     = items[3*group + 2];
+        assign heap_out[SUMS + group] = a ^ b ^ c;
+
+        if (column + 1 < WIDTH) begin : g_carry
+          assign heap_out[CARRIES + group] = (a & b) | (a & c) | (b & c);
+        end
+      end
+
+      // Half adders
+      for (genvar group = 0; group < HALVES; group++) begin : g_half
+        logic a;
+        logic b;
+
+        assign a                              = items[3*FULLS + 2*group];
+        assign b                              = items[3*FULLS + 2*group + 1];
+        assign heap_out[SUMS + FULLS + group] = a ^ b;
+
+        if (column + 1 < WIDTH) begin : g_carry
+          assign heap_out[CARRIES + FULLS + group] = a & b;
+        end
+      end
+
+      // Bits passed on
+      for (genvar index = 0; index < PASSES; index++) begin : g_pass
+        assign heap_out[SUMS + FULLS + HALVES + index] = items[3*FULLS + 2*HALVES + index];
+      end
     end
   end
 
