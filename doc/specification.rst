@@ -67,7 +67,8 @@ and Register Map, which this specification does not repeat. The units are listed
      - test clock mux, root and divider clock gates, reset synchronizers
 
 ``TAPS`` is set in the package ``timc_pkg`` within 4 to 7, to bring the lane nearest the planned
-26,000 cells. The first synthesis of the lane gave the counts below, so ``TAPS`` is 7.
+26,000 cells. The first synthesis of the lane (run lane-taps-1) gave the counts below, so ``TAPS``
+is 7.
 
 .. list-table::
    :header-rows: 1
