@@ -90,7 +90,9 @@ is 7.
      - 1,837
 
 The lane is therefore less than half the planned size, and the plan's estimate of 26,000 cells at six
-taps does not hold for this pipeline. No logic is added to reach a size.
+taps does not hold for this pipeline. No logic is added to reach a size. The FIR pipeline was later
+trimmed to register only bits that can change, after which the lane synthesizes to 11,677 cells at
+seven taps with every register kept.
 
 2. Correction arithmetic
 ========================
