@@ -6,7 +6,8 @@
 
 LEVEL is lane or timc. The platform's LEFs are read from $FLOW_HOME; further
 LEFs (the lane's abstract at the top) follow the config. Prints one line per
-check and a final 'N passed, N failed'; exits 1 on any failure."""
+check and a final 'N passed, N failed'; exits 1 on any failure that
+signoff/pending does not list."""
 
 import glob
 import os
@@ -25,6 +26,8 @@ ASPECT_TOLERANCE = 0.02
 CHANNEL_MAX_UM = 12.0
 HALO_UM = 2.0
 EDGE_TOLERANCE_UM = 1.0
+
+PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -147,16 +150,45 @@ def read_def(path):
 # Checks
 # -----------------------------------------------------------------------------
 class Result:
-    def __init__(self):
+    """A failed check whose key (floorplan-LEVEL-CHECK) stands in the pending
+    list is printed as OPEN with that row's reason and not counted as failed."""
+
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.passed = 0
         self.failed = 0
+        self.open = 0
 
     def report(self, name, ok, detail):
-        print("%-5s %-22s %s" % ("PASS" if ok else "FAIL", name, detail))
+        key = "floorplan-%s-%s" % (self.level, name)
         if ok:
+            verdict = "PASS"
             self.passed += 1
+        elif key in self.pending:
+            verdict = "OPEN"
+            detail += " [open: %s]" % self.pending[key]
+            self.open += 1
         else:
+            verdict = "FAIL"
             self.failed += 1
+        print("%-5s %-22s %s" % (verdict, name, detail))
+
+    def summary(self):
+        if self.open:
+            print("%d open" % self.open)
+        print("%d passed, %d failed" % (self.passed, self.failed))
+
+
+def read_pending(path):
+    rows = {}
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split(None, 1)
+                if words and not words[0].startswith("#") and ":" not in words[0]:
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def box_of(design, sizes, name):
@@ -381,12 +413,12 @@ def main(arguments):
         print("0 passed, 1 failed")
         return 1
     level, def_path, config_path = arguments[:3]
-    result = Result()
+    result = Result(level, read_pending(PENDING))
     for path in [def_path, config_path] + arguments[3:]:
         if not os.path.exists(path):
             result.report("inputs", False, "%s does not exist" % path)
     if result.failed:
-        print("%d passed, %d failed" % (result.passed, result.failed))
+        result.summary()
         return 1
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -403,7 +435,7 @@ def main(arguments):
         check_halos(design, sizes, result)
     check_chains(design, level, result)
 
-    print("%d passed, %d failed" % (result.passed, result.failed))
+    result.summary()
     return 1 if result.failed else 0
 
 
