@@ -4,6 +4,10 @@
 
 BUILD    := build
 THREADS  := 4
+
+# Settings given on the command line stay with this make. The stock flow's
+# make passes its own command line on again, quoted, which breaks on lists.
+MAKEOVERRIDES :=
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR  := $(PLATFORM)/lib/NLDM
 
@@ -172,7 +176,7 @@ CI_STEPS := \
   "equivalence-lane|$(MAKE) --no-print-directory ci-equivalence" \
   "floorplan-lane|python3 scripts/check_floorplan.py lane $(BUILD)/lane/global_placed.def flow/lane/config.mk" \
   "early-lane|signoff run signoff/lane.toml --early $(BUILD)/lane/global_placed.def" \
-  "synth-timc|$(MAKE) --no-print-directory synth-timc" \
+  "synth-timc|$(MAKE) --no-print-directory abstract-lane synth-timc" \
   "early-timc|signoff run signoff/timc.toml --early $(BUILD)/timc/synth.v"
 
 ci:
