@@ -234,7 +234,7 @@ proc place_edge_pins {ports edge from to layer} {
         } else {
             set location [list $along $fixed]
         }
-        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary -placed_status
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
         incr index
     }
 }
