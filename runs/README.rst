@@ -97,3 +97,23 @@ The runs are listed below in the order in which they were made.
      - not run
      - 4,819.7 and 24,729.0 of macros
      - timc-cts-1.rst
+   * - lane-placed-2
+     - lane
+     - finish (GDS)
+     - 0 (worst slack +94.5, clk_qtr)
+     - 0
+     - +8.9 ps slow, -2.9 ps fast (ports only)
+     - 0.0990
+     - 0
+     - 2,178.1
+     - lane-placed-2.rst
+   * - timc-cts-2
+     - timc
+     - clock tree
+     - -278.5 (test inputs only; +30.4 without them)
+     - -68,491.1
+     - +21.1 without the test inputs
+     - 0.0987
+     - not run
+     - 4,720.3 and 20,671.1 of macros
+     - timc-cts-2.rst
