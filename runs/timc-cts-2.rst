@@ -55,6 +55,8 @@ where timc-cts-1 had the response path from the register file.
 3. Follow-up
 ------------
 
-The top's pins still leave their edges during the flow's pin placement, and
-the grid comes from a copy of its script. Routing and sign-off of the top
-were not run.
+The floorplan and scan check passes on this placement (11 of 11, all 342
+signal pins on their edges), with the top's floorplan script as it stood in
+the working tree for this run. The grid still comes from a copy of its
+script without the last ``pdngen``. Routing and sign-off of the top were not
+run.
