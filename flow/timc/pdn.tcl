@@ -65,5 +65,3 @@ add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.24 -pitch 2.16 -offs
 
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
-
-pdngen
