@@ -82,15 +82,15 @@ package timc_tb_pkg;
   // ---------------------------------------------------------------------------
   // Observation mismatch
   // ---------------------------------------------------------------------------
-  // Gain and skew of each sub-DAC phase in units of 2^-16, set by the tests
-  int plant_gain [0:7] = '{default: 0};
-  int plant_skew [0:7] = '{default: 0};
+  // Gain and slope of each sub-DAC phase, in units of 2^-8 of the sample
+  int plant_gain  [0:7] = '{default: 0};
+  int plant_slope [0:7] = '{default: 0};
 
   function automatic int observe(int previous, int sample, int following, int phase);
-    longint error;
+    longint term;
     longint value;
-    error = longint'(4) * sample * plant_gain[phase] + longint'(2) * plant_skew[phase] * (following - previous);
-    value = longint'(4) * sample + ((error + 32768) >>> 16);
+    term  = longint'(plant_gain[phase]) * sample + longint'(plant_slope[phase]) * (following - previous);
+    value = longint'(4) * sample + (term >>> 6);
     if (value > 32767)
       value = 32767;
     if (value < -32768)
@@ -133,13 +133,6 @@ package timc_tb_pkg;
 
   function automatic int coefficient_of(logic [15:0] bits);
     return int'($signed(bits));
-  endfunction
-
-  // Master tap rounded half up to 16 bits, as TAP_DATA reads it
-  function automatic int round_master(longint master);
-    longint rounded;
-    rounded = (master + (longint'(1) << 17)) >>> 18;
-    return int'($signed(rounded[15:0]));
   endfunction
 
 endpackage

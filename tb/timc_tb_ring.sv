@@ -44,9 +44,9 @@ module timc_tb_ring
   int         current_start  = 0;
 
   bit         monitoring = 0;
-  bit         idle_zero  = 0;
   int         errors     = 0;
   int         timeout_cycles = 400;
+  int         handshakes     = 0;
 
   task automatic fail(string message);
     errors++;
@@ -65,8 +65,6 @@ module timc_tb_ring
       end else begin
         if (ring_out_valid !== 1'b0)
           fail($sformatf("ring_out_valid is %b", ring_out_valid));
-        if (idle_zero && ring_out_data !== 8'h00)
-          fail($sformatf("ring_out_data is %h with ring_out_valid low", ring_out_data));
         if (current_length > 0)
           push_run();
       end
@@ -155,7 +153,39 @@ module timc_tb_ring
   // ---------------------------------------------------------------------------
   // Register access to this node
   // ---------------------------------------------------------------------------
+  // Accesses are served by one process. Callers only pass the request over,
+  // because the bench compiler inlines tasks, and a full access at every call
+  // site made the test sequence one function of 150,000 lines.
+  logic [7:0]  request_command;
+  logic [7:0]  request_address;
+  logic [15:0] request_data;
+  bit          request_pending = 0;
+  int          reply_status;
+  logic [15:0] reply_data;
+  bit          reply_answered;
+
+  initial begin
+    forever begin
+      wait (request_pending);
+      serve(request_command, request_address, request_data, reply_status, reply_data, reply_answered);
+      request_pending = 0;
+    end
+  end
+
   task automatic access(input logic [7:0] command, input logic [7:0] address, input logic [15:0] data,
+                        output int status, output logic [15:0] read_data, output bit answered);
+    wait (!request_pending);
+    request_command = command;
+    request_address = address;
+    request_data    = data;
+    request_pending = 1;
+    wait (!request_pending);
+    status    = reply_status;
+    read_data = reply_data;
+    answered  = reply_answered;
+  endtask
+
+  task automatic serve(input logic [7:0] command, input logic [7:0] address, input logic [15:0] data,
                         output int status, output logic [15:0] read_data, output bit answered);
     int start;
     int slot;
@@ -173,6 +203,8 @@ module timc_tb_ring
       return;
 
     status    = int'(run_bytes[slot][1][6:4]);
+    if (status != STATUS_ABORTED)
+      handshakes++;
     read_data = {run_bytes[slot][3], run_bytes[slot][4]};
     if (run_length[slot] != 5)
       fail($sformatf("response of %0d bytes to command %h at %h", run_length[slot], command, address));

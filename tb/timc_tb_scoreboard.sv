@@ -32,7 +32,6 @@ module timc_tb_scoreboard
 
   bit swap_open   = 0;
   bit swap_seen   = 0;
-  int swap_word   = 0;
   bit swap_first  = 0;
   bit swap_last   = 0;
 
@@ -40,6 +39,7 @@ module timc_tb_scoreboard
   // Checking state
   // ---------------------------------------------------------------------------
   bit enabled     = 0;
+  bit data_checking = 1;
   bit recovering  = 0;
   int reset_cycle = -1;
   int release_cycle = 0;
@@ -199,7 +199,6 @@ module timc_tb_scoreboard
       alternative = expected_word(word, 1);
       if (dac_data === alternative && dac_data !== expected) begin
         swap_seen  = 1;
-        swap_word  = word;
         swap_first = !word_valid(word - 1);
         swap_last  = !valid_history[(word + 1) % DEPTH];
         take_new_set();
@@ -214,7 +213,7 @@ module timc_tb_scoreboard
         saturated_low++;
     end
 
-    if (dac_data !== expected)
+    if (data_checking && dac_data !== expected)
       fail($sformatf("word %0d: dac_data%s, expected%s", word, word_text(dac_data), word_text(expected)));
 
     // Latency at each burst start

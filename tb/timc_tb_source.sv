@@ -19,9 +19,11 @@ module timc_tb_source
   localparam int KIND_TONE    = 1;
   localparam int KIND_EXTREME = 2;
 
-  localparam int VALID_OFF    = 0;
-  localparam int VALID_ON     = 1;
-  localparam int VALID_BURSTS = 2;
+  localparam int VALID_OFF      = 0;
+  localparam int VALID_ON       = 1;
+  localparam int VALID_BURSTS   = 2;
+  localparam int VALID_PLAYBACK = 3;
+  localparam int VALID_REPEAT   = 4;
 
   int  kind          = KIND_UNIFORM;
   int  amplitude     = SAMPLE_MAX;
@@ -33,8 +35,24 @@ module timc_tb_source
   int  gap_maximum   = 1;
 
   // ---------------------------------------------------------------------------
+  // Recorded words
+  // ---------------------------------------------------------------------------
+  // Playback sends words first to last with in_valid from bit 112. Repeat
+  // sends the repeated words over and over with in_valid high.
+  localparam int PLAYBACK_WORDS = 1792;
+
+  logic [112:0] playback [0:PLAYBACK_WORDS-1];
+  logic [111:0] repeated [0:15];
+  int           play_first    = 0;
+  int           play_next     = 0;
+  int           play_last     = 0;
+  int           play_start    = 0;
+  int           repeat_length = 4;
+
+  // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
+  int  cycle         = 0;
   int  words_sent    = 0;
   int  run_left      = 0;
   bit  in_burst      = 0;
@@ -102,9 +120,21 @@ module timc_tb_source
   // ---------------------------------------------------------------------------
   // Drive on the falling edge
   // ---------------------------------------------------------------------------
-  // Invalid words carry random samples on purpose: they must enter every
-  // window as zero.
+  // Invalid words carry random samples on purpose, because they must enter
+  // every window as zero.
+  always @(posedge clock)
+    cycle++;
+
   always @(negedge clock) begin
+    if (valid_mode == VALID_PLAYBACK)
+      drive_playback();
+    else if (valid_mode == VALID_REPEAT)
+      drive_repeat();
+    else
+      drive_random();
+  end
+
+  task automatic drive_random();
     logic [111:0] word;
     bit           valid;
 
@@ -121,11 +151,40 @@ module timc_tb_source
     in_valid = valid;
     if (valid)
       words_sent++;
-  end
+  endtask
+
+  task automatic drive_repeat();
+    in_data   = repeated[play_next % repeat_length];
+    in_valid  = 1'b1;
+    play_next = (play_next + 1) % repeat_length;
+    words_sent++;
+  endtask
+
+  task automatic drive_playback();
+    if (play_next > play_last) begin
+      in_data    = 112'($urandom);
+      in_valid   = 1'b0;
+      valid_mode = VALID_OFF;
+      return;
+    end
+    if (play_next == play_first)
+      play_start = cycle - play_first;
+    in_data  = playback[play_next][111:0];
+    in_valid = playback[play_next][112];
+    play_next++;
+  endtask
 
   // ---------------------------------------------------------------------------
   // Controls
   // ---------------------------------------------------------------------------
+  task automatic play(int first, int last);
+    play_first = first;
+    play_start = 1 << 30;
+    play_next  = first;
+    play_last  = last;
+    valid_mode = VALID_PLAYBACK;
+  endtask
+
   task automatic set_bursts(int burst_low, int burst_high, int gap_low, int gap_high);
     burst_minimum = burst_low;
     burst_maximum = burst_high;
