@@ -23,7 +23,11 @@ set site       [[lindex [$block getRows] 0] getSite]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
-set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
+# Taps, port buffers and repair add about 8% to the cells by detailed
+# placement and the clock tree a few more (run lane-placed-2: 58.0% here,
+# 62.4% placed, 64.9% routed), so the die is sized for the placed lane.
+set growth    1.08
+set core_area [expr {$growth * $cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
 set height    [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}]
 set rows      [expr {2 * round($height / $row_height / 2.0)}]
 set sites     [expr {round($core_area / ($rows * $row_height) / $site_width)}]
