@@ -27,6 +27,16 @@ The runs are listed below in the order in which they were made.
      - DRC
      - Cell area (um2)
      - Record
+   * - lane-taps-1
+     - lane
+     - synthesis at 4 to 7 taps
+     - +97.6 to +118.9 (clk_dac, ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,243.8 to 1,837.0
+     - lane-taps-1.rst
    * - lane-placed-1
      - lane
      - detailed placement
@@ -117,3 +127,23 @@ The runs are listed below in the order in which they were made.
      - not run
      - 4,720.3 and 20,671.1 of macros
      - timc-cts-2.rst
+   * - lane-placed-3
+     - lane
+     - finish (GDS)
+     - 0 (worst slack +99.7, clk_qtr)
+     - 0
+     - +9.4 ps slow
+     - 0
+     - 0
+     - 2,179.5
+     - lane-placed-3.rst
+   * - timc-cts-3
+     - timc
+     - clock tree
+     - 0 (worst slack +3.3, clk_obs)
+     - 0
+     - -4,598.0 ps (shift paths of mixed-clock chains)
+     - not run
+     - not run
+     - 4,810.7 and 21,785.7 of macros
+     - timc-cts-3.rst
