@@ -96,7 +96,7 @@ abstract-lane: $(BUILD)/lane/lane.lef $(BUILD)/lane/lane_slow.lib \
 synth-timc:    $(BUILD)/timc/synth.v
 place-timc:    $(BUILD)/timc/placed.def
 cts-timc:      $(BUILD)/timc/clocked.def
-pictures:      runs/lane_placed.png runs/timc_placed.png
+pictures:      runs/lane_placed.png runs/timc_placed.png runs/timc_small.png
 
 early: $(BUILD)/lane/placed.def $(BUILD)/timc/placed.def
 
@@ -155,6 +155,12 @@ runs/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_LEFS) $($*_MACRO_LEFS)" \
 	DEF_IN=$(abspath $<) PICTURE=$(abspath $@) \
 	openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+# Small picture for the README
+runs/timc_small.png: $(BUILD)/timc/placed.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_LEFS) $(timc_MACRO_LEFS)" \
+	DEF_IN=$(abspath $<) PICTURE=$(abspath $@) PICTURE_WIDTH=200 \
+	openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/timc/picture_small.log 2>&1
 
 # Lane from RTL through global placement, with the checks of placed.tcl.
 ci-flow: $(BUILD)/lane/synth.v $(lane_FLOW_FILES) flow/common/placed.tcl

@@ -18,4 +18,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -width 800 $env(PICTURE)
+set width 800
+if {[info exists env(PICTURE_WIDTH)]} {
+    set width $env(PICTURE_WIDTH)
+}
+save_image -width $width $env(PICTURE)
