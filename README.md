@@ -1,0 +1,84 @@
+# Wollongong-TIMC
+
+Wollongong-TIMC is the mismatch precorrector of one transmitter of a radio SoC. It sits between the
+digital upconverter and an eight-way time-interleaved 8 GS/s DAC, takes eight 14-bit samples on every
+1.0 GHz clk_dac cycle, and corrects each sample with a seven-tap periodically time-varying FIR chosen
+by its sub-DAC phase. A feedback path captures blocks of the input and of the observation receiver,
+correlates their residuals in the lanes, and steps the taps so that the sub-DACs match. The design is
+in ASAP7 and is closed at the slow corner (SS, 0.63 V, 100 C). It has two levels: the lane
+(`timc_lane`, two phases), hardened once and placed four times, and the top (`timc`), which holds the
+distributor, the output stage, the capture and replay unit, the tap-update engine, the register-ring
+bridge, clock and reset generation and all eight SRAMs.
+
+![Placed top, lanes in one column](runs/timc_small.png)
+
+**Status: not signed off.** Both levels are synthesized at full size and placed on their designed
+floorplans at 1.0 GHz. The lane has been taken to GDS with its clock trees, and the top has its clock
+trees. No whole sign-off run has been made at either level, and the RTL is not frozen. Open items are
+listed in `signoff/pending`.
+
+## Targets and results
+
+The specification's targets are compared below with the latest measured figures. Each figure names
+the run that gave it; the run records are in `runs/`. Figures of the top rest on the lane's abstract
+views and on typical-only SRAM views, so they are estimates until sign-off.
+
+| Target | Limit | Lane | Top | Run |
+|---|---|---|---|---|
+| clk_dac setup at SS, placed | WNS >= -50 ps | +59.9 ps | +150.7 ps | lane-placed-3, timc-cts-3 |
+| clk_half, clk_qtr setup at SS, placed | met | +124.2, +132.6 ps | +221.1, +122.0 ps | lane-placed-3, timc-cts-3 |
+| clk_obs, clk_ring setup at SS, placed | met | | +381.9, +322.7 ps | timc-cts-3 |
+| setup at SS after the clock tree | met | +142.5 ps worst on clk_dac, routed | +3.3 ps worst (clk_obs) | lane-placed-3, timc-cts-3 |
+| hold at SS after the clock tree | met | +9.4 ps | -4,598 ps (mixed-clock scan chains) | lane-placed-3, timc-cts-3 |
+| setup and hold at FF, both modes | met | not run | not run | |
+| lane utilization | 58 % | 57.7 % placed, 60.1 % routed | | lane-placed-3 |
+| lane aspect (height to width) | 1:2 | 44.820 x 87.048 um | | lane-placed-3 |
+| channels between lanes | <= 12 um | | 11.88 um | timc-cts-3 |
+| throughput | 8 samples per cycle | | 8 | testbench, `test=workload` |
+| latency, input port to DAC port | <= 11 cycles | | 10 | testbench, every run |
+| skew within a domain | 100 ps lane, 80 ps top | not measured | 231 ps clk_dac (stock tree) | timc-cts-3 |
+| clk_dac insertion delay | 595 ps lane, 350 ps top | not measured | up to 455 ps (stock tree) | timc-cts-3 |
+| SLVT share of cells | <= 28 % | not measured | not measured | |
+| muted standard-cell power | <= 15 % of full load | not measured | not measured | |
+| static IR drop | 0.5 % lane, 2.5 % top | not run | not run | |
+
+The plan expected about 26,000 cells a lane. Synthesis gave 10,447 cells at six taps and 11,893 at
+seven (run lane-taps-1), so `TAPS` is 7, the nearest within the accepted 4 to 7, and the lane is less
+than half the planned size. The top's own logic synthesizes to 23,410 cells.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks on both levels, the lane flow from RTL
+through global placement with its checks for unconstrained endpoints, unmatched constraints, illegal
+macros and open supplies, the equivalence proof of that netlist against the RTL, the floorplan and
+scan checker, and the sign-off command's early checks on both levels. It ends with a line
+`N passed, N failed`. Other targets are `make place-lane`, `make abstract-lane`, `make place-timc`,
+`make cts-timc` and `make pictures`. `python3 model/self_test.py` runs the reference model's
+self-test, and `python3 model/make_vectors.py` regenerates the test vectors in `tests/cases`.
+
+The project needs these installed tools: the sign-off command `signoff`, which judges every level;
+the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with
+their versions and the steps that each one runs; OpenROAD and OpenROAD-flow-scripts with the ASAP7
+platform; Verilator; and Python 3 with NumPy. Make `build/` a link to a folder with room for the
+layouts before the first run.
+
+## Contents
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL: `timc_pkg`, the lane in `rtl/lane`, the top's units in `rtl/top`, wrappers in `rtl/common` |
+| `macros/` | behavioural models of the kit's SRAM macros |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact reference model, its self-test, and the vector generator |
+| `tests/cases/` | vectors generated by the model |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | floorplan, power grid, scan, clock and repair hooks by level |
+| `tools/` | the make include and scripts that call the team's tools |
+| `designs/`, `signoff/` | sign-off configuration of both levels, the specification's limits, open items |
+| `scripts/` | the floorplan checker and the power source generator |
+| `doc/` | specification, interface and register map, design review |
+| `runs/` | run table, run records and layout pictures |
