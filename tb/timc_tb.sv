@@ -840,6 +840,8 @@ module timc_tb;
     int          smallest;
     int          largest;
     logic [15:0] data;
+    logic [15:0] frozen_before;
+    logic [15:0] repeated_before;
     int          gain  [0:7];
     int          slope [0:7];
 
@@ -946,9 +948,16 @@ module timc_tb;
     expect_block(0, RESULT_ACCEPTED, "first block after a clear");
     expect_register(REG_UPDATE_COUNT, 16'd1, "clear sweep");
 
-    // Counters clear on a write
+    // Counters clear on a write to themselves only
+    read_register(REG_FREEZE_COUNT, frozen_before);
+    read_register(REG_REPEAT_COUNT, repeated_before);
+    if (frozen_before == 16'd0 || repeated_before == 16'd0)
+      fail($sformatf("freeze and repeat counts %0d and %0d after the sweep", frozen_before, repeated_before));
+    write_register(REG_PHI, 16'h0000);
+    expect_register(REG_FREEZE_COUNT, frozen_before, "write of another register");
     write_register(REG_FREEZE_COUNT, 16'h1234);
     expect_register(REG_FREEZE_COUNT, 16'd0, "counter write");
+    expect_register(REG_REPEAT_COUNT, repeated_before, "write of another counter");
     note_lags();
   endtask
 
@@ -1397,6 +1406,8 @@ module timc_tb;
       value = 16'($urandom);
       write_register(8'(address), value);
       expect_register(8'(address), value & mask, "read after write");
+      write_register(8'(address), ~value);
+      expect_register(8'(address), ~value & mask, "read after write of the complement");
       write_register(8'(address), 16'(reset_value(address, taps)));
     end
     write_register(REG_MODE, 16'hFFFE);
