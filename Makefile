@@ -175,15 +175,19 @@ ci-equivalence: ci-flow
 # Continuous integration
 # -----------------------------------------------------------------------------
 # One line a step, then the count. A step that can't run fails.
+# Mutants run the bench many times, so the sign-off steps take most cores.
+CI_CORES := 12
+
 CI_STEPS := \
-  "design-lane|signoff run signoff/lane.toml --only lock,design,bench" \
-  "design-timc|signoff run signoff/timc.toml --only lock,design,bench" \
+  "model|python3 model/self_test.py" \
+  "design-lane|signoff run signoff/lane.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-lane" \
+  "design-timc|signoff run signoff/timc.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-timc" \
   "flow-lane|$(MAKE) --no-print-directory ci-flow" \
   "equivalence-lane|$(MAKE) --no-print-directory ci-equivalence" \
   "floorplan-lane|python3 scripts/check_floorplan.py lane $(BUILD)/lane/global_placed.def flow/lane/config.mk" \
-  "early-lane|signoff run signoff/lane.toml --early $(BUILD)/lane/global_placed.def" \
+  "early-lane|signoff run signoff/lane.toml --early $(BUILD)/lane/global_placed.def --out $(BUILD)/ci/early-lane" \
   "synth-timc|$(MAKE) --no-print-directory abstract-lane synth-timc" \
-  "early-timc|signoff run signoff/timc.toml --early $(BUILD)/timc/synth.v"
+  "early-timc|signoff run signoff/timc.toml --early $(BUILD)/timc/synth.v --out $(BUILD)/ci/early-timc"
 
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \

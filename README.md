@@ -52,7 +52,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks on both levels, the lane flow from RTL
+It runs the reference model's self-test, the sign-off command's lock, design, bench and mutant
+checks on both levels, the lane flow from RTL
 through global placement with its checks for unconstrained endpoints, unmatched constraints, illegal
 macros and open supplies, the equivalence proof of that netlist against the RTL, the floorplan and
 scan checker, and the sign-off command's early checks on both levels. It ends with a line
