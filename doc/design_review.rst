@@ -2,10 +2,10 @@
 Wollongong-TIMC Design Review
 ==============================
 
-The plan was reviewed twice before design work, by reviewers who had only the requirements and the
-plan and who reported faults only with a worked failing case. Rows DR-1 to DR-9 come from the first
-review and rows R2-1 to R2-6 from the second. Every fix is part of the specification, and the
-testbench runs are named by their ``test=`` argument. The findings are listed below.
+The plan was reviewed by readers who had only the requirements and the plan, and who reported a
+fault only with a worked failing case. Rows DR-1 to DR-9 come from the first review and rows R2-1 to
+R2-6 from a second one. Every fix is part of the specification, and the testbench runs are named by
+their ``test=`` argument. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
