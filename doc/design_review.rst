@@ -115,12 +115,16 @@ their ``test=`` argument. The findings are listed below.
        the observation path put the lag on a multiple of 4 (seen in ``test=sweep``).
      - ``test=sweep``
    * - R2-5
-     - The two sides of a handshake leave their synchronous resets on different edges, and the side
-       released first sees the other's toggle change as a new event.
+     - After an odd number of ring accesses the register side's second synchronizer flop and its
+       previous-value flop both hold 1. ``rst_ring_n`` falls just before a clk_qtr edge, and the
+       reset reaches the first flop in time and the second too late. For one cycle they differ, and
+       the register file repeats the last write (a commit or swap). The capture handshake can fail
+       the same way.
      - high
      - Each side masks its toggle detector with its link reset, asserted asynchronously, and for two
        of its own clock edges after release.
-     - ``test=resets``
+     - ``test=resets`` checks that no access repeats after a one-sided reset. The race itself does
+       not occur in a zero-delay simulation and is not tested.
    * - R2-6
      - ``obs_valid`` drops for some cycles inside a block, and the stored block mixes samples from
        two different times.
