@@ -1,0 +1,170 @@
+# =============================================================================
+# clock_arrivals.tcl  Clock arrivals and cross-ratio paths of one corner
+# =============================================================================
+# Run in openroad. Settings come from the environment: DEF, SPEF (empty to
+# estimate from the placement), LEFS, LIBS, SDCS and TABLE, the output.
+
+set platform $env(FLOW_HOME)/platforms/asap7
+set clocks   {clk_dac clk_half clk_qtr}
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+foreach lef $env(LEFS) {
+    read_lef $lef
+}
+foreach lib $env(LIBS) {
+    read_liberty $lib
+}
+read_def $env(DEF)
+
+# The SDC is sourced at global level, so that the variables it sets can be
+# used again below to find the paths of each exception.
+set ::clock_tree_built 1
+foreach sdc $env(SDCS) {
+    source $sdc
+}
+set_propagated_clock [all_clocks]
+
+# A routed level without a SPEF is extracted with the platform's rules.
+source $platform/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$env(SPEF) ne ""} {
+    read_spef $env(SPEF)
+    set parasitics "read from $env(SPEF)"
+} elseif {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set parasitics "extracted with the platform's rules"
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from the placement, clock wires at M5's RC"
+}
+
+set table [open $env(TABLE) w]
+puts $table "layout\t$env(DEF)\t[clock format [file mtime $env(DEF)] -format {%Y-%m-%d %H:%M} -gmt 1]"
+puts $table "parasitics\t$parasitics"
+
+# -----------------------------------------------------------------------------
+# Arrivals at the level's own flops
+# -----------------------------------------------------------------------------
+# Rising arrivals at each standard-cell register's clock pin, late and early
+# with the SDC's derates. Macros and hardened blocks are left out.
+foreach clock $clocks {
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match *_ASAP7_75t_* $master]} {
+            continue
+        }
+        lappend late  [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    if {[llength $late] == 0} {
+        puts $table "domain\t$clock\t0"
+        continue
+    }
+    set late  [lsort -real $late]
+    set early [lsort -real $early]
+    set mean  [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+    puts $table [format "domain\t%s\t%d\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f" $clock [llength $late] \
+        [lindex $late 0] [lindex $late end] $mean [lindex $early 0] [lindex $early end]]
+}
+
+# -----------------------------------------------------------------------------
+# Arrivals at the lanes' clock pins
+# -----------------------------------------------------------------------------
+foreach pin [get_pins -quiet u_lane*/clk_*] {
+    puts $table [format "lanepin\t%s\t%.2f\t%.2f" [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+# -----------------------------------------------------------------------------
+# Paths between the synchronous clocks
+# -----------------------------------------------------------------------------
+proc path_line {kind from to delay ends} {
+    if {[llength $ends] == 0} {
+        return "$kind\t$from\t$to\t$delay\tnone"
+    }
+    set end [lindex $ends 0]
+    format "%s\t%s\t%s\t%s\t%.2f\t%s\t%s" $kind $from $to $delay [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+}
+
+foreach from $clocks {
+    foreach to $clocks {
+        if {$from eq $to} {
+            continue
+        }
+        foreach delay {max min} {
+            set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                -path_delay $delay -group_path_count 1]
+            puts $table [path_line group $from $to $delay $ends]
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Exceptions
+# -----------------------------------------------------------------------------
+# Each exception of the SDC is evaluated again with its own -from, -through
+# and -to lists, which gives the clocks of the paths that it covers.
+proc exception_paths {args} {
+    set points {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        if {[regexp {^-(rise_|fall_)?(from|to|through)$} $word]} {
+            lappend points $word [lindex $args [incr i]]
+        }
+    }
+    set found {}
+    foreach delay {max min} {
+        set ends [find_timing_paths {*}$points -path_delay $delay -group_path_count 1000 -endpoint_path_count 1]
+        foreach end $ends {
+            set launch  [get_property $end startpoint_clock]
+            set capture [get_property $end endpoint_clock]
+            set launch  [expr {$launch  in {"" NULL} ? "none" : [get_name $launch]}]
+            set capture [expr {$capture in {"" NULL} ? "none" : [get_name $capture]}]
+            dict incr found "$launch $capture"
+        }
+    }
+    return $found
+}
+
+foreach sdc $env(SDCS) {
+    set handle [open $sdc]
+    set number 0
+    set command ""
+    while {[gets $handle line] >= 0} {
+        incr number
+        if {$command eq ""} {
+            set start $number
+        }
+        append command $line "\n"
+        if {[string index [string trimright $line] end] eq "\\"} {
+            continue
+        }
+        if {[regexp {^\s*(set_multicycle_path|set_false_path|set_max_delay|set_min_delay)\s} $command -> name]} {
+            set probe [regsub "^\\s*$name" [string map {"\\\n" " "} $command] exception_paths]
+            set found [uplevel #0 $probe]
+            if {[dict size $found] == 0} {
+                puts $table "exception\t$sdc\t$start\tnone"
+            }
+            dict for {pair count} $found {
+                puts $table "exception\t$sdc\t$start\t[lindex $pair 0]\t[lindex $pair 1]\t$count"
+            }
+        }
+        set command ""
+    }
+    close $handle
+}
+
+puts $table "end"
+close $table

@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+# =============================================================================
+# clock_report.py  Insertion delay, skew and the cross-ratio report
+# =============================================================================
+"""Usage: clock_report.py TABLE_DIR REPORT"""
+
+import os
+import re
+import sys
+
+CLOCKS = ["clk_dac", "clk_half", "clk_qtr"]
+CORNERS = ["slow", "fast"]
+LANES = 4
+
+# -----------------------------------------------------------------------------
+# Limits in ps
+# -----------------------------------------------------------------------------
+INSERTION = {
+    "lane": {"clk_dac": 595.0, "clk_half": 714.0, "clk_qtr": 714.0},
+    "timc": {"clk_dac": 350.0, "clk_half": 420.0, "clk_qtr": 420.0},
+}
+SKEW = {"lane": 100.0, "timc": 80.0}
+PLANNED_INTER_CLOCK = 40.0
+
+
+# -----------------------------------------------------------------------------
+# Readers
+# -----------------------------------------------------------------------------
+def read_table(path):
+    """One corner's table from clock_arrivals.tcl."""
+    table = {"domain": {}, "lanepin": {}, "group": [], "exception": [], "layout": None, "parasitics": None}
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    if not lines or lines[-1] != "end":
+        raise ValueError("%s: incomplete, the session ended early" % path)
+    for line in lines[:-1]:
+        fields = line.split("\t")
+        kind = fields[0]
+        if kind == "layout" and len(fields) == 3:
+            table["layout"] = "%s of %s UTC" % (fields[1], fields[2])
+        elif kind == "parasitics" and len(fields) == 2:
+            table["parasitics"] = fields[1]
+        elif kind == "domain" and len(fields) == 3 and fields[2] == "0":
+            table["domain"][fields[1]] = None
+        elif kind == "domain" and len(fields) == 8:
+            count = int(fields[2])
+            late_min, late_max, late_mean, early_min, early_max = (float(value) for value in fields[3:])
+            table["domain"][fields[1]] = {"count": count, "min": late_min, "max": late_max,
+                                          "mean": late_mean, "early_min": early_min}
+        elif kind == "lanepin" and len(fields) == 4:
+            instance, pin = fields[1].split("/")
+            table["lanepin"][(instance, pin)] = float(fields[2])
+        elif kind == "group" and len(fields) in (5, 7):
+            table["group"].append(fields[1:])
+        elif kind == "exception" and len(fields) in (4, 6):
+            table["exception"].append(fields[1:])
+        else:
+            raise ValueError("%s: unparsed line '%s'" % (path, line))
+    return table
+
+
+def exception_text(path, number):
+    """The exception's command and the comment block above it."""
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    command = lines[number - 1].strip()
+    index = number - 2
+    while index >= 0 and lines[index].strip() and not lines[index].lstrip().startswith("#"):
+        index -= 1
+    comment = []
+    while index >= 0 and lines[index].lstrip().startswith("#") and not re.match(r"#\s*-{10,}", lines[index].strip()):
+        comment.insert(0, lines[index].strip().lstrip("#").strip())
+        index -= 1
+    return command, " ".join(comment)
+
+
+results = []
+
+
+def judge(name, figure, limit, text):
+    results.append(("PASS" if figure <= limit else "FAIL", name,
+                    "%s %.1f ps limit %.0f ps" % (text, figure, limit)))
+
+
+def fail(name, text):
+    results.append(("FAIL", name, text))
+
+
+# -----------------------------------------------------------------------------
+# Tables
+# -----------------------------------------------------------------------------
+if len(sys.argv) != 3:
+    sys.exit(__doc__)
+table_dir, report_path = sys.argv[1], sys.argv[2]
+
+tables = {}
+for level in ("lane", "timc"):
+    for corner in CORNERS:
+        path = os.path.join(table_dir, "%s_%s.tsv" % (level, corner))
+        try:
+            tables[(level, corner)] = read_table(path)
+        except (OSError, ValueError) as error:
+            fail("clocks/%s/%s" % (level, corner), "cannot read: %s" % error)
+
+report = []
+report.append("Cross-ratio report of clk_dac, clk_half and clk_qtr")
+report.append("")
+report.append("Arrivals are rising edges at the registers' clock pins, counted from the")
+report.append("level's clock port with the SDC's 5% late derate. Skew is the spread of")
+report.append("those arrivals within a domain. Slack is the sign-off's to judge and is")
+report.append("given here only to show that each group of paths exists.")
+
+# -----------------------------------------------------------------------------
+# Own flops of each level
+# -----------------------------------------------------------------------------
+for (level, corner), table in sorted(tables.items()):
+    report.append("")
+    report.append("%s, %s corner, %s" % (level, corner, table["layout"]))
+    report.append("  parasitics %s" % table["parasitics"])
+    report.append("  %-9s %6s %9s %9s %9s %9s" % ("clock", "flops", "min ps", "mean ps", "max ps", "skew ps"))
+    for clock in CLOCKS:
+        name = "clocks/%s/%s/%s" % (level, corner, clock)
+        domain = table["domain"].get(clock)
+        if domain is None:
+            fail(name, "no flops found on this clock")
+            continue
+        skew = domain["max"] - domain["min"]
+        report.append("  %-9s %6d %9.1f %9.1f %9.1f %9.1f" % (clock, domain["count"], domain["min"],
+                                                              domain["mean"], domain["max"], skew))
+        where = "from the lane's own port" if level == "lane" else "at the top's flops"
+        judge(name + "/insertion", domain["max"], INSERTION[level][clock], "insertion %s" % where)
+        judge(name + "/skew", skew, SKEW[level], "skew")
+
+# -----------------------------------------------------------------------------
+# Each lane from the top's clock port
+# -----------------------------------------------------------------------------
+# The top's arrival at each lane's clock pin is added to the lane's own
+# arrivals, so the figures hold for the top's tree as placed and the lane's
+# as routed.
+for corner in CORNERS:
+    top, lane = tables.get(("timc", corner)), tables.get(("lane", corner))
+    if not top or not lane:
+        fail("clocks/lanes/%s" % corner, "needs both levels' tables")
+        continue
+    report.append("")
+    report.append("Lane flops from the top's clk_dac port, %s corner" % corner)
+    report.append("  %-7s %-9s %9s %9s %9s" % ("lane", "clock", "pin ps", "min ps", "max ps"))
+    offsets = []
+    for number in range(LANES):
+        instance = "u_lane%d" % number
+        means = {}
+        for clock in CLOCKS:
+            name = "clocks/%s/%s/%s/insertion" % (instance, corner, clock)
+            pin = top["lanepin"].get((instance, clock))
+            inside = lane["domain"].get(clock)
+            if pin is None or inside is None:
+                fail(name, "no arrival at %s/%s or no lane flops" % (instance, clock))
+                continue
+            report.append("  %-7s %-9s %9.1f %9.1f %9.1f" % (instance, clock, pin, pin + inside["min"],
+                                                             pin + inside["max"]))
+            judge(name, pin + inside["max"], INSERTION["lane"][clock], "insertion from the top's port")
+            means[clock] = pin + inside["mean"]
+        if len(means) == len(CLOCKS):
+            offsets.append((instance, means["clk_half"] - means["clk_dac"], means["clk_qtr"] - means["clk_dac"],
+                            means["clk_qtr"] - means["clk_half"]))
+    report.append("")
+    report.append("Inter-clock skew at lane flops, mean arrival against mean arrival, %s corner" % corner)
+    report.append("  %-7s %14s %14s %15s" % ("lane", "half-dac ps", "qtr-dac ps", "qtr-half ps"))
+    for instance, half_dac, qtr_dac, qtr_half in offsets:
+        report.append("  %-7s %14.1f %14.1f %15.1f" % (instance, half_dac, qtr_dac, qtr_half))
+        worst = max(abs(half_dac), abs(qtr_dac), abs(qtr_half))
+        results.append(("INFO", "clocks/%s/%s/inter_clock" % (instance, corner),
+                        "largest offset between the synchronous clocks %.1f ps (planned under %.0f ps)"
+                        % (worst, PLANNED_INTER_CLOCK)))
+
+# -----------------------------------------------------------------------------
+# Paths and exceptions between the synchronous clocks
+# -----------------------------------------------------------------------------
+for (level, corner), table in sorted(tables.items()):
+    report.append("")
+    report.append("Path groups of the %s, %s corner" % (level, corner))
+    report.append("  %-9s %-9s %-5s %10s  %s" % ("from", "to", "check", "slack ps", "worst path"))
+    for fields in table["group"]:
+        source, target, delay = fields[:3]
+        check = "setup" if delay == "max" else "hold"
+        if fields[3] == "none":
+            report.append("  %-9s %-9s %-5s %10s  no paths" % (source, target, check, "-"))
+        else:
+            report.append("  %-9s %-9s %-5s %10.1f  %s -> %s" % (source, target, check, float(fields[3]),
+                                                                 fields[4], fields[5]))
+    report.append("")
+    report.append("Exceptions of the %s between the synchronous clocks, %s corner" % (level, corner))
+    listed = 0
+    for fields in table["exception"]:
+        path, number = fields[0], int(fields[1])
+        if len(fields) == 3 or fields[2] not in CLOCKS or fields[3] not in CLOCKS:
+            continue
+        command, reason = exception_text(path, number)
+        if not reason:
+            fail("clocks/%s/%s/exception" % (level, corner), "%s:%d has no comment" % (path, number))
+        report.append("  %s -> %s, %s endpoints, %s:%d" % (fields[2], fields[3], fields[4], path, number))
+        report.append("    %s" % command)
+        report.append("    Reason: %s" % reason)
+        listed += 1
+    if listed == 0:
+        report.append("  none")
+
+with open(report_path, "w") as handle:
+    handle.write("\n".join(report) + "\n")
+
+failed = 0
+for verdict, name, text in results:
+    print("%-4s  %-40s %s" % (verdict, name, text))
+    failed += verdict == "FAIL"
+print("report in %s" % report_path)
+sys.exit(1 if failed else 0)
