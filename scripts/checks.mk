@@ -2,6 +2,8 @@
 # checks.mk  The project's own checks beside sign-off
 # =============================================================================
 
+include tools/simulate.mk
+
 CHECKS_DIR   = $(BUILD)/checks
 CHECK_LEVELS = lane timc
 
@@ -20,7 +22,10 @@ fast_LIBS        = $(FAST_LIBS)
 timc_slow_LIBS   = $(BUILD)/lane/lane_slow.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 timc_fast_LIBS   = $(BUILD)/lane/lane_fast.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 
-CHECKS := slvt clocks
+CHECKS := slvt clocks scan-lane scan-timc reset-lane reset-timc
+
+CELL_MODELS = $(CHECKS_DIR)/cells.v
+MACRO_MODELS = $(foreach sram,$(SRAMS),macros/$(sram).v)
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
@@ -58,6 +63,56 @@ check-clocks:
 	done; \
 	wait
 	python3 scripts/clock_report.py $(CHECKS_DIR)/clocks $(CHECKS_DIR)/cross_ratio.txt
+
+# -----------------------------------------------------------------------------
+# Scan shift through every chain
+# -----------------------------------------------------------------------------
+# A pattern is shifted through each chain from an unknown state, and every
+# bit that leaves it is compared, inverted where the chain holds an odd
+# number of inversions.
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/cell_models.py $@
+
+check-scan-lane: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_lane
+	python3 scripts/scan_chains.py bench timc_lane $(CHECKS_DIR)/scan_lane $(BUILD)/lane/final.v
+	$(call simulate,$(CHECKS_DIR)/scan_lane,scan_bench,\
+	  $(CELL_MODELS) $(BUILD)/lane/final.v $(CHECKS_DIR)/scan_lane/scan_bench.sv)
+	python3 scripts/scan_chains.py judge $(CHECKS_DIR)/scan_lane $(CHECKS_DIR)/scan_lane/sim.log
+
+# The top's netlist is written from its latest layout, with the lanes' own
+# netlist inside them.
+check-scan-timc: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_timc
+	LEFS="$(timc_LAYOUT_LEFS)" DEF=$(timc_LAYOUT) NETLIST=$(CHECKS_DIR)/scan_timc/layout.v \
+	  openroad -no_splash -exit scripts/layout_netlist.tcl > $(CHECKS_DIR)/scan_timc/netlist.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/scan_timc/netlist.log; exit 1; }
+	python3 scripts/scan_chains.py bench timc $(CHECKS_DIR)/scan_timc \
+	  $(CHECKS_DIR)/scan_timc/layout.v $(BUILD)/lane/final.v
+	$(call simulate,$(CHECKS_DIR)/scan_timc,scan_bench,\
+	  $(CELL_MODELS) $(CHECKS_DIR)/scan_timc/layout.v $(BUILD)/lane/final.v $(MACRO_MODELS) \
+	  $(CHECKS_DIR)/scan_timc/scan_bench.sv)
+	python3 scripts/scan_chains.py judge $(CHECKS_DIR)/scan_timc $(CHECKS_DIR)/scan_timc/sim.log
+
+# -----------------------------------------------------------------------------
+# Four-state reset
+# -----------------------------------------------------------------------------
+# The RTL starts unknown, all resets are asserted and released, and the
+# control outputs must be known in every cycle after.
+check-reset-lane: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/reset_lane
+	python3 scripts/reset_bench.py bench timc_lane rtl/lane/timc_lane.sv $(CHECKS_DIR)/reset_lane
+	$(call simulate,$(CHECKS_DIR)/reset_lane,reset_bench,\
+	  $(lane_RTL) $(CELL_MODELS) $(CHECKS_DIR)/reset_lane/reset_bench.sv)
+	python3 scripts/reset_bench.py judge timc_lane $(CHECKS_DIR)/reset_lane/sim.log
+
+check-reset-timc: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/reset_timc
+	python3 scripts/reset_bench.py bench timc rtl/top/timc.sv $(CHECKS_DIR)/reset_timc
+	$(call simulate,$(CHECKS_DIR)/reset_timc,reset_bench,\
+	  $(timc_RTL) $(filter-out $(timc_RTL),$(lane_RTL)) $(MACRO_MODELS) $(CELL_MODELS) $(CHECKS_DIR)/reset_timc/reset_bench.sv)
+	python3 scripts/reset_bench.py judge timc $(CHECKS_DIR)/reset_timc/sim.log
 
 # -----------------------------------------------------------------------------
 # All checks
