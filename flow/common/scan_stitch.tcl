@@ -56,10 +56,11 @@ proc scan_output_net {block inst} {
 
 # Flops are ordered by clock, then in a serpentine over bands of rows, and
 # the order is cut into equal chains, so that a chain changes clock only
-# where one clock's flops run out. A chain never ends on a synchronizer's
-# first stage, whose output would then reach a port without a second flop
-# behind it.
-proc scan_stitch {scan_ins scan_outs {band_rows 8} {keep_off_end "*first_stage*"}} {
+# where one clock's flops run out. The clocks follow clock_order, with any
+# clock that it leaves out after those in it, by name. A chain never ends on
+# a synchronizer's first stage, whose output would then reach a port without
+# a second flop behind it.
+proc scan_stitch {scan_ins scan_outs {clock_order {}} {band_rows 8} {keep_off_end "*first_stage*"}} {
     set block [ord::get_db_block]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set band [expr {$band_rows * $row_height}]
@@ -74,7 +75,11 @@ proc scan_stitch {scan_ins scan_outs {band_rows 8} {keep_off_end "*first_stage*"
         set key [expr {$row % 2 ? -$x : $x}]
         set pin [sta::find_pin "[$inst getName]/CLK"]
         set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
-        lappend flops [list $clocks $row $key $inst]
+        set rank [lsearch -exact $clock_order [lindex $clocks 0]]
+        if {$rank < 0} {
+            set rank [llength $clock_order]
+        }
+        lappend flops [list [format "%02d %s" $rank $clocks] $row $key $inst]
     }
     set flops [lsort -integer -index 2 $flops]
     set flops [lsort -integer -index 1 $flops]
@@ -121,9 +126,21 @@ proc scan_stitch {scan_ins scan_outs {band_rows 8} {keep_off_end "*first_stage*"
         }
         $out_port connect $previous
 
+        set domains {}
+        foreach inst $order {
+            set clock [get_name [lindex [get_property [sta::find_pin "[$inst getName]/CLK"] clocks] 0]]
+            if {[lindex $domains end 0] ne $clock} {
+                lappend domains [list $clock 0]
+            }
+            lset domains end 1 [expr {[lindex $domains end 1] + 1}]
+        }
         utl::info FLW 813 "scan chain $chain: [llength $order] flops,\
-            [lindex $scan_ins $chain] to [lindex $scan_outs $chain]"
+            [lindex $scan_ins $chain] to [lindex $scan_outs $chain], clocks [join $domains {, }]"
     }
 }
 
-scan_stitch $::env(SCAN_IN_PORTS) $::env(SCAN_OUT_PORTS)
+set clock_order {}
+if {[info exists ::env(SCAN_CLOCK_ORDER)]} {
+    set clock_order $::env(SCAN_CLOCK_ORDER)
+}
+scan_stitch $::env(SCAN_IN_PORTS) $::env(SCAN_OUT_PORTS) $clock_order

@@ -52,6 +52,13 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export PLACE_DENSITY         = 0.60
 export SCAN_IN_PORTS         = scan_in[8] scan_in[9] scan_in[10] scan_in[11]
 export SCAN_OUT_PORTS        = scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+
+# The chains change clock only between clocks whose hold the functional SDC
+# times, so the flow repairs every crossing that shift mode clocks alike.
+# clk_obs beside clk_half, or clk_ring beside clk_qtr, would meet a false path.
+# No chain starts on clk_ring, whose 300 ps of uncertainty the scan input's
+# budget on clk_dac can't carry.
+export SCAN_CLOCK_ORDER      = clk_dac clk_ring clk_half clk_qtr clk_obs
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_placed.tcl
 
