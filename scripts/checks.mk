@@ -22,7 +22,7 @@ fast_LIBS        = $(FAST_LIBS)
 timc_slow_LIBS   = $(BUILD)/lane/lane_slow.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 timc_fast_LIBS   = $(BUILD)/lane/lane_fast.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 
-CHECKS := slvt clocks scan-lane scan-timc reset-lane reset-timc
+CHECKS := slvt clocks scan-lane scan-timc reset-lane reset-timc power
 
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 MACRO_MODELS = $(foreach sram,$(SRAMS),macros/$(sram).v)
@@ -113,6 +113,22 @@ check-reset-timc: $(CELL_MODELS)
 	$(call simulate,$(CHECKS_DIR)/reset_timc,reset_bench,\
 	  $(timc_RTL) $(filter-out $(timc_RTL),$(lane_RTL)) $(MACRO_MODELS) $(CELL_MODELS) $(CHECKS_DIR)/reset_timc/reset_bench.sv)
 	python3 scripts/reset_bench.py judge timc $(CHECKS_DIR)/reset_timc/sim.log
+
+# -----------------------------------------------------------------------------
+# Muted power
+# -----------------------------------------------------------------------------
+# Sign-off's power check is run once for each window, on the level's final
+# layout, and only its figures are read here.
+check-power:
+	@mkdir -p $(CHECKS_DIR)/power
+	@for level in $(CHECK_LEVELS); do \
+	  python3 scripts/muted_power.py config $$level $(CHECKS_DIR)/power > /dev/null || exit 1; \
+	  for window in workload mute; do \
+	    signoff run $(CHECKS_DIR)/power/$${level}_$$window.toml --only power -j $(THREADS) \
+	      --out $(CHECKS_DIR)/power/$${level}_$$window > $(CHECKS_DIR)/power/$${level}_$$window.log 2>&1; \
+	  done; \
+	done
+	python3 scripts/muted_power.py judge $(CHECKS_DIR)/power $(CHECK_LEVELS)
 
 # -----------------------------------------------------------------------------
 # All checks
