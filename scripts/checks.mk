@@ -118,14 +118,16 @@ check-reset-timc: $(CELL_MODELS)
 # Muted power
 # -----------------------------------------------------------------------------
 # Sign-off's power check is run once for each window, on the level's final
-# layout, and only its figures are read here.
+# layout, and only its figures are read here. A run that fails leaves no
+# passed power check in its report, which the judgement counts as a failure.
 check-power:
 	@mkdir -p $(CHECKS_DIR)/power
 	@for level in $(CHECK_LEVELS); do \
 	  python3 scripts/muted_power.py config $$level $(CHECKS_DIR)/power > /dev/null || exit 1; \
 	  for window in workload mute; do \
 	    signoff run $(CHECKS_DIR)/power/$${level}_$$window.toml --only power -j $(THREADS) \
-	      --out $(CHECKS_DIR)/power/$${level}_$$window > $(CHECKS_DIR)/power/$${level}_$$window.log 2>&1; \
+	      --out $(CHECKS_DIR)/power/$${level}_$$window > $(CHECKS_DIR)/power/$${level}_$$window.log 2>&1 \
+	      || true; \
 	  done; \
 	done
 	python3 scripts/muted_power.py judge $(CHECKS_DIR)/power $(CHECK_LEVELS)
@@ -137,10 +139,11 @@ check-power:
 checks:
 	@mkdir -p $(CHECKS_DIR); passed=0; failed=0; \
 	for check in $(CHECKS); do \
-	  if $(MAKE) --no-print-directory check-$$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check \
+	       > $(CHECKS_DIR)/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; passed=$$((passed + 1)); \
 	  else \
-	    echo "FAIL  $$check  ($(CHECKS_DIR)/$$check.log)"; grep '^FAIL' $(CHECKS_DIR)/$$check.log | head -5; \
+	    echo "FAIL  $$check  ($(CHECKS_DIR)/$$check.log)"; { grep '^FAIL' $(CHECKS_DIR)/$$check.log || tail -3 $(CHECKS_DIR)/$$check.log; } | head -5; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
