@@ -22,6 +22,9 @@ fast_LIBS        = $(FAST_LIBS)
 timc_slow_LIBS   = $(BUILD)/lane/lane_slow.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 timc_fast_LIBS   = $(BUILD)/lane/lane_fast.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 
+# Sessions of the timer stop after this many seconds, and then fail.
+SESSION_TIME = 1800
+
 CHECKS := slvt clocks scan-lane scan-timc reset-lane reset-timc power
 
 CELL_MODELS = $(CHECKS_DIR)/cells.v
@@ -57,7 +60,7 @@ check-clocks:
 	    esac; \
 	    DEF=$$def SPEF="$$spef" LEFS="$$lefs" LIBS="$$libs" SDCS="$$sdcs" \
 	    TABLE=$(CHECKS_DIR)/clocks/$${level}_$$corner.tsv \
-	      openroad -no_splash -exit scripts/clock_arrivals.tcl \
+	      timeout $(SESSION_TIME) openroad -no_splash -exit scripts/clock_arrivals.tcl \
 	      > $(CHECKS_DIR)/clocks/$${level}_$$corner.log 2>&1 & \
 	  done; \
 	done; \
@@ -86,7 +89,8 @@ check-scan-lane: $(CELL_MODELS)
 check-scan-timc: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_timc
 	LEFS="$(timc_LAYOUT_LEFS)" DEF=$(timc_LAYOUT) NETLIST=$(CHECKS_DIR)/scan_timc/layout.v \
-	  openroad -no_splash -exit scripts/layout_netlist.tcl > $(CHECKS_DIR)/scan_timc/netlist.log 2>&1 \
+	  timeout $(SESSION_TIME) openroad -no_splash -exit scripts/layout_netlist.tcl \
+	  > $(CHECKS_DIR)/scan_timc/netlist.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/scan_timc/netlist.log; exit 1; }
 	python3 scripts/scan_chains.py bench timc $(CHECKS_DIR)/scan_timc \
 	  $(CHECKS_DIR)/scan_timc/layout.v $(BUILD)/lane/final.v
