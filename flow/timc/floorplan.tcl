@@ -142,11 +142,18 @@ put_macro [lindex $references 0] [expr {ceil($margin / $grid_x) * $grid_x}] $ref
 put_macro [lindex $references 1] \
     [snap [expr {$die_x - $margin - $reference_width}] $grid_x] $reference_y R0
 
+# A register file's pins are small squares in one column at its edge. Where
+# an M5 track runs down that column, the router drops a via on every pin, one
+# above the other, and they short. The west-facing file is moved half a track,
+# which leaves its column between two tracks, as the east-facing one lies.
+set m5_lines [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_pitch [um [expr {[lindex $m5_lines 1] - [lindex $m5_lines 0]}]]
 set centre_x   [expr {$die_x / 2.0}]
 set observed_y [snap [expr {$core_top - $observed_height}] $grid_y]
 put_macro [lindex $observed 0] [snap [expr {$centre_x + 1.0}] $grid_x] $observed_y MY
 put_macro [lindex $observed 1] \
-    [snap [expr {$centre_x - 1.0 - $observed_width}] $grid_x] $observed_y R0
+    [expr {[snap [expr {$centre_x - 1.0 - $observed_width}] $grid_x] + $m5_pitch / 2.0}] \
+    $observed_y R0
 
 # -----------------------------------------------------------------------------
 # Keep-outs
