@@ -37,7 +37,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$env(SPEF) ne ""} {
     read_spef $env(SPEF)
-    set parasitics "read from $env(SPEF)"
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    regexp {Found (\d+) unannotated} [sta::redirect_string_end] -> unannotated
+    set parasitics "read from $env(SPEF), $unannotated drivers unannotated"
 } elseif {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set parasitics "extracted with the platform's rules"
