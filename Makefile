@@ -72,7 +72,8 @@ timc_2_1_floorplan       := flow/common/scan_swap.tcl flow/timc/floorplan.tcl fl
 timc_2_4_floorplan_pdn   := flow/timc/pdn.tcl
 timc_3_3_place_gp        := flow/common/scan_stitch.tcl
 timc_3_4_place_resized   := flow/common/repair_placed.tcl
-timc_4_1_cts             := flow/common/clock_wires.tcl flow/common/repair_clocked.tcl
+timc_4_1_cts             := flow/timc/cts_pre.tcl flow/common/clock_wires.tcl flow/timc/cts_post.tcl \
+                            flow/common/repair_clocked.tcl
 timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
 
 # -----------------------------------------------------------------------------

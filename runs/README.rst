@@ -147,3 +147,23 @@ The runs are listed below in the order in which they were made.
      - not run
      - 4,810.7 and 21,785.7 of macros
      - timc-cts-3.rst
+   * - lane-clocks-1
+     - lane
+     - finish (GDS)
+     - 0 (worst slack +62.9, clk_half)
+     - 0
+     - +15.3 ps slow (clk_qtr)
+     - 0
+     - 0
+     - 2,168.0
+     - lane-clocks-1.rst
+   * - timc-clocks-1
+     - timc
+     - clock tree
+     - 0 (worst slack +6.3, clk_obs)
+     - 0
+     - +31.6 ps at registers (root mux selects excluded)
+     - not run
+     - not run
+     - 4,853.9 and 21,785.7 of macros
+     - timc-clocks-1.rst

@@ -107,11 +107,35 @@ if {$clocked} {
     }
 }
 
+# Early arrivals at the clock pins of flops and of blocks, by clock.
+if {$clocked} {
+    puts $out "\nclock arrival (early, ps)"
+    puts $out "clock        sinks                 count      min     mean      max"
+    foreach clock [all_clocks] {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_name [lindex [get_property $pin clocks] end]] ne [get_name $clock]} {
+                continue
+            }
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            set kind [expr {[$inst isBlock] ? [[$inst getMaster] getName] : "flops"}]
+            dict lappend arrivals $kind [get_property $pin arrival_min_rise]
+        }
+        foreach kind [lsort [dict keys $arrivals]] {
+            set values [dict get $arrivals $kind]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            puts $out [format "%-12s %-20s %6d %8.1f %8.1f %8.1f" [get_name $clock] $kind \
+                [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+        }
+    }
+}
+
 puts $out "\nworst paths"
 close $out
 if {$clocked} {
-    report_clock_skew >> $report
+    report_clock_skew -include_internal_latency >> $report
     report_clock_latency >> $report
+    report_clock_latency -include_internal_latency >> $report
 }
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay max -group_path_count 1 -fields {fanout} >> $report

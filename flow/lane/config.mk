@@ -50,11 +50,15 @@ export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_placed.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 # The tree is estimated on M5, where it is routed, and its skew is bounded
-# to half the specification's 100 ps at the lane's flops. Timing is repaired
+# to half the specification's 100 ps at the lane's flops. It is built of the
+# fastest buffers, because the top balances its own flops against the lane's
+# and every picosecond here adds to the top's insertion. Timing is repaired
 # by the hook, after the SDC is read again with the tree built, so that the
 # port budgets count from the tree's mean arrival.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/clock_wires.tcl
-export CTS_ARGS               = -max_skew 50 -repair_clock_nets
+export CTS_ARGS               = -max_skew 50 -repair_clock_nets \
+                                -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                                -root_buf BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/repair_clocked.tcl
 export LEVEL_SDC              = $(SDC_FILE)

@@ -59,6 +59,7 @@ export SCAN_OUT_PORTS        = scan_out[8] scan_out[9] scan_out[10] scan_out[11]
 # No chain starts on clk_ring, whose 300 ps of uncertainty the scan input's
 # budget on clk_dac can't carry.
 export SCAN_CLOCK_ORDER      = clk_dac clk_ring clk_half clk_qtr clk_obs
+
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_placed.tcl
 
@@ -68,11 +69,20 @@ export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_placed.tcl
 # The trees start at the root gates on the east edge and reach the lanes'
 # clock pins with the lanes' own tree delays counted. Skew is held to 60 ps,
 # inside the specification's 80 ps at the top's flops. The test muxes and
-# root gates stay single, as the floorplan placed them.
-export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/clock_wires.tcl
-export CTS_ARGS               = -max_skew 60 -repair_clock_nets -no_gate_clones
+# root gates stay single, as the floorplan placed them. The tree is built of
+# the fastest buffers, because the lanes' own trees take about 150 ps of the
+# 350 ps that the top may spend.
+export PRE_CTS_TCL            = $(TIMC_DIR)/cts_pre.tcl
+export CTS_ARGS               = -max_skew 60 -repair_clock_nets -no_gate_clones \
+                                -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                                -root_buf BUFx24_ASAP7_75t_SL
+
+# The tap banks join the register tree of the engine beside them once it is
+# built. The capture SRAMs stay in the tree, because the capture registers
+# run behind gates of their own and leave no ungated leaf near them.
+export LEVEL_SRAMS            = fakeram_256x64
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/repair_clocked.tcl
+export POST_CTS_TCL           = $(TIMC_DIR)/cts_post.tcl
 export LEVEL_SDC              = $(SDC_FILE)
 export LEVEL_SETUP_MARGIN     = 0
 export LEVEL_HOLD_MARGIN      = 10
