@@ -108,6 +108,7 @@ module timc_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    ring.period_ns = ring_period;
     clocks_ready = 1;
     fork
       forever #(period_ns / 2.0) clk_dac = ~clk_dac;
@@ -598,10 +599,13 @@ module timc_tb;
     int first_seen;
     int last_seen;
     int switches;
+    int stored [0:7][0:7];
 
     watchdog_ns = 400000.0;
     random_set(2048, wanted);
     load_set(wanted, 0);
+    stored = wanted;
+    bank_command(5, DO_STORE);
     traffic(300, SAMPLE_MAX);
     source.valid_mode = source.VALID_OFF;
     dac_cycles(3 * LATENCY);
@@ -673,6 +677,23 @@ module timc_tb;
                    first_seen, last_seen));
     if (switches < 10 || first_seen == 0 || last_seen == 0)
       fail("swaps did not land on both the first and the last word of a burst");
+
+    // Store to a second set, then load both sets and run each in the data path
+    bank_command(9, DO_STORE);
+    bank_command(5, DO_LOAD);
+    swap_to(stored);
+    traffic(200, SAMPLE_MAX);
+    mute(3 * LATENCY);
+    bank_command(9, DO_LOAD);
+    swap_to(wanted);
+    traffic(200, SAMPLE_MAX);
+    mute(3 * LATENCY);
+  endtask
+
+  task automatic bank_command(int set, logic [15:0] command);
+    write_register(REG_BANK_SET, 16'(set));
+    write_register(REG_COMMAND, command);
+    wait_commands();
   endtask
 
   // ===========================================================================

@@ -73,6 +73,30 @@ module timc_tb_ring
     end
   end
 
+  // Output timing
+  // ring_out_* may change only just after a rising edge, so a quarter period
+  // after each falling edge they must still hold what they held a quarter
+  // period after the rising edge before it.
+  real        period_ns  = 10.0;
+  logic       valid_high = 1'b0;
+  logic [7:0] data_high  = '0;
+
+  always @(posedge clock) begin
+    #(period_ns / 4.0);
+    valid_high = ring_out_valid;
+    data_high  = ring_out_data;
+  end
+
+  always @(negedge clock) begin
+    #(period_ns / 4.0);
+    if (monitoring && ring_out_valid !== valid_high)
+      fail($sformatf("ring_out_valid went from %b to %b in the low half of the cycle", valid_high,
+                     ring_out_valid));
+    else if (monitoring && valid_high === 1'b1 && ring_out_data !== data_high)
+      fail($sformatf("ring_out_data went from %h to %h in the low half of the cycle", data_high,
+                     ring_out_data));
+  end
+
   task automatic push_run();
     int slot;
     if (runs_in - runs_out >= RUNS) begin
