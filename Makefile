@@ -65,7 +65,8 @@ timc_BOXES      :=
 timc_MACRO_LIBS := $(BUILD)/lane/lane_slow.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 timc_MACRO_LEFS := $(BUILD)/lane/lane.lef $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
 
-timc_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 4_1_cts
+timc_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 4_1_cts \
+                            5_2_route
 timc_1_synth             := $(BUILD)/timc/synth.v $(timc_SDC) flow/timc/config.mk \
                             $(BUILD)/lane/lane.lef $(BUILD)/lane/lane_slow.lib $(BUILD)/lane/lane_fast.lib
 timc_2_1_floorplan       := flow/common/scan_swap.tcl flow/timc/floorplan.tcl flow/common/pins.tcl
@@ -74,6 +75,7 @@ timc_3_3_place_gp        := flow/common/scan_stitch.tcl
 timc_3_4_place_resized   := flow/common/repair_placed.tcl
 timc_4_1_cts             := flow/timc/cts_pre.tcl flow/common/clock_wires.tcl flow/timc/cts_post.tcl \
                             flow/common/repair_clocked.tcl
+timc_5_2_route           := tools/routed_repair.tcl
 timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
 
 # -----------------------------------------------------------------------------
@@ -82,7 +84,7 @@ timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
 .DELETE_ON_ERROR:
 
 .PHONY: all synth-lane place-lane cts-lane route-lane final-lane abstract-lane synth-timc place-timc \
-        cts-timc pictures \
+        cts-timc route-timc final-timc pictures \
         ci ci-flow ci-equivalence early clean
 
 all: place-lane abstract-lane place-timc pictures
@@ -97,7 +99,10 @@ abstract-lane: $(BUILD)/lane/lane.lef $(BUILD)/lane/lane_slow.lib \
 synth-timc:    $(BUILD)/timc/synth.v
 place-timc:    $(BUILD)/timc/placed.def
 cts-timc:      $(BUILD)/timc/clocked.def
-pictures:      runs/lane_placed.png runs/timc_placed.png runs/timc_small.png
+route-timc:    $(BUILD)/timc/routed.def
+final-timc:    $(BUILD)/timc/final.def
+pictures:      runs/lane_placed.png runs/timc_placed.png runs/timc_small.png \
+               runs/lane_final.png runs/timc_final.png
 
 early: $(BUILD)/lane/placed.def $(BUILD)/timc/placed.def
 
@@ -133,6 +138,16 @@ $(BUILD)/timc/clocked.def: $(BUILD)/timc/placed.def $(timc_FLOW_FILES)
 	$(call place,timc,4_cts)
 	$(call placed_report,timc,4_cts,$@,1,1)
 
+$(BUILD)/timc/routed.def: $(BUILD)/timc/clocked.def $(timc_FLOW_FILES)
+	$(call place,timc,5_route)
+	$(call placed_report,timc,5_route,$@,1,1)
+
+$(BUILD)/timc/final.def: $(BUILD)/timc/routed.def $(timc_FLOW_FILES) $(BUILD)/lane/final.def flow/timc/layer_rc.tcl
+	$(call place,timc,finish)
+	cp $(call orfs_results,timc)/6_final.gds $(BUILD)/timc/final.gds
+	cp $(call orfs_results,timc)/6_final.v $(BUILD)/timc/final.v
+	cp $(call orfs_results,timc)/6_final.def $@
+
 # Views are written from an SDC without set_driving_cell.
 $(BUILD)/lane/abstract.sdc: $(lane_SDC)
 	grep -v '^set_driving_cell' $< > $@
@@ -156,6 +171,11 @@ runs/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_LEFS) $($*_MACRO_LEFS)" \
 	DEF_IN=$(abspath $<) PICTURE=$(abspath $@) \
 	openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+runs/%_final.png: $(BUILD)/%/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_LEFS) $($*_MACRO_LEFS)" \
+	DEF_IN=$(abspath $<) PICTURE=$(abspath $@) \
+	openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/$*/picture_final.log 2>&1
 
 # Small picture for the README
 runs/timc_small.png: $(BUILD)/timc/placed.def flow/common/picture.tcl

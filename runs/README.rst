@@ -5,9 +5,10 @@ Each run below was made with ``make`` from the commit named in its record,
 with 4 threads. Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal
 clocks and wires estimated from the placement, unless a record says
 otherwise. Figures of the top rest on the lane's abstract and on the SRAMs'
-typical-only models, so they are estimates. Routing was not run in
-make, so the overflow column gives global placement's final overflow, with
-a global route trial where one was made, and the DRC column stays empty.
+typical-only models, so they are estimates. Up to the clock tree the
+overflow column gives global placement's final overflow, with a global
+route trial where one was made. For a routed run it gives the overflow left
+after global routing, and the DRC column the violations left by the router.
 
 1. Run table
 ------------
@@ -167,3 +168,13 @@ The runs are listed below in the order in which they were made.
      - not run
      - 4,853.9 and 21,785.7 of macros
      - timc-clocks-1.rst
+   * - timc-routed-1
+     - timc
+     - finish (GDS)
+     - 0 (worst slack +150.7, clk_dac)
+     - 0
+     - -9.1 ps at registers (clk_dac), root mux selects excluded
+     - 0
+     - 0
+     - 4,987.8 and 21,785.7 of macros
+     - timc-routed-1.rst

@@ -89,4 +89,14 @@ export LEVEL_HOLD_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = $(LEVEL_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN      = $(LEVEL_HOLD_MARGIN)
 
+# -----------------------------------------------------------------------------
+# Routing and finish
+# -----------------------------------------------------------------------------
+# Signals route on M2 to M7 and the grid holds M8 and M9. Setup and hold are
+# repaired again on the extracted route. The lanes' layout comes from the
+# routed lane.
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/tools/routed_repair.tcl
+export PRE_FINAL_REPORT_TCL   = $(TIMC_DIR)/layer_rc.tcl
+export ADDITIONAL_GDS         = $(LANE_BUILD)/final.gds
+
 export SKIP_REPORT_METRICS   = 1

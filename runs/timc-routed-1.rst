@@ -1,0 +1,83 @@
+timc-routed-1: top routed to GDS
+================================
+
+The top was routed and finished with ``make final-timc`` from the commit that adds this record,
+on the placement and clock trees of timc-clocks-1 and the views and layout of lane-clocks-1.
+Signals route on M2 to M7, and M8 and M9 carry the grid. The final DEF, GDS and netlist stand at
+``build/timc/final.def``, ``final.gds`` and ``final.v``. The GDS holds the routed lane's layout;
+the SRAMs are the kit's abstract macros and their cells in it are empty. The figures rest on the
+lane's views and typical-only SRAM views, so they are estimates.
+
+1. First route
+--------------
+
+The first detailed route ended with 335 violations, all within 10 um of the west register file
+(``u_capture.u_observed_odd``), mostly metal spacing and shorts on M4 and M5:
+
+::
+
+    Violations left: 168 Metal Spacing on M4, 78 Short on M4, 51 Lef58EolKeepOut on M4, ...
+    [WARNING DRT-9910] 335 violations are left after 4 rounds; this layout does not close.
+
+The file's pins are 24 nm squares in one column at its west edge, and an M5 track ran down the
+middle of that column, so the router dropped a via on every pin and the vias shorted along the
+track. The east-facing file, whose column lies between two tracks, routed clean. The floorplan
+now moves the west file half an M5 track (commit 6ab07d8), and the route closed with no violation.
+
+2. Results
+----------
+
+The routed and extracted top at the slow corner is listed below, as the report of
+``flow/common/placed.tcl`` gives it. Early arrivals are the derated minimum at the clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - timc-routed-1
+   * - Setup clk_dac, clk_half, clk_qtr
+     - +150.7, +285.1, +226.0 ps
+   * - Setup clk_obs, clk_ring
+     - +240.1, +260.5 ps
+   * - Hold at registers, clk_dac, clk_half, clk_qtr
+     - -9.1, +10.5, -8.8 ps
+   * - Hold at registers, clk_obs, clk_ring
+     - +29.9, +48.8 ps
+   * - Hold at the root muxes' select, clk_dac, clk_obs, clk_ring (flow only)
+     - -19.1, -455.8, -4,723.7 ps
+   * - Early arrival at the top's flops, clk_dac, clk_half, clk_qtr
+     - 193 to 222 ps (one flop 287 ps), 209 to 223 ps, 230 to 245 ps
+   * - Late latency, top's flops and lanes' flops, clk_dac (limits 350 and 595 ps)
+     - 332 ps at most
+   * - Late latency, clk_half and clk_qtr (limits 420 and 714 ps)
+     - 279 and 296 ps at most
+   * - Overflow after global route
+     - 0 (tightest area 96 % of what detailed routing can fill)
+   * - Violations left by the router, antenna violations
+     - 0, 0
+   * - Cells, cell area, utilization
+     - 41,188, 4,987.8 um2, 54.8 % with 21,785.7 um2 of macros
+   * - Static drop in the flow's own analysis, VDD and VSS
+     - 0.33 and 0.36 %
+
+Extraction brings the trees about 90 ps earlier than the placement estimate of timc-clocks-1, so
+clk_dac now stays inside its 350 ps at the top's flops. The spread at the top's flops is 29 ps on
+clk_dac, 14 ps on clk_half and 15 ps on clk_qtr, but for ``u_clocks.dac_gate_enable``, the
+register that drives the enable of the clk_dac root gate, which is clocked 65 ps after the other
+clk_dac flops. Against it the spread is 94 ps, over the specification's 80 ps. The median arrivals of the three
+synchronous clocks at the top's flops are 216, 222 and 236 ps.
+
+3. Open
+-------
+
+Two hold misses remain at registers: ``u_distributor.input_data[5]`` from ``in_data[5]``
+(-9.1 ps) and the shift path into ``u_engine.master[3][2][20]/SI`` (-8.8 ps). The routed repair of
+the stage stops its rounds once the worst hold slack, that of the ring mux's select, stops moving.
+Two further repairs were tried on the routed database and dropped, as neither changed a cell: a
+second call in the stage's hook, and a session with the slow corner alone. The slow-corner
+session's timer found no miss at either end, and read the ring mux's select 112 ps better than
+the report does (-4,611.6 against -4,723.7 ps), so the two sessions disagree, for a cause not
+found. The fix that would free the repair is in the functional constraints, which time the static
+``scan_mode`` against the clocks at the root muxes (timc-clocks-1, section 1).
+
+Hold at the fast corner was not reported, and sign-off was not run on this layout.
