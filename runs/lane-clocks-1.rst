@@ -1,5 +1,5 @@
 lane-clocks-1: lane clock trees of the fastest buffers
-=====================================================
+======================================================
 
 The lane was rebuilt with ``make place-lane cts-lane route-lane final-lane abstract-lane`` from
 the commit that adds this record. Its clock trees are now built of SLVT buffers (``BUFx4f``,
