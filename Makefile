@@ -30,6 +30,7 @@ SYNTH_LIBS  := $(SLOW_LIBS)
 # either, so synthesis maps every register to a DFFHQN.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+FILL_CELLS     := FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
 
 # -----------------------------------------------------------------------------
 # Lane
@@ -138,8 +139,10 @@ $(BUILD)/timc/clocked.def: $(BUILD)/timc/placed.def $(timc_FLOW_FILES)
 	$(call place,timc,4_cts)
 	$(call placed_report,timc,4_cts,$@,1,1)
 
-$(BUILD)/timc/routed.def: $(BUILD)/timc/clocked.def $(timc_FLOW_FILES)
+# The routed top gets its last hold buffers at the slow corner alone.
+$(BUILD)/timc/routed.def: $(BUILD)/timc/clocked.def $(timc_FLOW_FILES) tools/hold_eco.tcl
 	$(call place,timc,5_route)
+	$(call hold_eco,timc,5_route)
 	$(call placed_report,timc,5_route,$@,1,1)
 
 $(BUILD)/timc/final.def: $(BUILD)/timc/routed.def $(timc_FLOW_FILES) $(BUILD)/lane/final.def flow/timc/layer_rc.tcl

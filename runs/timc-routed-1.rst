@@ -1,8 +1,9 @@
 timc-routed-1: top routed to GDS
 ================================
 
-The top was routed and finished with ``make final-timc`` from the commit that adds this record,
-on the placement and clock trees of timc-clocks-1 and the views and layout of lane-clocks-1.
+The top was routed and finished with ``make final-timc`` from the commit that adds the hold ECO to
+the make file, on the placement and clock trees of timc-clocks-1 and the views and layout of
+lane-clocks-1.
 Signals route on M2 to M7, and M8 and M9 carry the grid. The final DEF, GDS and netlist stand at
 ``build/timc/final.def``, ``final.gds`` and ``final.v``. The GDS holds the routed lane's layout;
 the SRAMs are the kit's abstract macros and their cells in it are empty. The figures rest on the
@@ -36,11 +37,13 @@ The routed and extracted top at the slow corner is listed below, as the report o
    * - Figure
      - timc-routed-1
    * - Setup clk_dac, clk_half, clk_qtr
-     - +150.7, +285.1, +226.0 ps
+     - +150.7, +285.1, +197.7 ps
    * - Setup clk_obs, clk_ring
      - +240.1, +260.5 ps
-   * - Hold at registers, clk_dac, clk_half, clk_qtr
+   * - Hold at registers, clk_dac, clk_half, clk_qtr, before the ECO
      - -9.1, +10.5, -8.8 ps
+   * - Hold at registers, clk_dac, clk_half, clk_qtr, after the ECO
+     - +10.5, +10.5, +15.9 ps
    * - Hold at registers, clk_obs, clk_ring
      - +29.9, +48.8 ps
    * - Hold at the root muxes' select, clk_dac, clk_obs, clk_ring (flow only)
@@ -56,7 +59,7 @@ The routed and extracted top at the slow corner is listed below, as the report o
    * - Violations left by the router, antenna violations
      - 0, 0
    * - Cells, cell area, utilization
-     - 41,188, 4,987.8 um2, 54.8 % with 21,785.7 um2 of macros
+     - 41,191, 4,988.0 um2, 54.8 % with 21,785.7 um2 of macros
    * - Static drop in the flow's own analysis, VDD and VSS
      - 0.33 and 0.36 %
 
@@ -67,17 +70,27 @@ register that drives the enable of the clk_dac root gate, which is clocked 65 ps
 clk_dac flops. Against it the spread is 94 ps, over the specification's 80 ps. The median arrivals of the three
 synchronous clocks at the top's flops are 216, 222 and 236 ps.
 
-3. Open
+3. Hold ECO
+-----------
+
+The routed repair of the stage left two register inputs short of hold at the slow corner:
+``u_distributor.input_data[5]`` from ``in_data[5]`` (-9.1 ps) and the shift path into
+``u_engine.master[3][2][20]/SI`` (-8.8 ps). The repair runs with both corners loaded and stops its
+rounds once the worst hold slack, that of the ring mux's select, stops moving. A second call in
+the stage's hook and a routed repair in a session of the slow corner alone were tried first and
+changed no cell; the session's own timer, after its first round, found neither miss and read the
+ring mux's select 112 ps better than a fresh session does (-4,611.6 against -4,723.7 ps), for a
+cause not found.
+
+The make file now runs an ECO on the routed database before the finish: every register input
+under the 10 ps margin in a fresh session of the slow corner gets one buffer, routed and extracted
+incrementally, and the rows are filled again. It buffered three inputs (the two above and
+``u_engine.master[6][5][7]/SI`` at +4.7 ps), the router left no violation, and every register
+input then holds by 10.5 ps or more. Setup on clk_qtr fell from +226.0 to +197.7 ps.
+
+4. Open
 -------
 
-Two hold misses remain at registers: ``u_distributor.input_data[5]`` from ``in_data[5]``
-(-9.1 ps) and the shift path into ``u_engine.master[3][2][20]/SI`` (-8.8 ps). The routed repair of
-the stage stops its rounds once the worst hold slack, that of the ring mux's select, stops moving.
-Two further repairs were tried on the routed database and dropped, as neither changed a cell: a
-second call in the stage's hook, and a session with the slow corner alone. The slow-corner
-session's timer found no miss at either end, and read the ring mux's select 112 ps better than
-the report does (-4,611.6 against -4,723.7 ps), so the two sessions disagree, for a cause not
-found. The fix that would free the repair is in the functional constraints, which time the static
-``scan_mode`` against the clocks at the root muxes (timc-clocks-1, section 1).
-
+The hold checks at the root muxes' select remain in the flow's report, as the functional
+constraints time the static ``scan_mode`` against the clocks there (timc-clocks-1, section 1).
 Hold at the fast corner was not reported, and sign-off was not run on this layout.
