@@ -79,15 +79,15 @@ define placed_report
 	@sed -n '1,/^worst paths/p' $(BUILD)/$(1)/$(2).rpt
 endef
 
-# $(call hold_eco,LEVEL,STAGE): hold buffers at the slow corner alone, in place
+# $(call hold_eco,LEVEL,STAGE,CORNER,LIBS): hold buffers at one corner, in place
 define hold_eco
 	@cd $(BUILD)/$(1) && \
 	DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DESIGN_SDC=$(abspath $($(1)_SDC)) \
-	LIBS="$(abspath $(SLOW_LIBS) $($(1)_MACRO_LIBS))" ECO_HOLD_MARGIN=10 ECO_FILL_CELLS="$(FILL_CELLS)" \
+	LIBS="$(abspath $(4))" ECO_HOLD_MARGIN=10 ECO_FILL_CELLS="$(FILL_CELLS)" \
 	$(LAYPNR) -threads $(THREADS) -exit $(abspath tools/hold_eco.tcl) \
-	  > $(abspath $(BUILD)/$(1)/$(2)_eco.log) 2>&1 \
-	  || { tail -20 $(abspath $(BUILD)/$(1)/$(2)_eco.log); exit 1; }
-	@grep -h 'ECO-000' $(BUILD)/$(1)/$(2)_eco.log
+	  > $(abspath $(BUILD)/$(1)/$(2)_eco_$(3).log) 2>&1 \
+	  || { tail -20 $(abspath $(BUILD)/$(1)/$(2)_eco_$(3).log); exit 1; }
+	@grep -h 'ECO-000' $(BUILD)/$(1)/$(2)_eco_$(3).log
 endef
 
 # $(call abstract,LEVEL,STAGE,CORNER,LIBS,LEF): one corner's view per session

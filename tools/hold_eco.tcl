@@ -1,13 +1,13 @@
 # =============================================================================
 # hold_eco.tcl  Hold buffers on a routed level with laypnr
 # =============================================================================
-# Settings come from the environment: LIBS, DESIGN_DB, DESIGN_SDC,
-# ECO_HOLD_MARGIN and ECO_FILL_CELLS. The stock flow repairs with both corners loaded and stops
-# its rounds on checks that no buffer mends, so a few register inputs can
-# still miss hold in a session of the slow corner alone, as sign-off times
-# it. Each such input gets one buffer, and laypnr's follow_edits places it,
-# routes the changed nets and extracts again. Clock-gating checks are left,
-# and the database is written back.
+# Settings come from the environment: LIBS (one corner's), DESIGN_DB,
+# DESIGN_SDC, ECO_HOLD_MARGIN and ECO_FILL_CELLS. The stock flow repairs with
+# both corners loaded and stops its rounds on checks that no buffer mends,
+# so a few register inputs can still miss hold in a session of one corner,
+# as sign-off times it. Each such input gets one buffer, and laypnr's
+# follow_edits places it, routes the changed nets and extracts again.
+# Clock-gating checks are left, and the database is written back.
 
 foreach lib $env(LIBS) {
     read_liberty $lib
