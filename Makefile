@@ -139,10 +139,11 @@ $(BUILD)/timc/clocked.def: $(BUILD)/timc/placed.def $(timc_FLOW_FILES)
 	$(call place,timc,4_cts)
 	$(call placed_report,timc,4_cts,$@,1,1)
 
-# The routed top gets its last hold buffers at the slow corner alone.
+# The routed top gets its last hold buffers at each corner alone.
 $(BUILD)/timc/routed.def: $(BUILD)/timc/clocked.def $(timc_FLOW_FILES) tools/hold_eco.tcl
 	$(call place,timc,5_route)
-	$(call hold_eco,timc,5_route)
+	$(call hold_eco,timc,5_route,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS))
+	$(call hold_eco,timc,5_route,fast,$(FAST_LIBS) $(subst _slow.lib,_fast.lib,$(timc_MACRO_LIBS)))
 	$(call placed_report,timc,5_route,$@,1,1)
 
 $(BUILD)/timc/final.def: $(BUILD)/timc/routed.def $(timc_FLOW_FILES) $(BUILD)/lane/final.def flow/timc/layer_rc.tcl

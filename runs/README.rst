@@ -173,8 +173,8 @@ The runs are listed below in the order in which they were made.
      - finish (GDS)
      - 0 (worst slack +150.7, clk_dac)
      - 0
-     - +10.5 ps at registers after the hold ECO (-9.1 before), root mux selects excluded
+     - +28.4 ps slow, +7.0 ps fast at registers after the hold ECO (-9.1 slow before), root mux selects excluded
      - 0
      - 0
-     - 4,988.0 and 21,785.7 of macros
+     - 4,996.3 and 21,785.7 of macros
      - timc-routed-1.rst

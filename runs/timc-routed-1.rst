@@ -37,15 +37,17 @@ The routed and extracted top at the slow corner is listed below, as the report o
    * - Figure
      - timc-routed-1
    * - Setup clk_dac, clk_half, clk_qtr
-     - +150.7, +285.1, +197.7 ps
+     - +150.7, +259.0, +169.9 ps
    * - Setup clk_obs, clk_ring
      - +240.1, +260.5 ps
    * - Hold at registers, clk_dac, clk_half, clk_qtr, before the ECO
      - -9.1, +10.5, -8.8 ps
    * - Hold at registers, clk_dac, clk_half, clk_qtr, after the ECO
-     - +10.5, +10.5, +15.9 ps
-   * - Hold at registers, clk_obs, clk_ring
-     - +29.9, +48.8 ps
+     - +28.4, +28.4, +30.9 ps
+   * - Hold at registers, clk_obs, clk_ring, after the ECO
+     - +42.1, +48.8 ps
+   * - Hold at registers at the fast corner (FF), worst of each clock, after the ECO
+     - +7.0, +8.7, +8.0, +10.8, +14.2 ps
    * - Hold at the root muxes' select, clk_dac, clk_obs, clk_ring (flow only)
      - -19.1, -455.8, -4,723.7 ps
    * - Early arrival at the top's flops, clk_dac, clk_half, clk_qtr
@@ -59,7 +61,7 @@ The routed and extracted top at the slow corner is listed below, as the report o
    * - Violations left by the router, antenna violations
      - 0, 0
    * - Cells, cell area, utilization
-     - 41,191, 4,988.0 um2, 54.8 % with 21,785.7 um2 of macros
+     - 41,305, 4,996.3 um2, 54.8 % with 21,785.7 um2 of macros
    * - Static drop in the flow's own analysis, VDD and VSS
      - 0.33 and 0.36 %
 
@@ -82,15 +84,20 @@ changed no cell; the session's own timer, after its first round, found neither m
 ring mux's select 112 ps better than a fresh session does (-4,611.6 against -4,723.7 ps), for a
 cause not found.
 
-The make file now runs an ECO on the routed database before the finish: every register input
-under the 10 ps margin in a fresh session of the slow corner gets one buffer, routed and extracted
-incrementally, and the rows are filled again. It buffered three inputs (the two above and
-``u_engine.master[6][5][7]/SI`` at +4.7 ps), the router left no violation, and every register
-input then holds by 10.5 ps or more. Setup on clk_qtr fell from +226.0 to +197.7 ps.
+The make file now runs an ECO on the routed database before the finish, once for each corner:
+every register input under the 10 ps margin in a fresh session of that corner gets one buffer,
+routed and extracted incrementally, and the rows are filled again. At the slow corner it buffered
+three inputs (the two above and ``u_engine.master[6][5][7]/SI`` at +4.7 ps). At the fast corner,
+which the flow had not reported before, eleven inputs missed hold by up to 4.5 ps (``in_data``
+into the distributor, ``u_lane3/scan_in[0]`` and the two shift paths into the engine), and with
+the margin 114 inputs got a buffer, most of them SRAM write inputs. The router left no
+violation after either pass. Setup fell on clk_half from +285.1 to +259.0 ps and on clk_qtr from
++226.0 to +169.9 ps, and every clock still meets it.
 
 4. Open
 -------
 
 The hold checks at the root muxes' select remain in the flow's report, as the functional
 constraints time the static ``scan_mode`` against the clocks there (timc-clocks-1, section 1).
-Hold at the fast corner was not reported, and sign-off was not run on this layout.
+Fast-corner figures come from a session of the fast libraries with the same extraction rules,
+since the kit has one rules file. Sign-off was not run on this layout.
