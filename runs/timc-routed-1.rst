@@ -69,8 +69,8 @@ Extraction brings the trees about 90 ps earlier than the placement estimate of t
 clk_dac now stays inside its 350 ps at the top's flops. The spread at the top's flops is 29 ps on
 clk_dac, 14 ps on clk_half and 15 ps on clk_qtr, but for ``u_clocks.dac_gate_enable``, the
 register that drives the enable of the clk_dac root gate, which is clocked 65 ps after the other
-clk_dac flops. Against it the spread is 94 ps, over the specification's 80 ps. The median arrivals of the three
-synchronous clocks at the top's flops are 216, 222 and 236 ps.
+clk_dac flops. Against it the spread is 94 ps, over the specification's 80 ps. The median
+arrivals of the three synchronous clocks at the top's flops are 216, 222 and 236 ps.
 
 3. Hold ECO
 -----------
