@@ -77,15 +77,17 @@ def cell_power(path):
     return figures["power_mw"] - macros, figures.get("workload_ns"), report.get("inputs", {})
 
 
-def verdict(name, muted, muted_ns, full, full_ns):
+# The limit binds the whole design. A level's own ratio is given beside it.
+def verdict(name, muted, full, note, judged):
     if full <= 0:
         print("FAIL  %s  full-load power of %.3f mW" % (name, full))
         return 1
     ratio = 100.0 * muted / full
     passed = ratio <= LIMIT_PCT
-    print("%s  %s  muted %.4f mW (%s ns) of full %.4f mW (%s ns) is %.1f%% limit %.0f%%"
-          % ("PASS" if passed else "FAIL", name, muted, muted_ns, full, full_ns, ratio, LIMIT_PCT))
-    return 0 if passed else 1
+    label = ("PASS" if passed else "FAIL") if judged else "INFO"
+    print("%s  %s  muted %.4f mW of full %.4f mW is %.1f%% limit %.0f%%  %s"
+          % (label, name, muted, full, ratio, LIMIT_PCT, note))
+    return 0 if passed or not judged else 1
 
 
 def judge(out_dir, levels):
@@ -106,16 +108,22 @@ def judge(out_dir, levels):
             print("FAIL  %s  the two runs read different inputs: %s" % (name, " ".join(changed) or "none listed"))
             failed += 1
             continue
-        powers[level] = (muted, full)
-        failed += verdict(name, muted, muted_ns, full, full_ns)
+        powers[level] = (muted, full, full_inputs)
+        failed += verdict(name, muted, full, "(windows of %s and %s ns)" % (muted_ns, full_ns), False)
 
     # The lane's runs give the power of lane 0 alone, which stands for each
     # of the four. The top's runs count the lanes as macros, at their own
     # level's figure, so they are left out of the top's cell power above.
     if "lane" in powers and "timc" in powers:
+        lane_inputs, top_inputs = powers["lane"][2], powers["timc"][2]
+        changed = sorted(path for path in set(lane_inputs) & set(top_inputs)
+                         if lane_inputs[path] != top_inputs[path])
+        if changed:
+            print("FAIL  power/design  the levels' runs read different files: %s" % " ".join(changed))
+            return 1
         muted = powers["timc"][0] + LANES * powers["lane"][0]
         full = powers["timc"][1] + LANES * powers["lane"][1]
-        failed += verdict("power/design", muted, "top and 4 x lane 0", full, "top and 4 x lane 0")
+        failed += verdict("power/design", muted, full, "(the top and four times lane 0)", True)
     else:
         print("FAIL  power/design  needs both levels")
         failed += 1
