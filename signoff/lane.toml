@@ -4,6 +4,10 @@
 include = "signoff/lane.limits.toml"
 design  = "designs/lane.json"
 
+# clk_half and clk_qtr are divided from clk_dac by clock gates at one root,
+# with rising edges aligned, so the three keep a fixed phase.
+related_clocks = [["clk_dac", "clk_half", "clk_qtr"]]
+
 [files]
 synth = "build/lane/synth.v"
 def   = "build/lane/final.def"

@@ -5,6 +5,10 @@ include  = "signoff/timc.limits.toml"
 design   = "designs/timc.json"
 patience = 3
 
+# clk_half and clk_qtr are divided from clk_dac by clock gates at one root,
+# with rising edges aligned, so the three keep a fixed phase.
+related_clocks = [["clk_dac", "clk_half", "clk_qtr"]]
+
 [files]
 synth = "build/timc/synth.v"
 def   = "build/timc/final.def"
