@@ -85,7 +85,7 @@ timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
 .DELETE_ON_ERROR:
 
 .PHONY: all synth-lane place-lane cts-lane route-lane final-lane abstract-lane synth-timc place-timc \
-        cts-timc route-timc final-timc pictures \
+        cts-timc route-timc final-timc pictures signoff \
         ci ci-flow ci-equivalence early clean
 
 all: place-lane abstract-lane place-timc pictures
@@ -106,6 +106,12 @@ pictures:      runs/lane_placed.png runs/timc_placed.png runs/timc_small.png \
                runs/lane_final.png runs/timc_final.png
 
 early: $(BUILD)/lane/placed.def $(BUILD)/timc/placed.def
+
+# Every level to GDS, sign-off of the lane before the top, then the own checks
+signoff: final-lane abstract-lane final-timc
+	signoff run signoff/lane.toml
+	signoff run signoff/timc.toml
+	$(MAKE) --no-print-directory checks
 
 $(BUILD)/lane/synth.v: $(lane_RTL) $(lane_SDC) tools/synth.tcl
 	$(call synthesize,lane)
@@ -232,3 +238,4 @@ clean:
 	rm -rf $(BUILD)/lane $(BUILD)/timc $(BUILD)/ci
 
 include tools/flow.mk
+include scripts/checks.mk
