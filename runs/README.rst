@@ -178,3 +178,23 @@ The runs are listed below in the order in which they were made.
      - 0
      - 4,996.3 and 21,785.7 of macros
      - timc-routed-1.rst
+   * - checks-1
+     - both
+     - own checks on the routed levels
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - checks-1.rst
+   * - signoff-lane-1
+     - lane
+     - full sign-off, SIGNOFF PASS
+     - 0 (worst slack +21.8, func at SS)
+     - 0
+     - +12.5 ps (FF)
+     - 0
+     - 0
+     - 2,151.8
+     - signoff-lane-1.rst
