@@ -118,10 +118,15 @@ proc scan_stitch {scan_ins scan_outs {clock_order {}} {band_rows 8} {keep_off_en
             set previous [scan_output_net $block $inst]
         }
 
+        # A tie net left with other loads keeps the port's name, which a
+        # netlist writer would join to the port, so it is renamed.
         set out_port [$block findBTerm [lindex $scan_outs $chain]]
         set old_net [$out_port getNet]
         if {$old_net ne "NULL"} {
             $out_port disconnect
+            if {[$old_net getName] eq [$out_port getName] && [llength [$old_net getITerms]]} {
+                $old_net rename "[$out_port getName]_tie"
+            }
             scan_remove_dead_net $old_net
         }
         $out_port connect $previous
