@@ -95,6 +95,27 @@ from   = ["u_regs.acknowledge_toggle"]
 reason = "register acknowledge toggle from clk_qtr to clk_ring"
 
 [[crossing]]
+scheme = "qualified"
+from   = ["u_ring.request_address", "u_ring.request_command", "u_ring.request_data"]
+reason = "request held in clk_ring until acknowledged, read in clk_qtr after the request toggle's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_status", "u_regs.response_data"]
+reason = "response held in clk_qtr, read in clk_ring after the acknowledge toggle's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_capture.u_obs_capture.done_discarded"]
+reason = "discard flag held in clk_obs, read in clk_half after the done toggle's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_capture.u_obs_capture.data_port[39]"]
+to     = ["scan_out"]
+reason = "the last flop of a top scan chain drives scan_out[11], which carries no function outside shift mode"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_dac_n", "rst_obs_n", "rst_ring_n"]
 modes  = ["func"]
