@@ -198,3 +198,13 @@ The runs are listed below in the order in which they were made.
      - 0
      - 2,151.8
      - signoff-lane-1.rst
+   * - signoff-timc-1
+     - timc
+     - full sign-off, SIGNOFF FAIL (6 checks)
+     - 0 (worst slack +69.6, func at SS)
+     - 0
+     - -60.8 ps (shift, FF)
+     - 0
+     - 0
+     - 4,880.8 and 21,785.7 of macros
+     - signoff-timc-1.rst

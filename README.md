@@ -12,39 +12,41 @@ bridge, clock and reset generation and all eight SRAMs.
 
 ![Placed top, lanes in one column](runs/timc_small.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and placed on their designed
-floorplans at 1.0 GHz. The lane has been taken to GDS with its clock trees, and the top has its clock
-trees. No whole sign-off run has been made at either level, and the RTL is not frozen. Open items are
-listed in `signoff/pending`.
+**Status: not signed off.** The lane is routed to GDS and its full sign-off run gives SIGNOFF PASS
+(run signoff-lane-1). The top is routed to GDS with the lanes as hard macros, and its first full
+sign-off run still fails structure, crossings, slack, equivalence and the RTL check (run
+signoff-timc-1). The RTL is not frozen. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 The specification's targets are compared below with the latest measured figures. Each figure names
-the run that gave it; the run records are in `runs/`. Figures of the top rest on the lane's abstract
-views and on typical-only SRAM views, so they are estimates until sign-off.
+the run that gave it; the run records are in `runs/`. Figures of the top rest on the lane's timing
+views and on typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| clk_dac setup at SS, placed | WNS >= -50 ps | +59.9 ps | +150.7 ps | lane-placed-3, timc-cts-3 |
-| clk_half, clk_qtr setup at SS, placed | met | +124.2, +132.6 ps | +221.1, +122.0 ps | lane-placed-3, timc-cts-3 |
-| clk_obs, clk_ring setup at SS, placed | met | | +381.9, +322.7 ps | timc-cts-3 |
-| setup at SS after the clock tree | met | +142.5 ps worst on clk_dac, routed | +3.3 ps worst (clk_obs) | lane-placed-3, timc-cts-3 |
-| hold at SS after the clock tree | met | +9.4 ps | -4,598 ps (mixed-clock scan chains) | lane-placed-3, timc-cts-3 |
-| setup and hold at FF, both modes | met | not run | not run | |
-| lane utilization | 58 % | 57.7 % placed, 60.1 % routed | | lane-placed-3 |
+| setup, func and shift, SS and FF, extracted, 5% OCV | slack >= 0 | +21.8 ps (func, SS) | +150.7 ps clk_dac in the flow; sign-off: setup met, hold fails in shift | signoff-lane-1, timc-routed-1, signoff-timc-1 |
+| hold, every mode and corner | slack >= 0 | +12.5 ps (FF) | -60.8 ps (shift, FF), 183 endpoints on ring-to-register paths | signoff-lane-1, signoff-timc-1 |
+| clk_dac setup at SS after placement | WNS >= -50 ps | +59.9 ps | +150.7 ps | lane-placed-3, timc-cts-3 |
+| skew within a domain | 100 ps lane, 80 ps top | 7.7 ps (clk_dac) | 40.2 ps (clk_dac) | checks-1 |
+| clk_dac insertion delay | 595 ps lane, 350 ps top | 174.7 ps | 366.4 ps, over the limit | checks-1 |
+| divided clock insertion delay | 714 ps lane, 420 ps top | 140.4 ps | 364.1 ps | checks-1 |
+| SLVT share of cells | <= 28 % | 3.8 % | 4.9 % (4.2 % of the whole design) | checks-1 |
+| muted standard-cell power | <= 15 % of full load | | 4.8 % of the whole design | checks-1 |
+| static IR drop | 0.5 % lane, 2.5 % top | 0.09 % | passes sign-off's check | signoff-lane-1, signoff-timc-1 |
+| DRC, LVS | clean | clean | LVS clean | signoff-lane-1, signoff-timc-1 |
+| lane utilization | 58 % | 57.7 % placed, 59.8 % routed | | lane-placed-3, signoff-lane-1 |
 | lane aspect (height to width) | 1:2 | 44.820 x 87.048 um | | lane-placed-3 |
 | channels between lanes | <= 12 um | | 11.88 um | timc-cts-3 |
 | throughput | 8 samples per cycle | | 8 | testbench, `test=workload` |
 | latency, input port to DAC port | <= 11 cycles | | 10 | testbench, every run |
-| skew within a domain | 100 ps lane, 80 ps top | not measured | 231 ps clk_dac (stock tree) | timc-cts-3 |
-| clk_dac insertion delay | 595 ps lane, 350 ps top | not measured | up to 455 ps (stock tree) | timc-cts-3 |
-| SLVT share of cells | <= 28 % | not measured | not measured | |
-| muted standard-cell power | <= 15 % of full load | not measured | not measured | |
-| static IR drop | 0.5 % lane, 2.5 % top | not run | not run | |
+| scan shift through every chain | every chain | 2 chains | 12 chains, 12,137 flops | checks-1 |
+| coverage, lines and branches | 90 % | 100 %, 95.5 % | passes sign-off's check | signoff-lane-1, signoff-timc-1 |
 
 The plan expected about 26,000 cells a lane. Synthesis gave 10,447 cells at six taps and 11,893 at
 seven (run lane-taps-1), so `TAPS` is 7, the nearest within the accepted 4 to 7, and the lane is less
-than half the planned size. The top's own logic synthesizes to 23,410 cells.
+than half the planned size. After the FIR was trimmed of constant registers the lane synthesizes to
+11,790 cells, and the top's own logic to 23,410.
 
 ## Building and testing
 
