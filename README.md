@@ -25,7 +25,7 @@ views and on typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| setup, func and shift, SS and FF, extracted, 5% OCV | slack >= 0 | +21.8 ps (func, SS) | +150.7 ps clk_dac in the flow; sign-off: setup met, hold fails in shift | signoff-lane-1, timc-routed-1, signoff-timc-1 |
+| setup, func and shift, SS and FF, extracted, 5% OCV | slack >= 0 | +21.8 ps (func, SS) | +69.6 ps (func, SS) | signoff-lane-1, signoff-timc-1 |
 | hold, every mode and corner | slack >= 0 | +12.5 ps (FF) | -60.8 ps (shift, FF), 183 endpoints on ring-to-register paths | signoff-lane-1, signoff-timc-1 |
 | clk_dac setup at SS after placement | WNS >= -50 ps | +59.9 ps | +150.7 ps | lane-placed-3, timc-cts-3 |
 | skew within a domain | 100 ps lane, 80 ps top | 7.7 ps (clk_dac) | 40.2 ps (clk_dac) | checks-1 |
@@ -33,15 +33,15 @@ views and on typical-only SRAM views, so they are estimates.
 | divided clock insertion delay | 714 ps lane, 420 ps top | 140.4 ps | 364.1 ps | checks-1 |
 | SLVT share of cells | <= 28 % | 3.8 % | 4.9 % (4.2 % of the whole design) | checks-1 |
 | muted standard-cell power | <= 15 % of full load | | 4.8 % of the whole design | checks-1 |
-| static IR drop | 0.5 % lane, 2.5 % top | 0.09 % | passes sign-off's check | signoff-lane-1, signoff-timc-1 |
-| DRC, LVS | clean | clean | LVS clean | signoff-lane-1, signoff-timc-1 |
+| static IR drop | 0.5 % lane, 2.5 % top | 0.09 % | 1.44 % | signoff-lane-1, signoff-timc-1 |
+| DRC, LVS | clean | clean | clean | signoff-lane-1, signoff-timc-1 |
 | lane utilization | 58 % | 57.7 % placed, 59.8 % routed | | lane-placed-3, signoff-lane-1 |
 | lane aspect (height to width) | 1:2 | 44.820 x 87.048 um | | lane-placed-3 |
 | channels between lanes | <= 12 um | | 11.88 um | timc-cts-3 |
 | throughput | 8 samples per cycle | | 8 | testbench, `test=workload` |
 | latency, input port to DAC port | <= 11 cycles | | 10 | testbench, every run |
 | scan shift through every chain | every chain | 2 chains | 12 chains, 12,137 flops | checks-1 |
-| coverage, lines and branches | 90 % | 100 %, 95.5 % | passes sign-off's check | signoff-lane-1, signoff-timc-1 |
+| coverage, lines and branches | 90 % | 100 %, 95.5 % | 98.5 %, 98.3 % | signoff-lane-1, signoff-timc-1 |
 
 The plan expected about 26,000 cells a lane. Synthesis gave 10,447 cells at six taps and 11,893 at
 seven (run lane-taps-1), so `TAPS` is 7, the nearest within the accepted 4 to 7, and the lane is less
