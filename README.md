@@ -59,8 +59,11 @@ checks on both levels, the lane flow from RTL
 through global placement with its checks for unconstrained endpoints, unmatched constraints, illegal
 macros and open supplies, the equivalence proof of that netlist against the RTL, the floorplan and
 scan checker, and the sign-off command's early checks on both levels. It ends with a line
-`N passed, N failed`. Other targets are `make place-lane`, `make abstract-lane`, `make place-timc`,
-`make cts-timc` and `make pictures`. `python3 model/self_test.py` runs the reference model's
+`N passed, N failed`. `make signoff` rebuilds both levels to GDS, runs the sign-off command on the
+lane and then on the top, and runs the project's own checks (`make checks`: scan shift through every
+chain, four-state reset simulation, SLVT share, clock insertion and skew with the cross-ratio report,
+and the muted power ratio). Other targets are `make final-lane`, `make abstract-lane`,
+`make final-timc` and `make pictures`. `python3 model/self_test.py` runs the reference model's
 self-test, and `python3 model/make_vectors.py` regenerates the test vectors in `tests/cases`.
 
 The project needs these installed tools: the sign-off command `signoff`, which judges every level;
