@@ -38,6 +38,7 @@ FILL_CELLS     := FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
 lane_TOP        := timc_lane
 lane_RTL        := rtl/timc_pkg.sv rtl/common/timc_clock_gate.sv $(sort $(wildcard rtl/lane/*.sv))
 lane_SDC        := constraints/lane_func.sdc
+lane_TEST_SDC   := constraints/lane_shift.sdc
 lane_BOXES      :=
 lane_MACRO_LIBS :=
 
@@ -48,7 +49,8 @@ lane_2_1_floorplan       := flow/common/scan_swap.tcl flow/lane/floorplan.tcl fl
 lane_2_4_floorplan_pdn   := flow/lane/pdn.tcl
 lane_3_3_place_gp        := flow/common/scan_stitch.tcl
 lane_3_4_place_resized   := flow/common/repair_placed.tcl
-lane_4_1_cts             := flow/common/clock_wires.tcl flow/common/repair_clocked.tcl
+lane_4_1_cts             := flow/common/clock_cells.tcl flow/common/clock_wires.tcl flow/common/clock_roots.tcl \
+                            flow/common/test_mode.tcl flow/common/repair_clocked.tcl $(lane_TEST_SDC)
 lane_5_2_route           := tools/routed_repair.tcl
 lane_FLOW_FILES          := $(foreach stage,$(lane_STAGES),$(lane_$(stage)))
 
@@ -62,6 +64,7 @@ SRAMS           := fakeram_256x128 fakeregfile_128x64 fakeram_256x64
 timc_TOP        := timc
 timc_RTL        := rtl/timc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 timc_SDC        := constraints/timc_func.sdc
+timc_TEST_SDC   := constraints/timc_shift.sdc
 timc_BOXES      :=
 timc_MACRO_LIBS := $(BUILD)/lane/lane_slow.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 timc_MACRO_LEFS := $(BUILD)/lane/lane.lef $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
@@ -74,8 +77,9 @@ timc_2_1_floorplan       := flow/common/scan_swap.tcl flow/timc/floorplan.tcl fl
 timc_2_4_floorplan_pdn   := flow/timc/pdn.tcl
 timc_3_3_place_gp        := flow/common/scan_stitch.tcl
 timc_3_4_place_resized   := flow/common/repair_placed.tcl
-timc_4_1_cts             := flow/timc/cts_pre.tcl flow/common/clock_wires.tcl flow/timc/cts_post.tcl \
-                            flow/common/repair_clocked.tcl
+timc_4_1_cts             := flow/timc/cts_pre.tcl flow/common/clock_cells.tcl flow/common/clock_wires.tcl \
+                            flow/common/clock_roots.tcl flow/timc/cts_post.tcl flow/common/test_mode.tcl \
+                            flow/common/repair_clocked.tcl $(timc_TEST_SDC)
 timc_5_2_route           := tools/routed_repair.tcl
 timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
 

@@ -2,11 +2,15 @@
 # repair_clocked.tcl  Setup and hold repair once the tree is built
 # =============================================================================
 
+set here [file dirname [file normalize [info script]]]
+source $here/clock_roots.tcl
+
 # The port budgets count from the tree's mean arrival, which the SDC finds
 # only once clock_tree_built is set, so it is read again here.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+source $here/test_mode.tcl
 estimate_parasitics -placement
 
 repair_timing -setup -hold \

@@ -55,13 +55,14 @@ export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/common/repair_placed.tcl
 # and every picosecond here adds to the top's insertion. Timing is repaired
 # by the hook, after the SDC is read again with the tree built, so that the
 # port budgets count from the tree's mean arrival.
-export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/clock_wires.tcl
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/clock_cells.tcl
 export CTS_ARGS               = -max_skew 50 -repair_clock_nets \
                                 -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
                                 -root_buf BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/repair_clocked.tcl
 export LEVEL_SDC              = $(SDC_FILE)
+export LEVEL_TEST_SDC         = $(PROJECT_DIR)/constraints/lane_shift.sdc
 export LEVEL_SETUP_MARGIN     = 0
 export LEVEL_HOLD_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = $(LEVEL_SETUP_MARGIN)

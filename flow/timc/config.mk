@@ -84,6 +84,7 @@ export LEVEL_SRAMS            = fakeram_256x64
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TIMC_DIR)/cts_post.tcl
 export LEVEL_SDC              = $(SDC_FILE)
+export LEVEL_TEST_SDC         = $(PROJECT_DIR)/constraints/timc_shift.sdc
 export LEVEL_SETUP_MARGIN     = 0
 export LEVEL_HOLD_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = $(LEVEL_SETUP_MARGIN)

@@ -2,7 +2,7 @@
 # cts_pre.tcl  Clock wires and SRAM clock pins before the tree
 # =============================================================================
 
-source [file dirname [file normalize [info script]]]/../common/clock_wires.tcl
+source [file dirname [file normalize [info script]]]/../common/clock_cells.tcl
 
 # The tree builder puts SRAMs on a macro tree of their own, which can clock
 # them well apart from the registers that they talk to. The clock pins of the
