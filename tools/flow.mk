@@ -83,6 +83,7 @@ endef
 define hold_eco
 	@cd $(BUILD)/$(1) && \
 	DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DESIGN_SDC=$(abspath $($(1)_SDC)) \
+	LEVEL_SDC=$(abspath $($(1)_SDC)) LEVEL_TEST_SDC=$(abspath $($(1)_TEST_SDC)) \
 	LIBS="$(abspath $(4))" ECO_HOLD_MARGIN=10 ECO_FILL_CELLS="$(FILL_CELLS)" \
 	$(LAYPNR) -threads $(THREADS) -exit $(abspath tools/hold_eco.tcl) \
 	  > $(abspath $(BUILD)/$(1)/$(2)_eco_$(3).log) 2>&1 \

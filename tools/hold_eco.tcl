@@ -2,7 +2,8 @@
 # hold_eco.tcl  Hold buffers on a routed level with laypnr
 # =============================================================================
 # Settings come from the environment: LIBS (one corner's), DESIGN_DB,
-# DESIGN_SDC, ECO_HOLD_MARGIN and ECO_FILL_CELLS. The stock flow repairs with
+# DESIGN_SDC, LEVEL_SDC and LEVEL_TEST_SDC (the same functional SDC and the
+# shift SDC), ECO_HOLD_MARGIN and ECO_FILL_CELLS. The stock flow repairs with
 # both corners loaded and stops its rounds on checks that no buffer mends,
 # so a few register inputs can still miss hold in a session of one corner,
 # as sign-off times it. Each such input gets one buffer, and laypnr's
@@ -17,6 +18,7 @@ read_db $env(DESIGN_DB)
 set ::clock_tree_built 1
 read_sdc $env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
+source [file dirname [file normalize [info script]]]/../flow/common/test_mode.tcl
 source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set rules [list -exact -ext_model_file $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules]
 extract_parasitics {*}$rules
