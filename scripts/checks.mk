@@ -25,7 +25,7 @@ timc_fast_LIBS   = $(BUILD)/lane/lane_fast.lib $(foreach sram,$(SRAMS),$(LIB_DIR
 # Sessions of the timer stop after this many seconds, and then fail.
 SESSION_TIME = 1800
 
-CHECKS := slvt clocks scan-lane scan-timc reset-lane reset-timc power
+CHECKS := slvt clocks flat scan-lane scan-timc reset-lane reset-timc power
 
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 MACRO_MODELS = $(foreach sram,$(SRAMS),macros/$(sram).v)
@@ -66,6 +66,48 @@ check-clocks:
 	done; \
 	wait
 	python3 scripts/clock_report.py $(CHECKS_DIR)/clocks $(CHECKS_DIR)/cross_ratio.txt
+
+# -----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# -----------------------------------------------------------------------------
+# The top's routed netlist is timed with the lane's own routed netlist and
+# SPEF in each lane instance, one session per mode and corner. Each session
+# keeps its exit status beside its table, so that a crash or a time-out fails
+# the check. FLAT_LEVEL=lane times the lane alone.
+FLAT_LEVEL         = timc
+FLAT_THREADS       = 2
+lane_FLAT_NETLISTS = $(BUILD)/lane/final.v
+timc_FLAT_NETLISTS = $(BUILD)/timc/final.v $(BUILD)/lane/final.v
+timc_FLAT_BLOCK    = $(lane_TOP)
+timc_FLAT_LIBS     = $(filter-out $(BUILD)/lane/%,$(timc_slow_LIBS))
+FLAT_BLOCK_SPEF    = $(if $($(FLAT_LEVEL)_FLAT_BLOCK),$(call orfs_results,lane)/6_final.spef)
+FLAT_SPEF          = $(call orfs_results,$(FLAT_LEVEL))/6_final.spef
+FLAT_func_SDCS     = $($(FLAT_LEVEL)_SDCS)
+FLAT_shift_SDCS    = constraints/$(FLAT_LEVEL)_shift.sdc
+
+check-flat:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@rm -f $(CHECKS_DIR)/flat/*.tsv $(CHECKS_DIR)/flat/*.log $(CHECKS_DIR)/flat/*.status
+	@for mode in func shift; do \
+	  for corner in slow fast; do \
+	    case $$corner in \
+	      slow) libs="$(slow_LIBS) $($(FLAT_LEVEL)_FLAT_LIBS)";; \
+	      fast) libs="$(fast_LIBS) $($(FLAT_LEVEL)_FLAT_LIBS)";; \
+	    esac; \
+	    case $$mode in \
+	      func)  sdcs="$(FLAT_func_SDCS)";; \
+	      shift) sdcs="$(FLAT_shift_SDCS)";; \
+	    esac; \
+	    session=$(CHECKS_DIR)/flat/$${mode}_$$corner; \
+	    { NETLISTS="$($(FLAT_LEVEL)_FLAT_NETLISTS)" TOP=$($(FLAT_LEVEL)_TOP) SPEF=$(FLAT_SPEF) \
+	      BLOCK="$($(FLAT_LEVEL)_FLAT_BLOCK)" BLOCK_SPEF="$(FLAT_BLOCK_SPEF)" LIBS="$$libs" SDCS="$$sdcs" \
+	      TABLE=$$session.tsv timeout $(SESSION_TIME) \
+	      $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > $$session.log 2>&1; \
+	      echo $$? > $$session.status; } & \
+	  done; \
+	done; \
+	wait
+	python3 scripts/flat_report.py $(FLAT_LEVEL) $(CHECKS_DIR)/flat
 
 # -----------------------------------------------------------------------------
 # Scan shift through every chain
