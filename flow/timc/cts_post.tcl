@@ -67,6 +67,20 @@ foreach entry $::sram_clock_pins {
     utl::info FLW 842 [format "clock tree: %s/%s on %s, driver %.1f um away" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    # An SRAM's clock pin loads a leaf as much as fifty flops, and the leaf
+    # that takes it gets the largest buffer, or its edge at the registers
+    # grows past the specification's clock slew at TT.
+    foreach driver [$best getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set buffer [$driver getInst]
+        if {[regexp {^BUFx\d+f?_ASAP7_75t_SL$} [[$buffer getMaster] getName]]} {
+            $buffer swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+            utl::info FLW 843 "clock tree: [$buffer getName] made BUFx24_ASAP7_75t_SL"
+        }
+    }
 }
 
 source [file dirname [file normalize [info script]]]/../common/repair_clocked.tcl
