@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run below was made with ``make`` from the commit named in its record,
-with 4 threads. Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal
+with 4 threads up to signoff-timc-1 and 8 from timc-shift-1 on. A rebuild of
+the lane of lane-clocks-1 at 8 threads gave the same layout figures. Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal
 clocks and wires estimated from the placement, unless a record says
 otherwise. Figures of the top rest on the lane's abstract and on the SRAMs'
 typical-only models, so they are estimates. Up to the clock tree the
@@ -208,3 +209,73 @@ The runs are listed below in the order in which they were made.
      - 0
      - 4,880.8 and 21,785.7 of macros
      - signoff-timc-1.rst
+   * - timc-shift-1
+     - lane
+     - finish (GDS)
+     - 0 (worst slack +124.1, clk_half)
+     - 0
+     - +16.0 ps slow (clk_dac)
+     - 30
+     - 0
+     - 2,162.6
+     - timc-shift-1.rst
+   * - signoff-lane-2
+     - lane
+     - full sign-off, SIGNOFF PASS
+     - 0 (worst slack +79.9, func at SS)
+     - 0
+     - +11.2 ps (shift, FF)
+     - 30
+     - 0
+     - 2,146.4
+     - signoff-lane-2.rst
+   * - timc-shift-1
+     - timc
+     - finish (GDS), first layout
+     - 0 (worst slack +142.8, clk_dac)
+     - 0
+     - +7.8 ps slow, +10.2 ps fast at registers after the hold ECO, both modes
+     - 0 (hold ECO's incremental route: 19)
+     - 0
+     - 5,192.8 and 21,785.7 of macros
+     - timc-shift-1.rst
+   * - signoff-timc-2
+     - timc
+     - full sign-off, SIGNOFF FAIL (crossings, clock slew, stale pending rows)
+     - 0 (worst slack +80.3, func at SS)
+     - 0
+     - +2.3 ps (shift, FF)
+     - 0
+     - 0
+     - 5,077.2 and 21,785.7 of macros
+     - signoff-timc-2.rst
+   * - timc-shift-1
+     - timc
+     - finish (GDS), leaf fix
+     - 0 (worst slack +152.3, clk_dac)
+     - 0
+     - +7.5 ps slow, +11.4 ps fast at registers after the hold ECO, both modes
+     - 0 (hold ECO's incremental route: 15)
+     - 0
+     - 5,170.9 and 21,785.7 of macros
+     - timc-shift-1.rst
+   * - signoff-timc-3
+     - timc
+     - full sign-off, SIGNOFF PASS
+     - 0 (worst slack +92.1, func at SS)
+     - 0
+     - +2.4 ps (shift, FF)
+     - 0
+     - 0
+     - 5,055.4 and 21,785.7 of macros
+     - signoff-timc-3.rst
+   * - flat-1
+     - both, flat
+     - own flat timing on the routed levels
+     - 0 (worst slack +48.2 between registers, func at SS)
+     - 0
+     - +12.7 ps (FF)
+     - not judged
+     - not judged
+     - not judged
+     - flat-1.rst

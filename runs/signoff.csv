@@ -9,16 +9,40 @@ lane,bench_mute_start_ns,25811
 lane,bench_samples_per_cycle,8
 lane,bench_workload_end_ns,27811
 lane,bench_workload_start_ns,22781
-lane,cell_area_um2,2151.76
+lane,cell_area_um2,2146.35
 lane,core_area_um2,3625.93
 lane,die_area_um2,3901.49
 lane,excepted_endpoints,104
 lane,exceptions,6
-lane,hold_slack_ns,0.012462
+lane,hold_slack_ns,0.011186
 lane,multicycles,3
 lane,period_ns,1
-lane,power_mw,1.33362
-lane,setup_slack_ns,0.021759
+lane,power_mw,1.31022
+lane,setup_slack_ns,0.079911
 lane,synth_cells,11790
 lane,timed_endpoints,7830
-lane,wire_length_um,73302.2
+lane,wire_length_um,73944.9
+timc,bench_adapt_mismatch_end_db,-51.3
+timc,bench_adapt_mismatch_start_db,-31
+timc,bench_busy_end_ns,25781
+timc,bench_busy_start_ns,22781
+timc,bench_latency_cycles,10
+timc,bench_mute_end_ns,28811
+timc,bench_mute_start_ns,25811
+timc,bench_samples_per_cycle,8
+timc,bench_workload_end_ns,27811
+timc,bench_workload_start_ns,22781
+timc,cell_area_um2,5055.35
+timc,core_area_um2,48832.3
+timc,die_area_um2,49858
+timc,excepted_endpoints,1192
+timc,exceptions,20
+timc,hold_slack_ns,0.002366
+timc,max_delays_ns,17
+timc,multicycles,3
+timc,period_ns,1
+timc,power_mw,42.9469
+timc,setup_slack_ns,0.092111
+timc,synth_cells,23686
+timc,timed_endpoints,21570
+timc,wire_length_um,326901

@@ -111,9 +111,9 @@ reason = "discard flag held in clk_obs, read in clk_half after the done toggle's
 
 [[crossing]]
 scheme = "other"
-from   = ["u_capture.u_obs_capture.data_port[39]"]
+from   = ["u_capture.u_obs_capture.data_port*"]
 to     = ["scan_out"]
-reason = "the last flop of a top scan chain drives scan_out[11], which carries no function outside shift mode"
+reason = "the stitcher ends a top scan chain on one of the observation data registers, which drives scan_out[11]; that port carries no function outside shift mode"
 
 [[crossing]]
 scheme = "reset"
