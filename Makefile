@@ -215,8 +215,8 @@ CI_CORES := 12
 
 CI_STEPS := \
   "model|python3 model/self_test.py" \
-  "design-lane|signoff run signoff/lane.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-lane" \
-  "design-timc|signoff run signoff/timc.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-timc" \
+  "design-lane|signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-lane" \
+  "design-timc|signoff run signoff/timc.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-timc" \
   "flow-lane|$(MAKE) --no-print-directory ci-flow" \
   "equivalence-lane|$(MAKE) --no-print-directory ci-equivalence" \
   "floorplan-lane|python3 scripts/check_floorplan.py lane $(BUILD)/lane/global_placed.def flow/lane/config.mk" \

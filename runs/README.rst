@@ -279,3 +279,23 @@ The runs are listed below in the order in which they were made.
      - not judged
      - not judged
      - flat-1.rst
+   * - checks-2
+     - both
+     - own checks on the signed-off layouts, 8 passed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - checks-2.rst
+   * - rtl-freeze-1
+     - both
+     - RTL freeze
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - rtl-freeze-1.rst
