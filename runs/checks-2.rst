@@ -63,6 +63,11 @@ SRAM views, so they are estimates.
      - 1.605 of 34.207 mW, 4.7 %
      - 15 %
 
+The floorplan check of both placed levels was added to ``make checks`` after this run and passed
+on the same layouts when run alone (``make check-floorplan``): lane utilization 57.7 % against 58 %
+and a core of 85.00 x 42.66 um, channels between lanes of 11.88, 11.90 and 11.88 um against 12 um,
+and every chain complete at both levels.
+
 The cross-ratio report (``build/checks/cross_ratio.txt``) lists one exception between the
 synchronous clocks, the tap-update multicycle of both levels. The muted power of the top's own cells
 alone is 21.3 % of their full load and that of a lane 0.5 %; the limit is judged on the whole design,

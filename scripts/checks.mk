@@ -25,12 +25,21 @@ timc_fast_LIBS   = $(BUILD)/lane/lane_fast.lib $(foreach sram,$(SRAMS),$(LIB_DIR
 # Sessions of the timer stop after this many seconds, and then fail.
 SESSION_TIME = 1800
 
-CHECKS := slvt clocks flat scan-lane scan-timc reset-lane reset-timc power
+CHECKS := floorplan slvt clocks flat scan-lane scan-timc reset-lane reset-timc power
 
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 MACRO_MODELS = $(foreach sram,$(SRAMS),macros/$(sram).v)
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
+
+# -----------------------------------------------------------------------------
+# Floorplan, utilization and channels
+# -----------------------------------------------------------------------------
+# The placed levels against the floorplan and scan targets, as CI holds the
+# lane after global placement.
+check-floorplan:
+	python3 scripts/check_floorplan.py lane $(BUILD)/lane/placed.def flow/lane/config.mk
+	python3 scripts/check_floorplan.py timc $(BUILD)/timc/placed.def flow/timc/config.mk $(BUILD)/lane/lane.lef
 
 # -----------------------------------------------------------------------------
 # SLVT share

@@ -71,8 +71,8 @@ through global placement with its checks for unconstrained endpoints, unmatched 
 macros and open supplies, the equivalence proof of that netlist against the RTL, the floorplan and
 scan checker, and the sign-off command's early checks on both levels. It ends with a line
 `N passed, N failed`. `make signoff` rebuilds both levels to GDS, runs the sign-off command on the
-lane and then on the top, and runs the project's own checks (`make checks`: scan shift through every
-chain, four-state reset simulation, SLVT share, clock insertion and skew with the cross-ratio report,
+lane and then on the top, and runs the project's own checks (`make checks`: floorplan, utilization and channel widths of
+both placed levels, scan shift through every chain, four-state reset simulation, SLVT share, clock insertion and skew with the cross-ratio report,
 flat timing across the hierarchy in both modes at SS and FF, and the muted power ratio). Other targets are `make final-lane`, `make abstract-lane`,
 `make final-timc` and `make pictures`. `python3 model/self_test.py` runs the reference model's
 self-test, and `python3 model/make_vectors.py` regenerates the test vectors in `tests/cases`.
