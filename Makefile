@@ -89,7 +89,7 @@ timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
 .DELETE_ON_ERROR:
 
 .PHONY: all synth-lane place-lane cts-lane route-lane final-lane abstract-lane synth-timc place-timc \
-        cts-timc route-timc final-timc pictures signoff \
+        cts-timc route-timc final-timc abstract-timc pictures signoff \
         ci ci-flow ci-equivalence early clean
 
 all: place-lane abstract-lane place-timc pictures
@@ -106,13 +106,15 @@ place-timc:    $(BUILD)/timc/placed.def
 cts-timc:      $(BUILD)/timc/clocked.def
 route-timc:    $(BUILD)/timc/routed.def
 final-timc:    $(BUILD)/timc/final.def
+abstract-timc: $(BUILD)/timc/timc.lef $(BUILD)/timc/timc_slow.lib \
+               $(BUILD)/timc/timc_fast.lib $(BUILD)/timc/timc_typical.lib
 pictures:      runs/lane_placed.png runs/timc_placed.png runs/timc_small.png \
                runs/lane_final.png runs/timc_final.png
 
 early: $(BUILD)/lane/placed.def $(BUILD)/timc/placed.def
 
 # Every level to GDS, sign-off of the lane before the top, then the own checks
-signoff: final-lane abstract-lane final-timc
+signoff: final-lane abstract-lane final-timc abstract-timc
 	signoff run signoff/lane.toml
 	signoff run signoff/timc.toml
 	$(MAKE) --no-print-directory checks
@@ -174,6 +176,21 @@ $(BUILD)/lane/lane_fast.lib: $(BUILD)/lane/final.def $(BUILD)/lane/abstract.sdc 
 
 $(BUILD)/lane/lane_typical.lib: $(BUILD)/lane/final.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
 	$(call abstract,lane,6_final,typical,$(TYPICAL_LIBS),)
+
+# The top's hand-off views, in the functional mode with the test inputs held.
+timc_VIEW_LIBS = $(abspath $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib))
+
+$(BUILD)/timc/abstract.sdc: constraints/timc_func_case.sdc $(timc_SDC)
+	cat $^ | grep -v '^set_driving_cell' > $@
+
+$(BUILD)/timc/timc_slow.lib $(BUILD)/timc/timc.lef: $(BUILD)/timc/final.def $(BUILD)/timc/abstract.sdc flow/common/abstract.tcl
+	$(call abstract,timc,6_final,slow,$(SLOW_LIBS) $(abspath $(BUILD)/lane/lane_slow.lib) $(timc_VIEW_LIBS),$(abspath $(BUILD)/timc/timc.lef))
+
+$(BUILD)/timc/timc_fast.lib: $(BUILD)/timc/final.def $(BUILD)/timc/abstract.sdc flow/common/abstract.tcl
+	$(call abstract,timc,6_final,fast,$(FAST_LIBS) $(abspath $(BUILD)/lane/lane_fast.lib) $(timc_VIEW_LIBS),)
+
+$(BUILD)/timc/timc_typical.lib: $(BUILD)/timc/final.def $(BUILD)/timc/abstract.sdc flow/common/abstract.tcl
+	$(call abstract,timc,6_final,typical,$(TYPICAL_LIBS) $(abspath $(BUILD)/lane/lane_typical.lib) $(timc_VIEW_LIBS),)
 
 # -----------------------------------------------------------------------------
 # Pictures

@@ -14,11 +14,14 @@ Wollongong-TIMC Specification. This note gives what the chip needs beyond those 
 ========
 
 The top is to be delivered as a hard block with a GDS, a LEF abstract, Liberty views at the slow,
-typical and fast corners, a netlist, SPEF and the ``func`` and ``shift`` constraints. At present
-``make`` builds these views for the lane only (``make abstract-lane``, from the routed lane, one
-session per corner, from constraints without a driving cell). The top is placed and has its clock
-trees, and its views are not built yet. The constraints of both levels are in ``constraints/``, in
-ps and fF.
+typical and fast corners, a netlist, SPEF and the ``func`` and ``shift`` constraints. ``make
+abstract-timc`` builds the top's LEF and its three Liberty views from the routed top, one session
+per corner, in the functional mode with ``scan_mode`` and ``scan_en`` held low and without a driving
+cell, as ``make abstract-lane`` builds the lane's. The GDS, netlist and SPEF are those of the
+routed top (``build/timc/final.gds``, ``final.v`` and the flow's ``6_final.spef``). The top's views
+rest on the lanes' views and on the SRAMs' typical-only views, so their delays are estimates, and
+the models leave out exceptions with ``-through`` or ``-to``, which makes them tighter than the
+constraints. The constraints of both levels are in ``constraints/``, in ps and fF.
 
 3. Clocks and resets
 ====================
