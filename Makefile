@@ -114,9 +114,11 @@ pictures:      runs/lane_placed.png runs/timc_placed.png runs/timc_small.png \
 early: $(BUILD)/lane/placed.def $(BUILD)/timc/placed.def
 
 # Every level to GDS, sign-off of the lane before the top, then the own checks
+SIGNOFF_CORES := 12
+
 signoff: final-lane abstract-lane final-timc abstract-timc
-	signoff run signoff/lane.toml
-	signoff run signoff/timc.toml
+	signoff run signoff/lane.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/timc.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory checks
 
 $(BUILD)/lane/synth.v: $(lane_RTL) $(lane_SDC) tools/synth.tcl
