@@ -299,3 +299,13 @@ The runs are listed below in the order in which they were made.
      - not judged
      - not judged
      - rtl-freeze-1.rst
+   * - signoff-clean-1
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels, own checks 9 passed
+     - as signoff-lane-2 and signoff-timc-3 (record check passed)
+     - 0
+     - as signoff-lane-2 and signoff-timc-3
+     - 0
+     - 0
+     - as signoff-lane-2 and signoff-timc-3
+     - signoff-clean-1.rst

@@ -15,7 +15,8 @@ bridge, clock and reset generation and all eight SRAMs.
 **Status: signed off.** Both levels are routed to GDS, and each level's full sign-off run gives
 SIGNOFF PASS: the lane in run signoff-lane-2 and the top, with the lanes as hard macros, in run
 signoff-timc-3. The project's own checks all pass on the same layouts (run checks-2), flat timing
-across the hierarchy among them. `signoff/pending` lists no open item. Figures that rest on the
+across the hierarchy among them. `signoff/pending` lists no open item. `make signoff` from a clean checkout reproduced both passes and
+the own checks (run signoff-clean-1). Figures that rest on the
 SRAMs' typical-only views are estimates.
 
 **RTL freeze.** The RTL (`rtl/`, with the SRAM models in `macros/`) is frozen as of the commit that
