@@ -7,6 +7,9 @@ GATESYN  ?= gatesyn
 LAYPNR   ?= /usr/local/bin/laypnr
 EQCHECK  ?= eqcheck
 
+# The timer of the project's own checks is laypnr's
+TIMER    ?= $(LAYPNR)
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
