@@ -111,7 +111,7 @@ check-flat:
 	    { NETLISTS="$($(FLAT_LEVEL)_FLAT_NETLISTS)" TOP=$($(FLAT_LEVEL)_TOP) SPEF=$(FLAT_SPEF) \
 	      BLOCK="$($(FLAT_LEVEL)_FLAT_BLOCK)" BLOCK_SPEF="$(FLAT_BLOCK_SPEF)" LIBS="$$libs" SDCS="$$sdcs" \
 	      TABLE=$$session.tsv timeout $(SESSION_TIME) \
-	      $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > $$session.log 2>&1; \
+	      $(TIMER) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > $$session.log 2>&1; \
 	      echo $$? > $$session.status; } & \
 	  done; \
 	done; \
