@@ -649,6 +649,30 @@ east edge, the observation ports on the north edge, and the ring, scan and their
 on the south edge. The top routes on M1 to M7, and above the lanes M6 and M7 carry the top's
 signals. M8 and M9 carry power only.
 
+The outlines were frozen at RTL freeze, from the first synthesis of each level, and are given in the
+table below. The lane synthesizes to about 11,800 cells, less than half the estimate above, so its
+outline was sized from its own cells at the same utilization and aspect. The top's outline holds the
+lane column and the strips at their synthesized sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (width x height)
+     - Area
+     - Limit
+     - Core utilization
+   * - lane (``timc_lane``)
+     - 87.048 x 44.820 um
+     - 3,901.5 um2
+     - at most 4,000 um2
+     - 58 % at placement
+   * - top (``timc``)
+     - 154.656 x 322.380 um
+     - 49,858 um2
+     - at most 50,000 um2
+     - lanes in one column with channels of 11.88 um
+
 8. Power grid
 =============
 

@@ -1,9 +1,13 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 24000
 
 [limits]
 ir_drop_pct = 0.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 4000.0
 
 [routing]
 top_layer = "M5"

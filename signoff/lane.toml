@@ -97,4 +97,8 @@ reason = "the chains are stitched by the flow after the first global placement"
 # Power
 # -----------------------------------------------------------------------------
 [power]
+# The sustained traffic of the workload run, between the two marks that the
+# testbench prints, so that power and static drop are judged at full load.
 workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

@@ -15,6 +15,10 @@ fakeregfile_128x64 = 3.0
 fakeram_256x64 = 2.0
 
 [[goal]]
+figure = "die_area_um2"
+max = 50000.0
+
+[[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
 

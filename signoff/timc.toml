@@ -143,7 +143,11 @@ reason = "the chains are stitched by the flow after the first global placement"
 # each 16 um pad. The points follow the grid's strap pitch and offset, and
 # are written again whenever the outline changes.
 [power]
+# The sustained traffic of the workload run, between the two marks that the
+# testbench prints, so that power and static drop are judged at full load.
 workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
 # Written by scripts/power_sources.py from the placed top.
 sources.VDD = [["M9", 31.080, 19.000], ["M9", 31.080, 25.000], ["M9", 31.080, 31.000], ["M9", 23.080, 19.000], ["M9", 23.080, 25.000], ["M9", 23.080, 31.000], ["M9", 79.080, 19.000], ["M9", 79.080, 25.000], ["M9", 79.080, 31.000], ["M9", 71.080, 19.000], ["M9", 71.080, 25.000], ["M9", 71.080, 31.000], ["M9", 127.080, 19.000], ["M9", 127.080, 25.000], ["M9", 127.080, 31.000], ["M9", 119.080, 19.000], ["M9", 119.080, 25.000], ["M9", 119.080, 31.000], ["M9", 31.080, 69.000], ["M9", 31.080, 75.000], ["M9", 31.080, 81.000], ["M9", 23.080, 69.000], ["M9", 23.080, 75.000], ["M9", 23.080, 81.000], ["M9", 79.080, 69.000], ["M9", 79.080, 75.000], ["M9", 79.080, 81.000], ["M9", 71.080, 69.000], ["M9", 71.080, 75.000], ["M9", 71.080, 81.000], ["M9", 127.080, 69.000], ["M9", 127.080, 75.000], ["M9", 127.080, 81.000], ["M9", 119.080, 69.000], ["M9", 119.080, 75.000], ["M9", 119.080, 81.000], ["M9", 31.080, 119.000], ["M9", 31.080, 125.000], ["M9", 31.080, 131.000], ["M9", 23.080, 119.000], ["M9", 23.080, 125.000], ["M9", 23.080, 131.000], ["M9", 79.080, 119.000], ["M9", 79.080, 125.000], ["M9", 79.080, 131.000], ["M9", 71.080, 119.000], ["M9", 71.080, 125.000], ["M9", 71.080, 131.000], ["M9", 127.080, 119.000], ["M9", 127.080, 125.000], ["M9", 127.080, 131.000], ["M9", 119.080, 119.000], ["M9", 119.080, 125.000], ["M9", 119.080, 131.000], ["M9", 31.080, 169.000], ["M9", 31.080, 175.000], ["M9", 31.080, 181.000], ["M9", 23.080, 169.000], ["M9", 23.080, 175.000], ["M9", 23.080, 181.000], ["M9", 79.080, 169.000], ["M9", 79.080, 175.000], ["M9", 79.080, 181.000], ["M9", 71.080, 169.000], ["M9", 71.080, 175.000], ["M9", 71.080, 181.000], ["M9", 127.080, 169.000], ["M9", 127.080, 175.000], ["M9", 127.080, 181.000], ["M9", 119.080, 169.000], ["M9", 119.080, 175.000], ["M9", 119.080, 181.000], ["M9", 31.080, 219.000], ["M9", 31.080, 225.000], ["M9", 31.080, 231.000], ["M9", 23.080, 219.000], ["M9", 23.080, 225.000], ["M9", 23.080, 231.000], ["M9", 79.080, 219.000], ["M9", 79.080, 225.000], ["M9", 79.080, 231.000], ["M9", 71.080, 219.000], ["M9", 71.080, 225.000], ["M9", 71.080, 231.000], ["M9", 127.080, 219.000], ["M9", 127.080, 225.000], ["M9", 127.080, 231.000], ["M9", 119.080, 219.000], ["M9", 119.080, 225.000], ["M9", 119.080, 231.000], ["M9", 31.080, 269.000], ["M9", 31.080, 275.000], ["M9", 31.080, 281.000], ["M9", 23.080, 269.000], ["M9", 23.080, 275.000], ["M9", 23.080, 281.000], ["M9", 79.080, 269.000], ["M9", 79.080, 275.000], ["M9", 79.080, 281.000], ["M9", 71.080, 269.000], ["M9", 71.080, 275.000], ["M9", 71.080, 281.000], ["M9", 127.080, 269.000], ["M9", 127.080, 275.000], ["M9", 127.080, 281.000], ["M9", 119.080, 269.000], ["M9", 119.080, 275.000], ["M9", 119.080, 281.000]]
 sources.VSS = [["M9", 51.080, 44.000], ["M9", 51.080, 50.000], ["M9", 51.080, 56.000], ["M9", 43.080, 44.000], ["M9", 43.080, 50.000], ["M9", 43.080, 56.000], ["M9", 107.080, 44.000], ["M9", 107.080, 50.000], ["M9", 107.080, 56.000], ["M9", 99.080, 44.000], ["M9", 99.080, 50.000], ["M9", 99.080, 56.000], ["M9", 51.080, 94.000], ["M9", 51.080, 100.000], ["M9", 51.080, 106.000], ["M9", 43.080, 94.000], ["M9", 43.080, 100.000], ["M9", 43.080, 106.000], ["M9", 107.080, 94.000], ["M9", 107.080, 100.000], ["M9", 107.080, 106.000], ["M9", 99.080, 94.000], ["M9", 99.080, 100.000], ["M9", 99.080, 106.000], ["M9", 51.080, 144.000], ["M9", 51.080, 150.000], ["M9", 51.080, 156.000], ["M9", 43.080, 144.000], ["M9", 43.080, 150.000], ["M9", 43.080, 156.000], ["M9", 107.080, 144.000], ["M9", 107.080, 150.000], ["M9", 107.080, 156.000], ["M9", 99.080, 144.000], ["M9", 99.080, 150.000], ["M9", 99.080, 156.000], ["M9", 51.080, 194.000], ["M9", 51.080, 200.000], ["M9", 51.080, 206.000], ["M9", 43.080, 194.000], ["M9", 43.080, 200.000], ["M9", 43.080, 206.000], ["M9", 107.080, 194.000], ["M9", 107.080, 200.000], ["M9", 107.080, 206.000], ["M9", 99.080, 194.000], ["M9", 99.080, 200.000], ["M9", 99.080, 206.000], ["M9", 51.080, 244.000], ["M9", 51.080, 250.000], ["M9", 51.080, 256.000], ["M9", 43.080, 244.000], ["M9", 43.080, 250.000], ["M9", 43.080, 256.000], ["M9", 107.080, 244.000], ["M9", 107.080, 250.000], ["M9", 107.080, 256.000], ["M9", 99.080, 244.000], ["M9", 99.080, 250.000], ["M9", 99.080, 256.000], ["M9", 51.080, 294.000], ["M9", 51.080, 300.000], ["M9", 51.080, 306.000], ["M9", 43.080, 294.000], ["M9", 43.080, 300.000], ["M9", 43.080, 306.000], ["M9", 107.080, 294.000], ["M9", 107.080, 300.000], ["M9", 107.080, 306.000], ["M9", 99.080, 294.000], ["M9", 99.080, 300.000], ["M9", 99.080, 306.000]]
