@@ -43,6 +43,9 @@ if {$env(SPEF) ne ""} {
     set parasitics "read from $env(SPEF), $unannotated drivers unannotated"
 } elseif {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file rootname $env(TABLE)].spef
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted with the platform's rules"
 } else {
     set_wire_rc -clock -layer M5

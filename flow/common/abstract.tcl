@@ -15,8 +15,14 @@ read_db $env(DESIGN_DB)
 set ::clock_tree_built 1
 read_sdc $env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
+# Extraction fills the database only: the timer reads the wires' parasitics
+# from the SPEF written here, as the stock flow's final report does. Without
+# that step the views held no wire delay at all.
 source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
 extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set spef [file rootname $env(LIB_OUT)].spef
+write_spef $spef
+read_spef $spef
 
 write_timing_model -library_name [current_design]_$env(CORNER) $env(LIB_OUT)
 

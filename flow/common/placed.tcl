@@ -32,8 +32,12 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
+# Extraction fills the database only; the timer reads the SPEF written here.
 if {$routed} {
     extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    set spef [file rootname $env(REPORT)].spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
