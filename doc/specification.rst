@@ -594,18 +594,28 @@ lane's four gates are given in the Wollongong-TIMC Interface and Register Map, s
      - clk_half
      - replay logic of the capture
      - first or second pass running
+   * - control
+     - clk_half
+     - sequencer, block settings, judgement and status of the capture
+     - a capture request, or any state other than idle
    * - engine
      - clk_qtr
      - engine state and master taps
      - a pending or running update, commit, swap, store or load, or a ``TAP_DATA`` write
+   * - registers
+     - clk_qtr
+     - control registers, command toggles and event counters
+     - a ring access, a counted event, or ``tap_write`` still high
 
-The gates follow four rules. The input port registers stay on the free-running branch, so a word
+The gates follow five rules. The input port registers stay on the free-running branch, so a word
 that arrives after a mute is captured and opens the history gate one cycle before it reaches the
 gated registers. The lane's active coefficients have their own gate on the lane's free-running root,
 so a swap during a mute takes effect, and the engine gate opens for any pending request, so a commit
-or swap never stalls. Every functional gate is open while its domain is in reset, so the synchronous
-resets act, and reset release waits until clk_qtr has seen two edges with the gates open. No gate
-has a constant enable.
+or swap never stalls. The capture's request and done detectors, its filled mask and the register
+file's handshake and response stay on the free-running clocks, because they must follow toggles and
+link resets while the control and register gates are closed. Every functional gate is open while its
+domain is in reset, so the synchronous resets act, and reset release waits until clk_qtr has seen
+two edges with the gates open. No gate has a constant enable.
 
 7. Floorplan
 ============

@@ -281,6 +281,7 @@ module timc
     .clk_qtr               (clk_qtr),
     .qtr_reset_n           (qtr_reset_n),
     .ring_link_reset_n_qtr (ring_link_reset_n_qtr),
+    .scan_en               (scan_en),
     .request_toggle        (request_toggle),
     .request_command       (request_command),
     .request_address       (request_address),

@@ -111,6 +111,24 @@ module timc_capture
   assign engine_done_event = engine_done_toggle != engine_done_seen;
 
   // ==========================================================================
+  // Control gate
+  // ==========================================================================
+
+  // The sequencer, block settings, judgement and status registers change
+  // only in a block or on a capture request, so they stop while idle.
+  logic control_enable;
+  logic control_clock;
+
+  assign control_enable = !half_reset_n | capture_event | (state != IDLE);
+
+  timc_clock_gate u_control_gate (
+    .clock       (clk_half),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clock (control_clock)
+  );
+
+  // ==========================================================================
   // Block settings
   // ==========================================================================
   logic [1:0]  block_phi;
@@ -120,7 +138,7 @@ module timc_capture
   logic [10:0] block_margin;
   logic [2:0]  block_tolerance;
 
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge control_clock) begin
     if (!half_reset_n) begin
       block_phi       <= '0;
       block_delay     <= '0;
@@ -366,7 +384,7 @@ module timc_capture
   // The level bounds are built during the lag scan, in two registered steps
   // off the judgement's path. Only this block's own decision can set the sweep
   // level before it is judged, and a clear only drops sweep_valid.
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge control_clock) begin
     if (state == SCAN) begin
       level_tolerance <= sweep_level >> block_tolerance;
       level_ceiling   <= {1'b0, sweep_level} + {1'b0, level_tolerance};
@@ -375,7 +393,7 @@ module timc_capture
   end
 
   // Block tests
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge control_clock) begin
     if ((state == JUDGE) && judge_ready) begin
       repeated       <= filled_mask[{1'b0, block_phi}] && filled_mask[{1'b1, block_phi}];
       excitation_low <= excitation < block_minimum;
@@ -417,7 +435,7 @@ module timc_capture
   // ==========================================================================
   // Sequencer
   // ==========================================================================
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge control_clock) begin
     if (!half_reset_n) begin
       state               <= IDLE;
       step                <= '0;
@@ -521,7 +539,6 @@ module timc_capture
     if (!half_reset_n) begin
       filled_mask    <= '0;
       sweep_valid    <= 1'b0;
-      sweep_level    <= '0;
       update_pending <= 1'b0;
       clear_pending  <= 1'b0;
       update_toggle  <= 1'b0;
@@ -545,15 +562,23 @@ module timc_capture
       end
       else if ((state == DECIDE) && (result == RESULT_ACCEPTED) && !sweep_valid) begin
         sweep_valid <= 1'b1;
-        sweep_level <= level;
       end
+    end
+  end
+
+  always_ff @(posedge control_clock) begin
+    if (!half_reset_n) begin
+      sweep_level <= '0;
+    end
+    else if (!sweep_clear && (state == DECIDE) && (result == RESULT_ACCEPTED) && !sweep_valid) begin
+      sweep_level <= level;
     end
   end
 
   // ==========================================================================
   // Status and events
   // ==========================================================================
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge control_clock) begin
     if (!half_reset_n) begin
       last_result     <= '0;
       last_lag        <= '0;

@@ -8,6 +8,7 @@ module timc_regs
   input  logic                 clk_qtr,
   input  logic                 qtr_reset_n,
   input  logic                 ring_link_reset_n_qtr,
+  input  logic                 scan_en,
 
   input  logic                 request_toggle,
   input  logic [7:0]           request_command,
@@ -168,6 +169,25 @@ module timc_regs
   assign write_enable  = access && is_write && known_address && !tap_refused;
 
   // ===========================================================================
+  // Register gate
+  // ===========================================================================
+
+  // The control registers, command toggles and counters change only on an
+  // access, a counted event or the fall of the tap_write strobe.
+  logic [COUNTERS-1:0] count_event;
+  logic                register_enable;
+  logic                register_clock;
+
+  assign register_enable = !qtr_reset_n | access | tap_write | (|count_event);
+
+  timc_clock_gate u_register_gate (
+    .clock       (clk_qtr),
+    .enable      (register_enable),
+    .test_enable (scan_en),
+    .gated_clock (register_clock)
+  );
+
+  // ===========================================================================
   // Read data
   // ===========================================================================
   logic [15:0] count [COUNTERS];
@@ -233,7 +253,7 @@ module timc_regs
   // ===========================================================================
   // Control registers
   // ===========================================================================
-  always_ff @(posedge clk_qtr) begin
+  always_ff @(posedge register_clock) begin
     if (!qtr_reset_n) begin
       auto_commit    <= 1'b0;
       phi            <= 2'd0;
@@ -275,7 +295,7 @@ module timc_regs
 
   assign command_write = write_enable && request_address == ADDRESS_COMMAND;
 
-  always_ff @(posedge clk_qtr) begin
+  always_ff @(posedge register_clock) begin
     if (!qtr_reset_n) begin
       capture_toggle <= 1'b0;
       commit_toggle  <= 1'b0;
@@ -303,7 +323,7 @@ module timc_regs
   logic discard_seen;
   logic ignored_seen;
 
-  always_ff @(posedge clk_qtr) begin
+  always_ff @(posedge register_clock) begin
     if (!qtr_reset_n) begin
       freeze_seen  <= 1'b0;
       level_seen   <= 1'b0;
@@ -321,8 +341,6 @@ module timc_regs
   end
 
   // Counter order follows the addresses from FREEZE_COUNT on
-  logic [COUNTERS-1:0] count_event;
-
   assign count_event[0] = freeze_toggle ^ freeze_seen;
   assign count_event[1] = level_toggle ^ level_seen;
   assign count_event[2] = repeat_toggle ^ repeat_seen;
@@ -333,7 +351,7 @@ module timc_regs
   assign count_event[7] = ring_error_event;
 
   // A write clears a counter even if an event lands in the same cycle.
-  always_ff @(posedge clk_qtr) begin
+  always_ff @(posedge register_clock) begin
     if (!qtr_reset_n) begin
       for (int i = 0; i < COUNTERS; i++) begin
         count[i] <= '0;
