@@ -127,8 +127,9 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_qtr]
 # The engine's master taps read the lanes' accumulators over acc_data in one
 # clk_qtr cycle. rep_valid and rep_clear are low at every clk_half edge of that
 # cycle, which an assertion in timc.sv checks, so the accumulators hold for two
-# clk_half cycles before the capturing edge. The lane's timing view launches
-# acc_data on clk_half at the pin itself, so the pins start the paths.
+# clk_half cycles before the capturing edge. The timer takes no lane pin as a
+# start point, so the paths are named by their launch clock through acc_data,
+# which holds both for the lane's timing view and for the flat design.
 set acc_pins [get_pins u_lane*/acc_data*]
-set_multicycle_path -setup 2 -start -from $acc_pins -to [get_clocks clk_qtr]
-set_multicycle_path -hold  1 -start -from $acc_pins -to [get_clocks clk_qtr]
+set_multicycle_path -setup 2 -start -from [get_clocks clk_half] -through $acc_pins -to [get_clocks clk_qtr]
+set_multicycle_path -hold  1 -start -from [get_clocks clk_half] -through $acc_pins -to [get_clocks clk_qtr]

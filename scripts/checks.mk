@@ -25,7 +25,7 @@ timc_fast_LIBS   = $(BUILD)/lane/lane_fast.lib $(foreach sram,$(SRAMS),$(LIB_DIR
 # Sessions of the timer stop after this many seconds, and then fail.
 SESSION_TIME = 1800
 
-CHECKS := floorplan slvt clocks flat scan-lane scan-timc reset-lane reset-timc power
+CHECKS := floorplan slvt clocks flat lane-model scan-lane scan-timc reset-lane reset-timc power
 
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 MACRO_MODELS = $(foreach sram,$(SRAMS),macros/$(sram).v)
@@ -82,7 +82,9 @@ check-clocks:
 # The top's routed netlist is timed with the lane's own routed netlist and
 # SPEF in each lane instance, one session per mode and corner. Each session
 # keeps its exit status beside its table, so that a crash or a time-out fails
-# the check. FLAT_LEVEL=lane times the lane alone.
+# the check. FLAT_LEVEL=lane times the lane alone. Exceptions of the flat
+# design alone, none at present, are read after the mode's SDCs
+# (timc_FLAT_func).
 FLAT_LEVEL         = timc
 FLAT_THREADS       = 2
 lane_FLAT_NETLISTS = $(BUILD)/lane/final.v
@@ -93,6 +95,7 @@ FLAT_BLOCK_SPEF    = $(if $($(FLAT_LEVEL)_FLAT_BLOCK),$(call orfs_results,lane)/
 FLAT_SPEF          = $(call orfs_results,$(FLAT_LEVEL))/6_final.spef
 FLAT_func_SDCS     = $($(FLAT_LEVEL)_SDCS)
 FLAT_shift_SDCS    = constraints/$(FLAT_LEVEL)_shift.sdc
+timc_FLAT_func     =
 
 check-flat:
 	@mkdir -p $(CHECKS_DIR)/flat
@@ -104,19 +107,61 @@ check-flat:
 	      fast) libs="$(fast_LIBS) $($(FLAT_LEVEL)_FLAT_LIBS)";; \
 	    esac; \
 	    case $$mode in \
-	      func)  sdcs="$(FLAT_func_SDCS)";; \
-	      shift) sdcs="$(FLAT_shift_SDCS)";; \
+	      func)  sdcs="$(FLAT_func_SDCS)" flat_sdcs="$($(FLAT_LEVEL)_FLAT_func)";; \
+	      shift) sdcs="$(FLAT_shift_SDCS)" flat_sdcs="$($(FLAT_LEVEL)_FLAT_shift)";; \
 	    esac; \
 	    session=$(CHECKS_DIR)/flat/$${mode}_$$corner; \
 	    { NETLISTS="$($(FLAT_LEVEL)_FLAT_NETLISTS)" TOP=$($(FLAT_LEVEL)_TOP) SPEF=$(FLAT_SPEF) \
 	      BLOCK="$($(FLAT_LEVEL)_FLAT_BLOCK)" BLOCK_SPEF="$(FLAT_BLOCK_SPEF)" LIBS="$$libs" SDCS="$$sdcs" \
-	      TABLE=$$session.tsv timeout $(SESSION_TIME) \
+	      FLAT_SDCS="$$flat_sdcs" TABLE=$$session.tsv timeout $(SESSION_TIME) \
 	      $(TIMER) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > $$session.log 2>&1; \
 	      echo $$? > $$session.status; } & \
 	  done; \
 	done; \
 	wait
 	python3 scripts/flat_report.py $(FLAT_LEVEL) $(CHECKS_DIR)/flat
+
+# -----------------------------------------------------------------------------
+# Lane timing views against flat timing
+# -----------------------------------------------------------------------------
+# The routed top is timed once with the lane's netlist and SPEF in each lane
+# and once with the lane's Liberty view of the corner, in each mode, and the
+# slack through every lane pin is compared. The flat sessions run first and
+# the view sessions after them, four at a time.
+LANE_MODEL_THREADS = 1
+LANE_MODEL_SPEF    = $(call orfs_results,lane)/6_final.spef
+LANE_VIEW_DIR      = $(BUILD)/lane
+
+check-lane-model:
+	@mkdir -p $(CHECKS_DIR)/lane_model
+	@rm -f $(CHECKS_DIR)/lane_model/*.tsv $(CHECKS_DIR)/lane_model/*.log $(CHECKS_DIR)/lane_model/*.status
+	@for model in flat view; do \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      case $$corner in \
+	        slow) libs="$(slow_LIBS) $(timc_FLAT_LIBS)";; \
+	        fast) libs="$(fast_LIBS) $(timc_FLAT_LIBS)";; \
+	      esac; \
+	      case $$mode in \
+	        func)  sdcs="$(timc_SDCS)";; \
+	        shift) sdcs="constraints/timc_shift.sdc";; \
+	      esac; \
+	      case $$model in \
+	        flat) netlists="$(timc_FLAT_NETLISTS)";; \
+	        view) netlists="$(BUILD)/timc/final.v";; \
+	      esac; \
+	      session=$(CHECKS_DIR)/lane_model/$${mode}_$${corner}_$$model; \
+	      { MODEL=$$model NETLISTS="$$netlists" TOP=$(timc_TOP) SPEF=$(call orfs_results,timc)/6_final.spef \
+	        BLOCK=$(lane_TOP) BLOCK_SPEF="$(LANE_MODEL_SPEF)" \
+	        BLOCK_LIB=$(LANE_VIEW_DIR)/lane_$$corner.lib LIBS="$$libs" SDCS="$$sdcs" TABLE=$$session.tsv \
+	        timeout $(SESSION_TIME) $(TIMER) -threads $(LANE_MODEL_THREADS) -no_splash -exit \
+	        scripts/lane_model.tcl > $$session.log 2>&1; \
+	        echo $$? > $$session.status; } & \
+	    done; \
+	  done; \
+	  wait; \
+	done
+	python3 scripts/lane_model.py $(CHECKS_DIR)/lane_model
 
 # -----------------------------------------------------------------------------
 # Scan shift through every chain

@@ -13,12 +13,14 @@ CORNERS = ["slow", "fast"]
 BLOCKS = {"lane": [], "timc": ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]}
 REGIONS = ["block", "boundary", "port", "top"]
 
-# Paths between registers are judged. A port's budget counts from the register
-# nearest the mean clock arrival, which in the flat design is picked among the
-# blocks' registers too, so it is not the reference of the level's own
-# constraints. Sign-off judges port budgets at each level, and here they are
-# only listed.
-JUDGED = ["block", "boundary", "top"]
+# Every endpoint is judged. A port's budget counts from the level's own
+# register nearest the mean clock arrival over its own registers, as in the
+# level's sign-off, and never from a block's register.
+JUDGED = REGIONS
+
+# Messages of the constraints that mean an object list or an exception matches
+# nothing
+UNMATCHED = r"not found|nothing is named|names nothing|does nothing|no path can|list is empty"
 
 # Drivers with loads but without parasitics, and drivers with part of them
 UNANNOTATED_LIMIT = 10
@@ -31,7 +33,8 @@ PARTIAL_LIMIT = 0
 def read_table(path):
     """One session's table from flat_timing.tcl."""
     table = {"input": [], "missing": [], "unlinked": [], "block": [], "cells": None, "annotation": None,
-             "unannotated": [], "message": [], "reference": [], "setup": {}, "hold": {}}
+             "unannotated": [], "message": [], "reference": [], "own_reference": {}, "multicycle": [],
+             "exception": [], "setup": {}, "hold": {}}
     with open(path) as handle:
         lines = [line.rstrip("\n") for line in handle]
     for line in lines:
@@ -57,6 +60,18 @@ def read_table(path):
             table[kind].append(fields[1:])
         elif kind == "reference" and len(fields) == 3:
             table["reference"].append(fields[1:])
+        elif kind == "own_reference" and len(fields) == 8:
+            table[kind][fields[1]] = {"mean": float(fields[2]), "registers": int(fields[3]), "pin": fields[4],
+                                      "arrival": float(fields[5]), "every_mean": float(fields[6]),
+                                      "every": int(fields[7])}
+        elif kind == "multicycle" and len(fields) == 5 and fields[4] == "none":
+            table[kind].append((fields[1], fields[2], fields[3], None))
+        elif kind == "multicycle" and len(fields) == 9:
+            table[kind].append((fields[1], fields[2], fields[3],
+                                {"worst": float(fields[4]), "failing": int(fields[5]), "endpoints": int(fields[6]),
+                                 "start": fields[7], "end": fields[8]}))
+        elif kind == "exception" and len(fields) == 5 and (fields[4] == "-" or fields[4].isdigit()):
+            table[kind].append({"where": fields[1], "command": fields[2], "state": fields[3], "paths": fields[4]})
         elif kind in ("setup", "hold") and len(fields) == 3 and fields[2] == "none":
             table[kind][fields[1]] = None
         elif kind in ("setup", "hold") and len(fields) == 8:
@@ -160,16 +175,44 @@ for mode in MODES:
         else:
             verdict("INFO", name + "/parasitics", "%s of %d cells" % (text, table["cells"]))
 
-        # messages, of which a pattern that matches nothing drops a constraint
+        # messages, of which a pattern that matches nothing drops a constraint,
+        # unless the flat SDC took back the exception that it names
+        taken_back = {exception["where"]: exception["state"] for exception in table["exception"]
+                      if exception["state"].startswith("taken back")}
         for step, message in table["message"]:
-            dropped = step == "constraints" and re.search(r"not found", message, re.I)
-            if dropped or re.search(r"error", message, re.I):
+            unmatched = step == "constraints" and re.search(UNMATCHED, message, re.I)
+            line = re.search(r"(\S+) line (\d+)", message)
+            where = "%s:%s" % (os.path.basename(line.group(1)), line.group(2)) if line else None
+            if unmatched and where in taken_back:
+                note(step, session, "%s (%s)" % (message, taken_back[where]))
+            elif unmatched or re.search(r"error", message, re.I):
                 verdict("FAIL", "%s/%s" % (name, step), message)
             else:
                 note(step, session, message)
-        if table["reference"]:
-            verdict("INFO", name + "/budgets", "port budgets count from "
-                    + ", ".join("%s on %s" % (pin, clock) for clock, pin in table["reference"]))
+
+        # exceptions, each of which must match a path of the design
+        for exception in table["exception"]:
+            if exception["state"] == "timed" and exception["paths"] == "0":
+                verdict("FAIL", name + "/exceptions", "%s at %s matches no path"
+                        % (exception["command"], exception["where"]))
+        timed = sum(exception["state"] == "timed" for exception in table["exception"])
+        verdict("INFO", name + "/exceptions", "%d exceptions match paths, %d taken back for their flat form"
+                % (timed, len(table["exception"]) - timed))
+
+        # port budgets from the level's own registers
+        for clock, pin in table["reference"]:
+            own = table["own_reference"].get(clock)
+            if BLOCKS[level] and (own is None or own["pin"] != pin):
+                verdict("FAIL", name + "/budgets", "budgets on %s count from %s, not from a register of the level"
+                        % (clock, pin))
+            elif own:
+                verdict("INFO", name + "/budgets",
+                        "%s from %s at %.2f ps, mean %.2f ps over %d own registers (%.2f ps over all %d)"
+                        % (clock, pin, own["arrival"], own["mean"], own["registers"], own["every_mean"],
+                           own["every"]))
+        for window, passed, check, part in table["multicycle"]:
+            if part:
+                figures.append((mode, corner, "%s mcp %s" % (check, passed), part))
 
         # slack
         for check in ("setup", "hold"):
@@ -184,20 +227,14 @@ for mode in MODES:
                     figures.append((mode, corner, check + " " + region, part))
             judged = [table[check][region] for region in JUDGED if table[check].get(region)]
             if not judged:
-                verdict("FAIL", "%s/%s" % (name, check), "no path between registers timed")
+                verdict("FAIL", "%s/%s" % (name, check), "no endpoint timed in any region")
                 continue
             worst = min(judged, key=lambda part: part["worst"])
-            text = ("WNS %.2f ps, TNS %.2f ps, %d of %d endpoints failing between registers, worst %s -> %s"
+            text = ("WNS %.2f ps, TNS %.2f ps, %d of %d endpoints failing, worst %s -> %s"
                     % (worst["worst"], sum(part["tns"] for part in judged),
                        sum(part["failing"] for part in judged), sum(part["endpoints"] for part in judged),
                        worst["start"], worst["end"]))
             verdict("FAIL" if worst["worst"] < 0 else "PASS", "%s/%s" % (name, check), text)
-            port = table[check].get("port")
-            if port:
-                verdict("INFO", "%s/%s/port" % (name, check),
-                        "WNS %.2f ps, %d of %d port endpoints under 0, worst %s -> %s (not judged: "
-                        "budgets count from a block's register here)"
-                        % (port["worst"], port["failing"], port["endpoints"], port["start"], port["end"]))
 
 # A block rebuilt after the top leaves the top's layout on its older views.
 netlists = [(path, date) for kind, path, date in inputs if kind == "netlist"]
@@ -211,12 +248,13 @@ if netlists:
 # Report
 # -----------------------------------------------------------------------------
 print("Flat timing of %s, slack in ps, endpoints counted with their worst path" % level)
-print("%-5s %-6s %-14s %9s %11s %8s %9s  %s" % ("mode", "corner", "check", "worst", "TNS", "failing",
+print("%-5s %-6s %-18s %9s %11s %8s %9s  %s" % ("mode", "corner", "check", "worst", "TNS", "failing",
                                                  "endpoints", "worst path"))
 for mode, corner, check, part in figures:
-    print("%-5s %-6s %-14s %9.2f %11.2f %8d %9d  %s -> %s" % (mode, corner, check, part["worst"], part["tns"],
-                                                            part["failing"], part["endpoints"], part["start"],
-                                                            part["end"]))
+    tns = "%.2f" % part["tns"] if "tns" in part else "-"
+    print("%-5s %-6s %-18s %9.2f %11s %8d %9d  %s -> %s" % (mode, corner, check, part["worst"], tns,
+                                                           part["failing"], part["endpoints"], part["start"],
+                                                           part["end"]))
 print()
 for (kind, path, date), sessions in inputs.items():
     print("%-10s %s of %s UTC%s" % (kind, path, date, "" if len(sessions) == len(MODES) * len(CORNERS) else " (%s)" % ", ".join(sessions)))

@@ -4,7 +4,8 @@
 # Run in the router's timer. Settings come from the environment: NETLISTS (the level's
 # own first), TOP, SPEF, BLOCK and BLOCK_SPEF (the module linked from its
 # netlist and the SPEF read into each of its instances, both empty for a
-# level without blocks), LIBS, SDCS and TABLE, the output.
+# level without blocks), LIBS, SDCS, FLAT_SDCS (exceptions of the flat design,
+# read after SDCS, may be empty) and TABLE, the output.
 
 set table [open $env(TABLE) w]
 
@@ -20,7 +21,7 @@ lappend inputs spef $env(SPEF)
 if {$env(BLOCK) ne ""} {
     lappend inputs block_spef $env(BLOCK_SPEF)
 }
-foreach sdc $env(SDCS) {
+foreach sdc [concat $env(SDCS) $env(FLAT_SDCS)] {
     lappend inputs sdc $sdc
 }
 foreach {kind path} $inputs {
@@ -142,19 +143,84 @@ foreach name [lrange $loaded 0 19] {
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
+# The port budgets count from the level's own registers, as in sign-off.
+source [file join [file dirname [info script]] own_reference.tcl]
+own_reference::install $blocks
+
+# Each exception is kept with its file and line, so that one that matches no
+# path can be named below. unset_path_exceptions with the same lists marks an
+# exception as taken back, as the flat SDC does for exceptions that name a
+# block's pins.
+namespace eval flat {
+    variable exceptions {}
+}
+
+proc flat::where {frame} {
+    if {[dict exists $frame file]} {
+        return "[file tail [dict get $frame file]]:[dict get $frame line]"
+    }
+    return "session"
+}
+
+# The -from, -through and -to lists of an exception, and the check it applies to
+proc flat::lists {arguments} {
+    set lists {}
+    set side min_max
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set word [lindex $arguments $index]
+        switch -regexp -- $word {
+            {^-(rise_|fall_)?(from|through|to)$} {
+                lappend lists $word [lindex $arguments [incr index]]
+            }
+            {^-comment$} {
+                incr index
+            }
+            {^-setup$} {
+                set side max
+            }
+            {^-hold$} {
+                set side min
+            }
+        }
+    }
+    return [list $lists $side]
+}
+
+foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay} {
+    rename ::$command ::flat::$command
+    proc ::$command args [format {
+        lassign [::flat::lists $args] lists side
+        lappend ::flat::exceptions [dict create command %1$s where [::flat::where [info frame -1]] \
+            lists $lists side $side state timed]
+        uplevel 1 [list ::flat::%1$s {*}$args]
+    } $command]
+}
+
+rename ::unset_path_exceptions ::flat::unset_path_exceptions
+proc ::unset_path_exceptions args {
+    lassign [::flat::lists $args] lists
+    set kept {}
+    foreach exception $::flat::exceptions {
+        if {[dict get $exception lists] eq $lists} {
+            dict set exception state "taken back at [::flat::where [info frame -1]]"
+        }
+        lappend kept $exception
+    }
+    set ::flat::exceptions $kept
+    uplevel 1 [list ::flat::unset_path_exceptions {*}$args]
+}
+
 # The SDC is sourced at global level, so that the reference pins of the port
 # budgets can be read from its variables below.
 set ::clock_tree_built 1
 sta::redirect_string_begin
-foreach sdc $env(SDCS) {
+foreach sdc [concat $env(SDCS) $env(FLAT_SDCS)] {
     source $sdc
 }
 set_propagated_clock [all_clocks]
 messages constraints [sta::redirect_string_end]
 
-# The port budgets count from one register near the mean arrival. In the flat
-# design the mean takes in the blocks' registers too, which the top's own
-# sign-off run does not see, so the pin is listed.
+# Reference pins of the port budgets, and how each was chosen
 foreach name [lsort [info globals]] {
     if {[array exists ::$name] || [catch {llength [set ::$name]} length] || $length ni {2 4}
             || [lindex [set ::$name] 0] ne "-clock"} {
@@ -162,6 +228,11 @@ foreach name [lsort [info globals]] {
     }
     lassign [set ::$name] -> clock -> pin
     puts $table "reference\t$clock\t[expr {$pin eq "" ? "none" : [get_full_name $pin]}]"
+}
+dict for {clock figures} $own_reference::chosen {
+    lassign $figures mean count pin arrival every_mean every_count
+    puts $table [format "own_reference\t%s\t%.2f\t%d\t%s\t%.2f\t%.2f\t%d" $clock $mean $count $pin $arrival \
+        $every_mean $every_count]
 }
 
 # -----------------------------------------------------------------------------
@@ -222,6 +293,78 @@ foreach {check delay} {setup max hold min} {
                     $worst $tns $failing $endpoints $start $end]
             }
         }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Multicycle paths, with the exception and without it
+# -----------------------------------------------------------------------------
+proc flat::figures {lists delay} {
+    set worst ""
+    set failing 0
+    set endpoints 0
+    set start ""
+    set end ""
+    if {[catch {find_timing_paths {*}$lists -path_delay $delay -group_path_count 10000000 \
+            -endpoint_path_count 1} paths]} {
+        set paths {}
+    }
+    foreach path $paths {
+        set slack [get_property $path slack]
+        incr endpoints
+        if {$slack < 0} {
+            incr failing
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [get_property $path endpoint]]
+        }
+    }
+    if {$endpoints == 0} {
+        return none
+    }
+    format "%.2f\t%d\t%d\t%s\t%s" $worst $failing $endpoints $start $end
+}
+
+set multicycles {}
+foreach exception $flat::exceptions {
+    if {[dict get $exception command] eq "set_multicycle_path" && [dict get $exception state] eq "timed"} {
+        dict lappend multicycles [dict get $exception lists] [dict get $exception where]
+    }
+}
+foreach pass {with without} {
+    if {$pass eq "without"} {
+        dict for {lists where} $multicycles {
+            catch {flat::unset_path_exceptions {*}$lists}
+        }
+    }
+    dict for {lists where} $multicycles {
+        foreach {check delay} {setup max hold min} {
+            puts $table "multicycle\t[join $where ,]\t$pass\t$check\t[flat::figures $lists $delay]"
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Exceptions that match no path
+# -----------------------------------------------------------------------------
+# With every exception taken back, each must still find a path of its own
+# check, timed or unconstrained, or it names nothing that the design has. An
+# exception with an empty list can't be taken back, and finds no path below.
+foreach exception $flat::exceptions {
+    if {[dict get $exception state] eq "timed"} {
+        catch {flat::unset_path_exceptions {*}[dict get $exception lists]}
+    }
+}
+foreach exception $flat::exceptions {
+    dict with exception {
+        set found -
+        if {$state eq "timed" && [catch {llength [find_timing_paths {*}$lists -path_delay $side -unconstrained \
+                -group_path_count 1 -endpoint_path_count 1]} found]} {
+            set found 0
+        }
+        puts $table "exception\t$where\t$command\t$state\t$found"
     }
 }
 
