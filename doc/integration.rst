@@ -6,47 +6,264 @@ Wollongong-TIMC Integration Notes
 ========
 
 Wollongong-TIMC is placed once in each of the radio's eight transmitters, between the digital
-upconverter and the DAC. Its ports, registers and the outcome of meeting requests are given in the
-Wollongong-TIMC Interface and Register Map, and its function, clocks and floorplan in the
-Wollongong-TIMC Specification. This note gives what the chip needs beyond those documents.
+upconverter and the DAC. It is delivered as one hard block of 154.656 x 322.380 um, which holds the
+four lanes and the eight SRAMs. Its ports, registers and the outcome of meeting requests are given in
+the Wollongong-TIMC Interface and Register Map, and its function, clocks and floorplan in the
+Wollongong-TIMC Specification. This note gives what the chip needs beyond those documents. The
+measured clock figures behind it are in the Wollongong-TIMC Cross-Ratio and Idle Report.
 
 2. Views
 ========
 
-The top is to be delivered as a hard block with a GDS, a LEF abstract, Liberty views at the slow,
-typical and fast corners, a netlist, SPEF and the ``func`` and ``shift`` constraints. ``make
-abstract-timc`` builds the top's LEF and its three Liberty views from the routed top, one session
-per corner, in the functional mode with ``scan_mode`` and ``scan_en`` held low and without a driving
-cell, as ``make abstract-lane`` builds the lane's. The GDS, netlist and SPEF are those of the
-routed top (``build/timc/final.gds``, ``final.v`` and the flow's ``6_final.spef``). The top's views
-rest on the lanes' views and on the SRAMs' typical-only views, so their delays are estimates, and
-the models leave out exceptions with ``-through`` or ``-to``, which makes them tighter than the
-constraints. The constraints of both levels are in ``constraints/``, in ps and fF.
+``make handoff RUN=name`` collects the views of one rebuild into ``build/handoff``, with a manifest
+(``MANIFEST.tsv``) that gives each file's level, corner or mode, checksum and run. The target fails
+when a view is missing, when the netlist is not that of the last finished layout, or when a file
+differs from the one that the level's sign-off run read. The views are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Top (``timc``)
+     - Lane (``timc_lane``)
+     - Corners or modes
+   * - GDS
+     - routed top with the lanes' layout, the SRAMs as the kit's empty cells
+     - routed lane
+     - 
+   * - LEF
+     - abstract of the top
+     - abstract of the lane
+     - 
+   * - Liberty
+     - timing model of the top
+     - timing model of the lane
+     - SS, TT, FF
+   * - netlist
+     - routed top, lanes as instances of ``timc_lane``
+     - routed lane
+     - 
+   * - SPEF
+     - sign-off extraction of the top
+     - sign-off extraction of the lane
+     - SS, TT, FF
+   * - SDC
+     - ``func`` (case file, then constraints), ``shift``
+     - 
+     - func, shift
+   * - report
+     - sign-off summaries of both levels, the Cross-Ratio and Idle Report, the own checks' results
+     - 
+     - 
+
+The timing models are written from the routed level, one session per corner, in the functional mode
+with ``scan_mode`` and ``scan_en`` held low and without a driving cell. The top's models rest on the
+lanes' models and on the SRAMs' typical-only views. They leave out exceptions with ``-through`` or
+``-to``, which makes them tighter than the constraints.
+
+The SPEF of each corner is the one that sign-off timed. It is one extraction of the layout with the
+kit's single rule set, so the files of SS, TT and FF are identical and the RC is the same at every
+corner. The manifest says so where it holds. The flow's own extraction is not handed off.
+
+The constraints are in ps and fF. Their port budgets name their reference register through a helper
+of the sign-off command (``at_mean_arrival``), which the chip's timer must provide, or which must be
+replaced by the reference register's clock pin before the constraints are read elsewhere.
 
 3. Clocks and resets
 ====================
 
-``clk_dac`` must enter on the east edge from the DAC clock generator. clk_half and clk_qtr are made
-inside the block and need no pins. ``clk_obs`` and ``clk_ring`` are asynchronous to ``clk_dac`` and
-to each other. ``scan_clk`` is used only in shift mode, with ``scan_mode`` high.
+The clocks at the boundary are listed below with the period and setup uncertainty that the block is
+signed off with. Hold uncertainty is 10 ps on every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Setup uncertainty
+     - Relation
+   * - ``clk_dac``
+     - east edge, M4
+     - 1.0 ns
+     - 30 ps
+     - source of clk_half and clk_qtr
+   * - ``clk_obs``
+     - north edge, M5
+     - 2.0 ns
+     - 60 ps
+     - asynchronous to every other clock
+   * - ``clk_ring``
+     - south edge, M5
+     - 10.0 ns
+     - 300 ps
+     - asynchronous to every other clock
+   * - ``scan_clk``
+     - south edge, M5
+     - 10.0 ns
+     - 300 ps
+     - shift mode only, with ``scan_mode`` high
+
+clk_half and clk_qtr are made inside the block by clock gates on the clk_dac root, with rising edges
+aligned to clk_dac, and need no pins. Every crossing between clk_dac, clk_obs and clk_ring passes
+through a synchronizer inside the block, so the chip needs no phase relation between them. In the
+routed block clk_dac reaches the top's own flops within 307.0 ps of its pin and the lanes' flops
+within 303.3 ps at SS (run checks-2), against limits of 350 ps and 595 ps.
 
 The three resets may be asserted at any time and in any order. Each is released inside the block
 through its own synchronizer, so the chip needs no reset sequencing. Transmit starts 15 clk_dac
-cycles after ``rst_dac_n`` rises. The reset of one domain alone has the effects given in section 10
-of the interface document.
+cycles after ``rst_dac_n`` rises. The reset of one domain alone has the effects given in the
+Wollongong-TIMC Interface and Register Map, section 10.
 
-4. Observation path
+4. Port budgets
+===============
+
+Every port is registered inside the block. A port's budget is the share of the period that the
+chip may use outside the block, counted from the clock edge as it arrives at the block's port
+registers, on the mean of their arrivals. The chip's clock at each clock pin must therefore be
+balanced with the block's own latency to its port registers, which is given below from sign-off run
+signoff-timc-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Mean arrival SS
+     - Mean arrival TT
+     - Mean arrival FF
+     - Largest deviation SS
+   * - clk_dac
+     - 227
+     - 261.7 ps
+     - 201.3 ps
+     - 169.3 ps
+     - 8.9 ps
+   * - clk_obs
+     - 65
+     - 124.6 ps
+     - 90.9 ps
+     - 72.8 ps
+     - 1.7 ps
+   * - clk_ring
+     - 18
+     - 172.6 ps
+     - 138.2 ps
+     - 119.8 ps
+     - 0.5 ps
+   * - scan_clk, shift
+     - 316
+     - 593.4 ps
+     - 430.3 ps
+     - 339.9 ps
+     - 139.5 ps
+
+The budgets in the functional mode are listed below. The minimum delay of every port is 0, so the
+chip must hold each input until the clock edge has reached the port registers, and may capture each
+output at that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - Budget outside the block
+   * - ``in_data``, ``in_valid``
+     - clk_dac
+     - in
+     - 450 ps
+   * - ``dac_data``, ``dac_frame``
+     - clk_dac
+     - out
+     - 550 ps
+   * - ``obs_data``, ``obs_valid``
+     - clk_obs
+     - in
+     - 1.0 ns
+   * - ``ring_in_data``, ``ring_in_valid``
+     - clk_ring
+     - in
+     - 4.5 ns
+   * - ``ring_out_data``, ``ring_out_valid``
+     - clk_ring
+     - out
+     - 4.5 ns
+   * - ``scan_in``
+     - clk_dac
+     - in
+     - 500 ps
+   * - ``scan_out``
+     - clk_dac
+     - out
+     - 500 ps
+   * - ``scan_mode``, ``scan_en``
+     - static
+     - in
+     - held low
+   * - ``rst_dac_n``, ``rst_obs_n``, ``rst_ring_n``
+     - none
+     - in
+     - none, asserted asynchronously
+
+In shift mode every data port has a budget of 4.0 ns on scan_clk, in and out. Each port is timed
+with a ``BUFx2_ASAP7_75t_R`` driver and a load of 4 fF.
+
+5. Pins and outline
+===================
+
+The pins follow the data flow. They are listed below with their edge and layer, in um from the
+block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``in_valid``, ``in_data[0]`` to ``in_data[111]``
+     - west
+     - M4
+     - y from 230.12 down to 17.20, sample 0 to the north
+   * - ``dac_frame``, ``dac_data[0]`` to ``dac_data[111]``
+     - east
+     - M4
+     - y from 230.12 down to 17.20, in the same order, with ``clk_dac`` and ``rst_dac_n`` between
+       ``dac_data[55]`` and ``dac_data[56]``
+   * - ``clk_dac``, ``rst_dac_n``
+     - east
+     - M4
+     - y 124.14 and 123.18, opposite the clock root
+   * - ``clk_obs``, ``rst_obs_n``, ``obs_valid``, ``obs_data``
+     - north
+     - M5
+     - x 47.34 to 107.34, over the observed register files
+   * - ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
+     - south
+     - M5
+     - x 18.40 to 73.31
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 81.32 to 101.48
+
+The rows start 1.08 um inside the outline. The abstract obstructs M1 to M9 over the whole outline,
+so the chip routes nothing across the block and reaches every pin at the edge. The top routes its
+signals on M2 to M7, above the lanes on M6 and M7, and M8 and M9 carry power only.
+
+6. Observation path
 ===================
 
 The observation receiver must deliver its samples at 2 GS/s, four per clk_obs cycle, at four times
 the scale of a DAC code, and must keep ``obs_valid`` high from the first word of a block to the last.
 The search of a block's lag covers -6 to 6 steps of four DAC samples. ``DELAY`` must be set once per
-transmitter so that the reported lag lies near the centre of the search: the lag moves by four
-steps for each step of ``DELAY``, and may differ by four steps between blocks, because the start of
-an observed block is known only to within one clk_obs cycle. The lag of every block is reported in
+transmitter so that the reported lag lies near the centre of the search. The lag moves by four steps
+for each step of ``DELAY``, and may differ by four steps between blocks, because the start of an
+observed block is known only to within one clk_obs cycle. The lag of every block is reported in
 ``LAST_RESULT``.
 
-5. Register ring
+7. Register ring
 ================
 
 The eight blocks of a radio share one ring. A request reaches the block whose position matches its
@@ -54,17 +271,156 @@ hop count, so no block needs a strap. The ring controller must keep at most one 
 outstanding, and must wait for the response before sending the next, since bytes that arrive while
 a block sends its response are dropped and counted.
 
-6. Test
+8. Test
 =======
 
 The block has twelve scan chains, two in each lane and four in the top, on ``scan_in[11:0]`` and
-``scan_out[11:0]``. In shift mode ``scan_mode`` and ``scan_en`` are high and ``scan_clk`` clocks
-every flop. Chains invert, because the kit's scan flop has only an inverted output.
+``scan_out[11:0]``. Bits ``2l`` and ``2l+1`` are the chains of lane ``l``, and bits 8 to 11 those of
+the top. In shift mode ``scan_mode`` and ``scan_en`` are high, ``scan_clk`` at 100 MHz clocks every
+flop, and the functional clocks are not used. The chains are listed below as traced and shifted by
+the scan check of run checks-2.
 
-7. Power
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Output against input
+   * - 0 to 7 (lanes)
+     - 957
+     - inverted
+   * - 8 to 10 (top)
+     - 1,120
+     - not inverted
+   * - 11 (top)
+     - 1,121
+     - inverted
+
+The kit's scan flop has only an inverted output, so a chain inverts where it holds an odd number of
+inversions. Chain 11 ends on an observation data register, so ``scan_out[11]`` follows that register
+in the functional mode and carries no function outside shift mode. In the functional mode
+``scan_mode`` and ``scan_en`` must be held low.
+
+9. Power
 ========
 
-The block's grid has M8 and M9 meshes. Each rail needs bumps at a 50 um pitch over the block, each
-feeding the M9 straps under its pad, because the static drop budget of the block (2.5% at the top
-and 0.5% in each lane) rests on that feed. The planned full load is about 70 mW at the typical
-corner.
+The block's grid has meshes on M8 and M9. The supply pins are the M9 straps, 1.6 um wide, running
+the full height on an 8 um pitch with VDD and VSS alternating every 4 um. Each rail is fed from its
+own bumps at a 50 um pitch, each bump feeding the M9 straps of its rail under its 16 um pad. The
+bump centres that sign-off was run with are listed below, in um from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres
+     - Bumps
+   * - VDD
+     - x 25, 75 and 125, y 25 to 275 in steps of 50
+     - 18
+   * - VSS
+     - x 50 and 100, y 50 to 300 in steps of 50
+     - 12
+
+The sign-off power grid analysis places its sources at the straps under each pad, at the pad's
+centre line and 6 um either side, because a single point per bump concentrates the current where a
+lane draws most. The static drop budget of 3% per rail is shared between the levels, since their
+drops add. The top takes 2.5% and each lane 0.5%, and both rest on this feed. The results are listed
+below at the typical corner over ``test=workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD drop
+     - VSS drop
+     - Share
+     - Run
+   * - top
+     - 1.44% (10.1 mV)
+     - 1.24% (8.7 mV)
+     - 2.5%
+     - signoff-timc-3
+   * - lane
+     - 0.048% (0.34 mV)
+     - 0.066% (0.46 mV)
+     - 0.5%
+     - signoff-lane-2
+
+The full load at the typical corner is 42.9 mW over ``test=workload`` (signoff-timc-3), of which
+40.4 mW is the SRAMs at their planning figures (6, 3 and 2 mW per macro) and the lanes at their own
+level's figure. The worst drop lies at the observed register files under the north edge.
+
+10. Estimates
+=============
+
+The kit's SRAMs have a typical view only, which stands at SS and FF with a 10% derate, and a fixed
+planning power. The figures below rest on those views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Where it stands
+   * - setup and hold of the top at SS and FF, and of the flat design
+     - the top's sign-off runs, the flat timing check, the Cross-Ratio and Idle Report
+   * - the top's Liberty models
+     - the views of section 2
+   * - the top's power and muted power ratio
+     - section 9, the Cross-Ratio and Idle Report, section 4
+   * - the top's static IR drop
+     - section 9
+
+The lane's figures and views rest on the kit's standard cells alone and are not estimates.
+
+11. Lane timing model
+=====================
+
+The top is signed off with each lane timed through the lane's Liberty view of the corner. ``make
+check-lane-model`` compares those views with flat timing of the same boundary paths, the lane's
+netlist and SPEF standing in each lane, by the slack through every lane pin at SS and FF in both
+modes. A view may be too kind by no more than the least slack that the top leaves at any lane pin in
+that mode, corner and check, and the check fails above it.
+
+The largest differences in run lane-model-1 are given below, as the view's slack less the flat
+slack in ps, so that a positive figure is a view that is too kind. The least slack at a lane pin was
+21.17 ps for setup and 127.41 ps for hold at SS, and 234.08 ps and 55.67 ps at FF, in the functional
+mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port groups
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``win_*``, ``out_*``, ``coef_*``, ``acc_tap*``, ``scan_*``, ``rst_*``
+     - -4.09
+     - +3.62
+     - -3.43
+     - +2.98
+   * - ``rep_*``
+     - +63.71
+     - +0.12
+     - +21.57
+     - +0.05
+   * - ``acc_data*``
+     - -1.50
+     - -22.91 to +21.20
+     - -0.51
+     - -0.22
+
+Every difference in hold and at FF is covered by the margin at the lane pins. The views of the rep
+inputs are too kind by up to 63.71 ps in setup at SS, on paths into the correlator's accumulators,
+which is more than that margin, so the check fails and the cause is open. Those paths are covered by
+their own slack, at least 496.42 ps at SS and 1,176.20 ps at FF in flat timing, and by the flat
+timing check, which judges every endpoint of the flat design (run flat-2). The 5% derate does not
+cover the difference, because 5% of the 773.62 ps that the worst of these paths spends inside the
+lane is 38.7 ps.
+
+The top's tap-update multicycle names the lanes' ``acc_data`` pins as startpoints, which the timer
+refuses on the views as well, so the top's sign-off times the tap update in one clk_half cycle. That
+is stricter than the design needs, and on the views of lane-model-1 the update keeps 46.98 ps of
+setup slack at SS in that form. The flat timing check sets the multicycle on the lanes' accumulators
+instead, where the update has 2,048.19 ps of setup slack at SS.

@@ -1,0 +1,89 @@
+# =============================================================================
+# handoff.mk  Cross-ratio report and the hand-off folder
+# =============================================================================
+
+RUN          ?=
+CROSS_DIR     = $(CHECKS_DIR)/cross
+CROSS_REPORT  = doc/cross_ratio.rst
+HANDOFF_DIR   = $(BUILD)/handoff
+SIGNOFF_DIR   = $(BUILD)/signoff
+
+.PHONY: cross-paths report handoff
+
+define need_run
+	@test -n "$(RUN)" || { echo "FAIL  $@  name the run that this is for, as RUN=name"; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Paths between the synchronous clocks
+# -----------------------------------------------------------------------------
+# One session per design and corner, one after another on one thread. Each
+# keeps its exit status beside its table, as the flat check does.
+# $(call cross_session,NAME,NETLISTS,TOP,SPEF,BLOCK,BLOCK_SPEF,LIBS,SDCS)
+define cross_session
+	@NETLISTS="$(2)" TOP=$(3) SPEF="$(4)" BLOCK="$(5)" BLOCK_SPEF="$(6)" LIBS="$(7)" SDCS="$(8)" \
+	TABLE=$(CROSS_DIR)/$(1).tsv timeout $(SESSION_TIME) \
+	  $(TIMER) -threads 1 -no_splash -exit scripts/cross_paths.tcl > $(CROSS_DIR)/$(1).log 2>&1; \
+	echo $$? > $(CROSS_DIR)/$(1).status
+endef
+
+flat_SPEF       = $(call orfs_results,timc)/6_final.spef
+flat_BLOCK_SPEF = $(call orfs_results,lane)/6_final.spef
+
+cross-paths:
+	@mkdir -p $(CROSS_DIR)
+	@rm -f $(CROSS_DIR)/*.tsv $(CROSS_DIR)/*.log $(CROSS_DIR)/*.status
+	$(call cross_session,lane_slow,$(BUILD)/lane/final.v,$(lane_TOP),$(lane_SPEF),,,$(slow_LIBS),$(lane_SDCS))
+	$(call cross_session,lane_fast,$(BUILD)/lane/final.v,$(lane_TOP),$(lane_SPEF),,,$(fast_LIBS),$(lane_SDCS))
+	$(call cross_session,timc_slow,$(BUILD)/timc/final.v,$(timc_TOP),$(timc_SPEF),,,\
+	  $(slow_LIBS) $(timc_slow_LIBS),$(timc_SDCS))
+	$(call cross_session,timc_fast,$(BUILD)/timc/final.v,$(timc_TOP),$(timc_SPEF),,,\
+	  $(fast_LIBS) $(timc_fast_LIBS),$(timc_SDCS))
+	$(call cross_session,flat_slow,$(timc_FLAT_NETLISTS),$(timc_TOP),$(flat_SPEF),$(lane_TOP),$(flat_BLOCK_SPEF),\
+	  $(slow_LIBS) $(timc_FLAT_LIBS),$(timc_SDCS) $(timc_FLAT_func))
+	$(call cross_session,flat_fast,$(timc_FLAT_NETLISTS),$(timc_TOP),$(flat_SPEF),$(lane_TOP),$(flat_BLOCK_SPEF),\
+	  $(fast_LIBS) $(timc_FLAT_LIBS),$(timc_SDCS) $(timc_FLAT_func))
+
+# -----------------------------------------------------------------------------
+# Cross-ratio and idle report
+# -----------------------------------------------------------------------------
+# Written from the tables of make checks and of the sessions above, so make
+# signoff runs it after the checks.
+report: cross-paths
+	$(need_run)
+	python3 scripts/cross_report.py $(RUN) $(CHECKS_DIR)/clocks $(CROSS_DIR) $(CHECKS_DIR)/power $(CROSS_REPORT)
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+# Each entry is level|view|corner or mode|source|name in the folder|files that
+# must be identical to the source. The netlist and DEF must be those that the
+# flow's last finish wrote, and every file that a sign-off run read must be
+# the one that it read. The SPEF is the sign-off's own extraction of each
+# corner.
+lane_RESULTS = $(call orfs_results,lane)
+timc_RESULTS = $(call orfs_results,timc)
+CORNER_NAMES = slow:SS typical:TT fast:FF
+
+handoff_views = \
+  $(1)|GDS|all|$(BUILD)/$(1)/final.gds|$(1)/$(1).gds| \
+  $(1)|LEF|all|$(BUILD)/$(1)/$(1).lef|$(1)/$(1).lef| \
+  $(foreach pair,$(CORNER_NAMES),\
+    $(1)|Liberty|$(lastword $(subst :, ,$(pair)))|$(BUILD)/$(1)/$(1)_$(firstword $(subst :, ,$(pair))).lib|$(1)/$(1)_$(firstword $(subst :, ,$(pair))).lib| \
+    $(1)|SPEF|$(lastword $(subst :, ,$(pair)))|$(SIGNOFF_DIR)/$(1)/parasitics/$(lastword $(subst :, ,$(pair))).spef|$(1)/$(1)_$(lastword $(subst :, ,$(pair))).spef|) \
+  $(1)|netlist|all|$(BUILD)/$(1)/final.v|$(1)/$(1).v|$($(1)_RESULTS)/6_final.v \
+  $(1)|DEF|all|$(BUILD)/$(1)/final.def|-|$($(1)_RESULTS)/6_final.def \
+  $(1)|signoff|all|$(SIGNOFF_DIR)/$(1)/report.json|report/signoff_$(1).txt|
+
+HANDOFF_ENTRIES = \
+  $(call handoff_views,lane) \
+  $(call handoff_views,timc) \
+  timc|SDC|func|constraints/timc_func_case.sdc|timc/timc_func_case.sdc| \
+  timc|SDC|func|constraints/timc_func.sdc|timc/timc_func.sdc| \
+  timc|SDC|shift|constraints/timc_shift.sdc|timc/timc_shift.sdc| \
+  design|report|all|$(CROSS_REPORT)|report/cross_ratio.rst| \
+  $(foreach check,$(CHECKS),design|checks|$(check)|$(CHECKS_DIR)/$(check).log|report/checks.txt|)
+
+handoff:
+	$(need_run)
+	python3 scripts/handoff.py $(RUN) $(BUILD) $(HANDOFF_DIR) $(foreach entry,$(HANDOFF_ENTRIES),'$(entry)')
