@@ -82,17 +82,35 @@ define placed_report
 	@sed -n '1,/^worst paths/p' $(BUILD)/$(1)/$(2).rpt
 endef
 
-# $(call hold_eco,LEVEL,STAGE,CORNER,LIBS): hold buffers at one corner, in place
+# $(call hold_eco,LEVEL,STAGE,ROUND,CORNER,LIBS,EDIT): one round of hold
+# buffers at one corner, in place, or with EDIT=0 only the table of what is
+# left under the aim. openroad extracts the routed DEF as sign-off does, and
+# laypnr times it with that SPEF, since its own extraction reaches no timer.
 define hold_eco
+	@mkdir -p $(BUILD)/$(1)/eco
+	@cd $(BUILD)/$(1) && DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DEF_OUT=$(abspath $(BUILD)/$(1)/eco/$(3).def) \
+	$(LAYPNR) -exit $(abspath tools/routed_def.tcl) > $(abspath $(BUILD)/$(1)/eco/$(3)_def.log) 2>&1 \
+	  || { tail -20 $(abspath $(BUILD)/$(1)/eco/$(3)_def.log); exit 1; }
+	@cd $(BUILD)/$(1)/eco && LEFS="$(CELL_LEFS) $(abspath $($(1)_MACRO_LEFS))" LIBS="$(abspath $(5))" \
+	DEF=$(3).def SPEF=$(3).spef \
+	openroad -no_splash -threads $(THREADS) -exit $(abspath scripts/routed_extract.tcl) > $(3)_extract.log 2>&1 \
+	  || { tail -20 $(3)_extract.log; exit 1; }
 	@cd $(BUILD)/$(1) && \
-	DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DESIGN_SDC=$(abspath $($(1)_SDC)) \
-	LEVEL_SDC=$(abspath $($(1)_SDC)) LEVEL_TEST_SDC=$(abspath $($(1)_TEST_SDC)) \
-	LIBS="$(abspath $(4))" ECO_HOLD_MARGIN=10 ECO_FILL_CELLS="$(FILL_CELLS)" \
+	DESIGN_DB=$(call orfs_results,$(1))/$(2).odb SPEF=$(abspath $(BUILD)/$(1)/eco/$(3).spef) \
+	DESIGN_SDC=$(abspath $($(1)_SDC)) LEVEL_SDC=$(abspath $($(1)_SDC)) LEVEL_TEST_SDC=$(abspath $($(1)_TEST_SDC)) \
+	LIBS="$(abspath $(5))" ECO_HOLD_MARGIN=10 ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) \
+	ECO_BUFFER_PS=$(ECO_BUFFER_PS_$(4)) ECO_FILL_CELLS="$(FILL_CELLS)" ECO_EDIT=$(6) \
+	ECO_REPORT=$(abspath $(BUILD)/$(1)/eco/$(3).tsv) DEF_OUT=$(abspath $(BUILD)/$(1)/eco/$(3)_eco.def) \
 	$(LAYPNR) -threads $(THREADS) -exit $(abspath tools/hold_eco.tcl) \
-	  > $(abspath $(BUILD)/$(1)/$(2)_eco_$(3).log) 2>&1 \
-	  || { tail -20 $(abspath $(BUILD)/$(1)/$(2)_eco_$(3).log); exit 1; }
-	@grep -h 'ECO-000' $(BUILD)/$(1)/$(2)_eco_$(3).log
+	  > $(abspath $(BUILD)/$(1)/eco/$(3).log) 2>&1 \
+	  || { tail -20 $(abspath $(BUILD)/$(1)/eco/$(3).log); exit 1; }
+	@grep -h 'ECO-000' $(BUILD)/$(1)/eco/$(3).log | tail -3
 endef
+
+# The delay of one hold buffer at each corner, and the extra aim at inputs
+ECO_BUFFER_PS_slow := 16
+ECO_BUFFER_PS_fast := 10
+ECO_PORT_MARGIN    := 8
 
 # $(call abstract,LEVEL,STAGE,CORNER,LIBS,LEF): one corner's view per session
 define abstract
