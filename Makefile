@@ -79,7 +79,7 @@ timc_3_3_place_gp        := flow/common/scan_stitch.tcl
 timc_3_4_place_resized   := flow/common/repair_placed.tcl
 timc_4_1_cts             := flow/timc/cts_pre.tcl flow/common/clock_cells.tcl flow/common/clock_wires.tcl \
                             flow/common/clock_roots.tcl flow/timc/cts_post.tcl flow/common/test_mode.tcl \
-                            flow/common/repair_clocked.tcl $(timc_TEST_SDC)
+                            flow/common/repair_clocked.tcl flow/timc/clock_delay.tcl $(timc_TEST_SDC)
 timc_5_2_route           := tools/routed_repair.tcl
 timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
 
@@ -116,10 +116,16 @@ early: $(BUILD)/lane/placed.def $(BUILD)/timc/placed.def
 # Every level to GDS, sign-off of the lane before the top, then the own checks
 SIGNOFF_CORES := 12
 
+# RELEASE=1 runs the sign-off with the release bars. The cross-ratio and idle
+# report is written from the checks' tables even when a check fails, and the
+# recipe then fails on the checks.
+SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RELEASE),--release)
+
 signoff: final-lane abstract-lane final-timc abstract-timc
-	signoff run signoff/lane.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/timc.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory checks
+	signoff run signoff/lane.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/timc.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks; status=$$?; \
+	$(MAKE) --no-print-directory report RUN=$(RUN) && exit $$status
 
 $(BUILD)/lane/synth.v: $(lane_RTL) $(lane_SDC) tools/synth.tcl
 	$(call synthesize,lane)
@@ -132,8 +138,16 @@ $(BUILD)/lane/clocked.def: $(BUILD)/lane/placed.def $(lane_FLOW_FILES)
 	$(call place,lane,4_cts)
 	$(call placed_report,lane,4_cts,$@,1,1)
 
-$(BUILD)/lane/routed.def: $(BUILD)/lane/clocked.def $(lane_FLOW_FILES)
+# Each routed level gets its last hold buffers at each corner alone, and is
+# then timed again at both.
+ECO_FILES := tools/hold_eco.tcl tools/routed_def.tcl scripts/routed_extract.tcl
+
+$(BUILD)/lane/routed.def: $(BUILD)/lane/clocked.def $(lane_FLOW_FILES) $(ECO_FILES)
 	$(call place,lane,5_route)
+	$(call hold_eco,lane,5_route,slow,slow,$(SLOW_LIBS),1)
+	$(call hold_eco,lane,5_route,fast,fast,$(FAST_LIBS),1)
+	$(call hold_eco,lane,5_route,check_slow,slow,$(SLOW_LIBS),0)
+	$(call hold_eco,lane,5_route,check_fast,fast,$(FAST_LIBS),0)
 	$(call placed_report,lane,5_route,$@,1,1)
 
 $(BUILD)/lane/final.def: $(BUILD)/lane/routed.def $(lane_FLOW_FILES)
@@ -153,11 +167,15 @@ $(BUILD)/timc/clocked.def: $(BUILD)/timc/placed.def $(timc_FLOW_FILES)
 	$(call place,timc,4_cts)
 	$(call placed_report,timc,4_cts,$@,1,1)
 
-# The routed top gets its last hold buffers at each corner alone.
-$(BUILD)/timc/routed.def: $(BUILD)/timc/clocked.def $(timc_FLOW_FILES) tools/hold_eco.tcl
+timc_FAST_MACRO_LIBS = $(subst _slow.lib,_fast.lib,$(timc_MACRO_LIBS))
+
+$(BUILD)/timc/routed.def: $(BUILD)/timc/clocked.def $(timc_FLOW_FILES) $(ECO_FILES)
 	$(call place,timc,5_route)
-	$(call hold_eco,timc,5_route,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS))
-	$(call hold_eco,timc,5_route,fast,$(FAST_LIBS) $(subst _slow.lib,_fast.lib,$(timc_MACRO_LIBS)))
+	$(call hold_eco,timc,5_route,slow,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),1)
+	$(call hold_eco,timc,5_route,fast,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1)
+	$(call hold_eco,timc,5_route,fast_2,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1)
+	$(call hold_eco,timc,5_route,check_slow,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),0)
+	$(call hold_eco,timc,5_route,check_fast,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),0)
 	$(call placed_report,timc,5_route,$@,1,1)
 
 $(BUILD)/timc/final.def: $(BUILD)/timc/routed.def $(timc_FLOW_FILES) $(BUILD)/lane/final.def flow/timc/layer_rc.tcl
@@ -262,3 +280,4 @@ clean:
 
 include tools/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
