@@ -4,6 +4,9 @@
 
 set here [file dirname [file normalize [info script]]]
 source $here/clock_roots.tcl
+if {[info exists ::env(LEVEL_CLOCK_TCL)] && $::env(LEVEL_CLOCK_TCL) ne ""} {
+    source $::env(LEVEL_CLOCK_TCL)
+}
 
 # The port budgets count from the tree's mean arrival, which the SDC finds
 # only once clock_tree_built is set, so it is read again here.

@@ -83,9 +83,13 @@ export CTS_ARGS               = -max_skew 60 -repair_clock_nets -no_gate_clones 
 export LEVEL_SRAMS            = fakeram_256x64
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TIMC_DIR)/cts_post.tcl
+export LEVEL_CLOCK_TCL        = $(TIMC_DIR)/clock_delay.tcl
 export LEVEL_SDC              = $(SDC_FILE)
 export LEVEL_TEST_SDC         = $(PROJECT_DIR)/constraints/timc_shift.sdc
-export LEVEL_SETUP_MARGIN     = 0
+# Setup is repaired to 20 ps, because the placement estimate read the long
+# routes from the lanes to the south-edge scan ports about 15 ps short of
+# the extracted route, where no later repair closed them.
+export LEVEL_SETUP_MARGIN     = 20
 export LEVEL_HOLD_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = $(LEVEL_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN      = $(LEVEL_HOLD_MARGIN)

@@ -35,8 +35,8 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each SRAM clock pin joins the leaf net of its old net's tree whose driver
-# stands nearest, so that it is clocked with the registers around it.
+# Each SRAM clock pin is clocked with the registers around it, from the leaf
+# of its old net's tree whose driver stands nearest.
 set block [ord::get_db_block]
 foreach entry $::sram_clock_pins {
     lassign $entry iterm net_name
@@ -63,24 +63,30 @@ foreach entry $::sram_clock_pins {
     if {$best eq ""} {
         set best $root
     }
-    $iterm connect $best
-    utl::info FLW 842 [format "clock tree: %s/%s on %s, driver %.1f um away" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-
-    # An SRAM's clock pin loads a leaf as much as fifty flops, and the leaf
-    # that takes it gets the largest buffer, or its edge at the registers
-    # grows past the specification's clock slew at TT.
+    # The pin takes a buffer of its own beside it, driven from the net above
+    # the chosen leaf, so that it sits at the leaf registers' depth. On the
+    # leaf itself the pin loaded it as much as fifty flops at the end of a
+    # long wire, and the registers there came within 2 ps of the
+    # specification's clock slew at TT.
+    set parent $best
     foreach driver [$best getITerms] {
-        if {![$driver isOutputSignal]} {
+        if {![$driver isOutputSignal] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
-        set buffer [$driver getInst]
-        if {[regexp {^BUFx\d+f?_ASAP7_75t_SL$} [[$buffer getMaster] getName]]} {
-            $buffer swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-            utl::info FLW 843 "clock tree: [$buffer getName] made BUFx24_ASAP7_75t_SL"
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set parent [$input getNet]
+            }
         }
     }
+    $iterm connect $parent
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr {double($x) / $units - 2.0}] [expr {double($y) / $units}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [sta::find_pin $pin_name] \
+        -location $location -buffer_name sram_clock -net_name sram_clock
+    utl::info FLW 842 [format "clock tree: %s from %s through its own buffer, leaf driver %.1f um away" \
+        $pin_name [$parent getName] [expr {$best_distance / double($units)}]]
 }
 
 source [file dirname [file normalize [info script]]]/../common/repair_clocked.tcl
