@@ -82,10 +82,11 @@ define placed_report
 	@sed -n '1,/^worst paths/p' $(BUILD)/$(1)/$(2).rpt
 endef
 
-# $(call hold_eco,LEVEL,STAGE,ROUND,CORNER,LIBS,EDIT): one round of hold
-# buffers at one corner, in place, or with EDIT=0 only the table of what is
-# left under the aim. openroad extracts the routed DEF as sign-off does, and
-# laypnr times it with that SPEF, since its own extraction reaches no timer.
+# $(call hold_eco,LEVEL,STAGE,ROUND,CORNER,LIBS,EDIT,MODE): one round of hold
+# buffers at one corner and in one mode, in place, or with EDIT=0 only the
+# table of what is left under the aim. openroad extracts the routed DEF as
+# sign-off does, and laypnr times it with that SPEF, since its own
+# extraction reaches no timer.
 define hold_eco
 	@mkdir -p $(BUILD)/$(1)/eco
 	@cd $(BUILD)/$(1) && DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DEF_OUT=$(abspath $(BUILD)/$(1)/eco/$(3).def) \
@@ -97,20 +98,30 @@ define hold_eco
 	  || { tail -20 $(3)_extract.log; exit 1; }
 	@cd $(BUILD)/$(1) && \
 	DESIGN_DB=$(call orfs_results,$(1))/$(2).odb SPEF=$(abspath $(BUILD)/$(1)/eco/$(3).spef) \
-	DESIGN_SDC=$(abspath $($(1)_SDC)) LEVEL_SDC=$(abspath $($(1)_SDC)) LEVEL_TEST_SDC=$(abspath $($(1)_TEST_SDC)) \
-	LIBS="$(abspath $(5))" ECO_HOLD_MARGIN=10 ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) \
-	ECO_BUFFER_PS=$(ECO_BUFFER_PS_$(4)) ECO_FILL_CELLS="$(FILL_CELLS)" ECO_EDIT=$(6) \
+	ECO_SDCS="$(abspath $($(1)_ECO_$(7)_SDCS))" LIBS="$(abspath $(5))" \
+	ECO_HOLD_MARGIN=10 ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_BUFFER_PS=$(ECO_BUFFER_PS_$(4)) \
+	ECO_MOST=$(ECO_MOST_$(7)) ECO_FILL_CELLS="$(FILL_CELLS)" ECO_EDIT=$(6) \
 	ECO_REPORT=$(abspath $(BUILD)/$(1)/eco/$(3).tsv) DEF_OUT=$(abspath $(BUILD)/$(1)/eco/$(3)_eco.def) \
 	$(LAYPNR) -threads $(THREADS) -exit $(abspath tools/hold_eco.tcl) \
 	  > $(abspath $(BUILD)/$(1)/eco/$(3).log) 2>&1 \
 	  || { tail -20 $(abspath $(BUILD)/$(1)/eco/$(3).log); exit 1; }
-	@grep -h 'ECO-000' $(BUILD)/$(1)/eco/$(3).log | tail -3
+	@grep -h 'ECO-000[247]' $(BUILD)/$(1)/eco/$(3).log | sed 's/^/$(3): /'
 endef
 
-# The delay of one hold buffer at each corner, and the extra aim at inputs
+# The delay of one hold buffer at each corner, the extra aim at inputs, and
+# the buffers an input may take in one round. A shift round sees no
+# functional setup, so it adds few.
 ECO_BUFFER_PS_slow := 16
 ECO_BUFFER_PS_fast := 10
-ECO_PORT_MARGIN    := 8
+ECO_PORT_MARGIN    := 3
+ECO_MOST_func      := 8
+ECO_MOST_shift     := 3
+
+# The SDCs of each mode, as sign-off reads them
+lane_ECO_func_SDCS  = constraints/lane_func_case.sdc $(lane_SDC)
+lane_ECO_shift_SDCS = $(lane_TEST_SDC)
+timc_ECO_func_SDCS  = constraints/timc_func_case.sdc $(timc_SDC)
+timc_ECO_shift_SDCS = $(timc_TEST_SDC)
 
 # $(call abstract,LEVEL,STAGE,CORNER,LIBS,LEF): one corner's view per session
 define abstract
