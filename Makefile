@@ -138,16 +138,20 @@ $(BUILD)/lane/clocked.def: $(BUILD)/lane/placed.def $(lane_FLOW_FILES)
 	$(call place,lane,4_cts)
 	$(call placed_report,lane,4_cts,$@,1,1)
 
-# Each routed level gets its last hold buffers at each corner alone, and is
-# then timed again at both.
+# Each routed level gets its last hold buffers in sessions of one corner and
+# one mode, and is then timed again in each.
 ECO_FILES := tools/hold_eco.tcl tools/routed_def.tcl scripts/routed_extract.tcl
 
 $(BUILD)/lane/routed.def: $(BUILD)/lane/clocked.def $(lane_FLOW_FILES) $(ECO_FILES)
 	$(call place,lane,5_route)
-	$(call hold_eco,lane,5_route,slow,slow,$(SLOW_LIBS),1)
-	$(call hold_eco,lane,5_route,fast,fast,$(FAST_LIBS),1)
-	$(call hold_eco,lane,5_route,check_slow,slow,$(SLOW_LIBS),0)
-	$(call hold_eco,lane,5_route,check_fast,fast,$(FAST_LIBS),0)
+	$(call hold_eco,lane,5_route,slow_func,slow,$(SLOW_LIBS),1,func)
+	$(call hold_eco,lane,5_route,slow_shift,slow,$(SLOW_LIBS),1,shift)
+	$(call hold_eco,lane,5_route,fast_func,fast,$(FAST_LIBS),1,func)
+	$(call hold_eco,lane,5_route,fast_shift,fast,$(FAST_LIBS),1,shift)
+	$(call hold_eco,lane,5_route,slow_func_check,slow,$(SLOW_LIBS),0,func)
+	$(call hold_eco,lane,5_route,slow_shift_check,slow,$(SLOW_LIBS),0,shift)
+	$(call hold_eco,lane,5_route,fast_func_check,fast,$(FAST_LIBS),0,func)
+	$(call hold_eco,lane,5_route,fast_shift_check,fast,$(FAST_LIBS),0,shift)
 	$(call placed_report,lane,5_route,$@,1,1)
 
 $(BUILD)/lane/final.def: $(BUILD)/lane/routed.def $(lane_FLOW_FILES)
@@ -171,11 +175,16 @@ timc_FAST_MACRO_LIBS = $(subst _slow.lib,_fast.lib,$(timc_MACRO_LIBS))
 
 $(BUILD)/timc/routed.def: $(BUILD)/timc/clocked.def $(timc_FLOW_FILES) $(ECO_FILES)
 	$(call place,timc,5_route)
-	$(call hold_eco,timc,5_route,slow,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),1)
-	$(call hold_eco,timc,5_route,fast,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1)
-	$(call hold_eco,timc,5_route,fast_2,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1)
-	$(call hold_eco,timc,5_route,check_slow,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),0)
-	$(call hold_eco,timc,5_route,check_fast,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),0)
+	$(call hold_eco,timc,5_route,slow_func,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),1,func)
+	$(call hold_eco,timc,5_route,slow_shift,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),1,shift)
+	$(call hold_eco,timc,5_route,fast_func,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1,func)
+	$(call hold_eco,timc,5_route,fast_shift,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1,shift)
+	$(call hold_eco,timc,5_route,fast_func_2,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1,func)
+	$(call hold_eco,timc,5_route,fast_shift_2,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1,shift)
+	$(call hold_eco,timc,5_route,slow_func_check,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),0,func)
+	$(call hold_eco,timc,5_route,slow_shift_check,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),0,shift)
+	$(call hold_eco,timc,5_route,fast_func_check,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),0,func)
+	$(call hold_eco,timc,5_route,fast_shift_check,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),0,shift)
 	$(call placed_report,timc,5_route,$@,1,1)
 
 $(BUILD)/timc/final.def: $(BUILD)/timc/routed.def $(timc_FLOW_FILES) $(BUILD)/lane/final.def flow/timc/layer_rc.tcl
