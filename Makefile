@@ -50,6 +50,7 @@ lane_2_4_floorplan_pdn   := flow/lane/pdn.tcl
 lane_3_3_place_gp        := flow/common/scan_stitch.tcl
 lane_3_4_place_resized   := flow/common/repair_placed.tcl
 lane_4_1_cts             := flow/common/clock_cells.tcl flow/common/clock_wires.tcl flow/common/clock_roots.tcl \
+                            flow/lane/clock_delay.tcl \
                             flow/common/test_mode.tcl flow/common/repair_clocked.tcl $(lane_TEST_SDC)
 lane_5_2_route           := tools/routed_repair.tcl
 lane_FLOW_FILES          := $(foreach stage,$(lane_STAGES),$(lane_$(stage)))

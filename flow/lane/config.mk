@@ -40,7 +40,14 @@ export MIN_CLK_ROUTING_LAYER  = M4
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.66
+# The FIR datapath in the west half carries the samples from the west pins
+# to the east ones on the two horizontal layers. At a density of 0.66, with
+# the placer aiming its routes at the full capacity, it came to 104% of what
+# the global router allows when placed and 106% once the tree and repairs
+# were in, and overflowed where the supply straps' via stacks take tracks. A
+# lower density and an aim of 85% leave that room (run lane-route-1).
+export PLACE_DENSITY         = 0.60
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export SCAN_IN_PORTS         = scan_in[0] scan_in[1]
 export SCAN_OUT_PORTS        = scan_out[0] scan_out[1]
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
@@ -61,9 +68,14 @@ export CTS_ARGS               = -max_skew 50 -repair_clock_nets \
                                 -root_buf BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/repair_clocked.tcl
+export LEVEL_CLOCK_TCL        = $(LANE_DIR)/clock_delay.tcl
 export LEVEL_SDC              = $(SDC_FILE)
 export LEVEL_TEST_SDC         = $(PROJECT_DIR)/constraints/lane_shift.sdc
-export LEVEL_SETUP_MARGIN     = 0
+# Repair stops at the setup slack it aims at. With 0 the clk_half port
+# paths into the correlator, whose budget gains derate from the delayed
+# clk_half tree, fell from +79.9 to +50.7 ps at sign-off. An aim of 60 ps
+# brought them back at no cost in area (run lane-route-1).
+export LEVEL_SETUP_MARGIN     = 60
 export LEVEL_HOLD_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = $(LEVEL_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN      = $(LEVEL_HOLD_MARGIN)
