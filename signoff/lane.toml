@@ -85,6 +85,16 @@ modes     = ["shift"]
 output_ns = [0.0, 4.0]
 
 # -----------------------------------------------------------------------------
+# Lane bench
+# -----------------------------------------------------------------------------
+# The lane alone, checked at its ports, so that a clock gate held open or
+# shut in reset shows at out_data (tb/README.rst, section 3).
+[[extra_bench]]
+top      = "timc_lane_tb"
+files    = ["tb/lane/timc_lane_tb.sv"]
+plusargs = ["+test=gate"]
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
