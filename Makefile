@@ -117,10 +117,11 @@ early: $(BUILD)/lane/placed.def $(BUILD)/timc/placed.def
 # Every level to GDS, sign-off of the lane before the top, then the own checks
 SIGNOFF_CORES := 12
 
-# RELEASE=1 runs the sign-off with the release bars. The cross-ratio and idle
-# report is written from the checks' tables even when a check fails, and the
-# recipe then fails on the checks.
-SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RELEASE),--release)
+# RELEASE=1 runs the sign-off with the release bars, and RECORD=1 writes its
+# figures into runs/signoff.csv. The cross-ratio and idle report is written
+# from the checks' tables even when a check fails, and the recipe then fails
+# on the checks.
+SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
 signoff: final-lane abstract-lane final-timc abstract-timc
 	signoff run signoff/lane.toml $(SIGNOFF_FLAGS)
