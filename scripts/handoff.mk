@@ -57,7 +57,10 @@ report: cross-paths
 # Hand-off
 # -----------------------------------------------------------------------------
 # Each entry is level|view|corner or mode|source|name in the folder|files that
-# must be identical to the source. The netlist and DEF must be those that the
+# must be identical to the source. The SDCs call the sign-off's helper for
+# their port budgets' reference registers, so the SDC that sign-off timed in
+# each mode and corner, with those registers written out, goes beside them.
+# The netlist and DEF must be those that the
 # flow's last finish wrote, and every file that a sign-off run read must be
 # the one that it read. The SPEF is the sign-off's own extraction of each
 # corner.
@@ -81,6 +84,8 @@ HANDOFF_ENTRIES = \
   timc|SDC|func|constraints/timc_func_case.sdc|timc/timc_func_case.sdc| \
   timc|SDC|func|constraints/timc_func.sdc|timc/timc_func.sdc| \
   timc|SDC|shift|constraints/timc_shift.sdc|timc/timc_shift.sdc| \
+  $(foreach mode,func shift,$(foreach corner,SS TT FF,\
+    timc|SDC-as-timed|$(mode)-$(corner)|$(SIGNOFF_DIR)/timc/timing/$(mode)/$(corner)/effective.sdc|timc/timc_$(mode)_$(corner)_timed.sdc|)) \
   design|report|all|$(CROSS_REPORT)|report/cross_ratio.rst| \
   $(foreach check,$(CHECKS),design|checks|$(check)|$(CHECKS_DIR)/$(check).log|report/checks.txt|)
 
