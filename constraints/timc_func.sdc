@@ -127,9 +127,12 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_qtr]
 # The engine's master taps read the lanes' accumulators over acc_data in one
 # clk_qtr cycle. rep_valid and rep_clear are low at every clk_half edge of that
 # cycle, which an assertion in timc.sv checks, so the accumulators hold for two
-# clk_half cycles before the capturing edge. The timer takes no lane pin as a
-# start point, so the paths are named by their launch clock through acc_data,
-# which holds both for the lane's timing view and for the flat design.
-set acc_pins [get_pins u_lane*/acc_data*]
-set_multicycle_path -setup 2 -start -from [get_clocks clk_half] -through $acc_pins -to [get_clocks clk_qtr]
-set_multicycle_path -hold  1 -start -from [get_clocks clk_half] -through $acc_pins -to [get_clocks clk_qtr]
+# clk_half cycles before the capturing edge. A lane's timing view starts these
+# paths at its clk_half pin, and the timer takes no acc_data pin as a start
+# point, so the paths are named from the clock pin through acc_data. The flat
+# design, where the accumulators are registers, names them in
+# timc_func_flat.sdc instead.
+set acc_pins  [get_pins u_lane*/acc_data*]
+set acc_clock [get_pins u_lane*/clk_half]
+set_multicycle_path -setup 2 -start -from $acc_clock -through $acc_pins -to [get_clocks clk_qtr]
+set_multicycle_path -hold  1 -start -from $acc_clock -through $acc_pins -to [get_clocks clk_qtr]

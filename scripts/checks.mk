@@ -82,9 +82,8 @@ check-clocks:
 # The top's routed netlist is timed with the lane's own routed netlist and
 # SPEF in each lane instance, one session per mode and corner. Each session
 # keeps its exit status beside its table, so that a crash or a time-out fails
-# the check. FLAT_LEVEL=lane times the lane alone. Exceptions of the flat
-# design alone, none at present, are read after the mode's SDCs
-# (timc_FLAT_func).
+# the check. FLAT_LEVEL=lane times the lane alone. A level's exceptions in
+# the flat design are read after the mode's SDCs (timc_FLAT_func).
 FLAT_LEVEL         = timc
 FLAT_THREADS       = 2
 lane_FLAT_NETLISTS = $(BUILD)/lane/final.v
@@ -95,7 +94,7 @@ FLAT_BLOCK_SPEF    = $(if $($(FLAT_LEVEL)_FLAT_BLOCK),$(call orfs_results,lane)/
 FLAT_SPEF          = $(call orfs_results,$(FLAT_LEVEL))/6_final.spef
 FLAT_func_SDCS     = $($(FLAT_LEVEL)_SDCS)
 FLAT_shift_SDCS    = constraints/$(FLAT_LEVEL)_shift.sdc
-timc_FLAT_func     =
+timc_FLAT_func     = constraints/timc_func_flat.sdc
 
 check-flat:
 	@mkdir -p $(CHECKS_DIR)/flat
