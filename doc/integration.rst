@@ -382,10 +382,11 @@ netlist and SPEF standing in each lane, by the slack through every lane pin at S
 modes. A view may be too kind by no more than the least slack that the top leaves at any lane pin in
 that mode, corner and check, and the check fails above it.
 
-The largest differences in run lane-model-1 are given below, as the view's slack less the flat
-slack in ps, so that a positive figure is a view that is too kind. The least slack at a lane pin was
-21.17 ps for setup and 127.41 ps for hold at SS, and 234.08 ps and 55.67 ps at FF, in the functional
-mode.
+The largest differences in run checks-3 are given below, as the view's slack less the flat slack in
+ps, so that a positive figure is a view that is too kind. The flat sessions read the flat design's
+own tap-update multicycle (``constraints/timc_func_flat.sdc``), as the flat check does. The least
+slack at a lane pin was 26.58 ps for setup and 121.02 ps for hold at SS, and 214.71 ps and 57.28 ps
+at FF, in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -395,32 +396,36 @@ mode.
      - SS hold
      - FF setup
      - FF hold
-   * - ``win_*``, ``out_*``, ``coef_*``, ``acc_tap*``, ``scan_*``, ``rst_*``
-     - -4.09
-     - +3.62
-     - -3.43
-     - +2.98
-   * - ``rep_*``
-     - +63.71
-     - +0.12
-     - +21.57
+   * - ``win_*``, ``coef_*``, ``rst_*``
+     - -0.06
      - +0.05
+     - -0.04
+     - +0.04
+   * - ``out_*``, ``acc_tap*``, ``scan_*``
+     - -6.38
+     - +5.66
+     - -3.58
+     - +3.22
+   * - ``rep_*``
+     - +35.78
+     - +0.05
+     - +16.15
+     - +0.06
    * - ``acc_data*``
-     - -1.50
-     - -22.91 to +21.20
-     - -0.51
-     - -0.22
+     - -2.31
+     - -16.20
+     - -1.60
+     - -12.61
 
 Every difference in hold and at FF is covered by the margin at the lane pins. The views of the rep
-inputs are too kind by up to 63.71 ps in setup at SS, on paths into the correlator's accumulators,
-which is more than that margin, so the check fails and the cause is open. Those paths are covered by
-their own slack, at least 496.42 ps at SS and 1,176.20 ps at FF in flat timing, and by the flat
-timing check, which judges every endpoint of the flat design (run flat-2). The 5% derate does not
-cover the difference, because 5% of the 773.62 ps that the worst of these paths spends inside the
-lane is 38.7 ps.
+inputs are too kind by up to 35.78 ps in setup at SS, on paths into the correlator's accumulators,
+which is more than that margin, so the check fails and stays listed as open. The figure is close to
+5% of the 716 ps that such a path spends inside the lane, which suggests that the view's setup
+checks carry none of the 5% late derate that flat timing puts on the lane's own cells and wires;
+this was not proved. Those paths are covered by their own slack, at least 629.55 ps at SS in flat
+timing, and by the flat timing check, which judges every endpoint of the flat design.
 
-The top's tap-update multicycle names the lanes' ``acc_data`` pins as startpoints, which the timer
-refuses on the views as well, so the top's sign-off times the tap update in one clk_half cycle. That
-is stricter than the design needs, and on the views of lane-model-1 the update keeps 46.98 ps of
-setup slack at SS in that form. The flat timing check sets the multicycle on the lanes' accumulators
-instead, where the update has 2,048.19 ps of setup slack at SS.
+The top's tap-update multicycle names the paths from the lanes' clk_half pins through ``acc_data``
+to clk_qtr, the form that the timer applies to a view and that sign-off finds paths for. Timed in one
+cycle, the update misses by 1,255 ps at SS, because the engine adds ``acc_data`` to the master taps
+through a long adder chain. The flat design sets the same multicycle on the lanes' accumulators.

@@ -309,3 +309,83 @@ The runs are listed below in the order in which they were made.
      - 0
      - as signoff-lane-2 and signoff-timc-3
      - signoff-clean-1.rst
+   * - power-load-1
+     - both
+     - power and static drop on the signed-off layouts, sustained window
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - power-load-1.rst
+   * - timc-mute-1
+     - timc
+     - muted power breakdown of checks-2, RTL gates added, function checks pass
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - timc-mute-1.rst
+   * - lane-mutants-3
+     - lane
+     - mutant and coverage checks with the lane's own bench, 100 % and 95 %
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - lane-mutants-3.rst
+   * - flat-2
+     - both, flat
+     - own flat timing judging every endpoint, on signoff-lane-2 and signoff-timc-3
+     - 0 (worst port path +21.5, func at SS)
+     - 0
+     - +3.3 ps (port path, shift, FF)
+     - not judged
+     - not judged
+     - not judged
+     - flat-2.rst
+   * - lane-model-1
+     - both
+     - lane views against flat timing, FAIL (rep inputs 63.7 ps optimistic at SS)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - lane-model-1.rst
+   * - timc-hold-1
+     - timc
+     - hold ECO timed on the sign-off's extraction, one mode a round
+     - not judged
+     - not judged
+     - +10.0 ps flow, +10.04 ps sign-off (FF, trial B of timc-clocks-2)
+     - not judged
+     - not judged
+     - not judged
+     - timc-hold-1.rst
+   * - timc-clocks-2
+     - timc
+     - two trial builds to GDS, ring delay chain and tap-bank clock buffers
+     - 0 (worst +67.8 ps sign-off, func at SS, trial B)
+     - 0
+     - +10.04 ps (FF, trial B)
+     - not recorded
+     - 0
+     - 4,882.2 and 21,785.7 of macros (trial B)
+     - timc-clocks-2.rst
+   * - lane-route-1
+     - lane
+     - trial builds to GDS, density 0.60, balanced divided clocks
+     - 0 (worst +94.2 ps sign-off, func at SS)
+     - 0
+     - +13.6 ps (FF)
+     - 2 after the first pass, 0 for detailed routing
+     - 0
+     - 2,129.1
+     - lane-route-1.rst

@@ -9,19 +9,19 @@ lane,bench_mute_start_ns,25811
 lane,bench_samples_per_cycle,8
 lane,bench_workload_end_ns,27811
 lane,bench_workload_start_ns,22781
-lane,cell_area_um2,2146.35
+lane,cell_area_um2,2112.88
 lane,core_area_um2,3625.93
 lane,die_area_um2,3901.49
 lane,excepted_endpoints,104
 lane,exceptions,6
-lane,hold_slack_ns,0.011186
+lane,hold_slack_ns,0.013567
 lane,multicycles,3
 lane,period_ns,1
-lane,power_mw,1.31022
-lane,setup_slack_ns,0.079911
+lane,power_mw,6.78058
+lane,setup_slack_ns,0.094245
 lane,synth_cells,11790
 lane,timed_endpoints,7830
-lane,wire_length_um,73944.9
+lane,wire_length_um,74914.8
 timc,bench_adapt_mismatch_end_db,-51.3
 timc,bench_adapt_mismatch_start_db,-31
 timc,bench_busy_end_ns,25781
@@ -32,17 +32,17 @@ timc,bench_mute_start_ns,25811
 timc,bench_samples_per_cycle,8
 timc,bench_workload_end_ns,27811
 timc,bench_workload_start_ns,22781
-timc,cell_area_um2,5055.35
+timc,cell_area_um2,4830.92
 timc,core_area_um2,48832.3
 timc,die_area_um2,49858
 timc,excepted_endpoints,1192
 timc,exceptions,20
-timc,hold_slack_ns,0.002366
+timc,hold_slack_ns,0.010245
 timc,max_delays_ns,17
 timc,multicycles,3
 timc,period_ns,1
-timc,power_mw,42.9469
-timc,setup_slack_ns,0.092111
-timc,synth_cells,23686
-timc,timed_endpoints,21570
-timc,wire_length_um,326901
+timc,power_mw,68.8646
+timc,setup_slack_ns,0.054007
+timc,synth_cells,22647
+timc,timed_endpoints,21574
+timc,wire_length_um,315561

@@ -125,8 +125,9 @@ check-flat:
 # -----------------------------------------------------------------------------
 # The routed top is timed once with the lane's netlist and SPEF in each lane
 # and once with the lane's Liberty view of the corner, in each mode, and the
-# slack through every lane pin is compared. The flat sessions run first and
-# the view sessions after them, four at a time.
+# slack through every lane pin is compared. The flat sessions read the flat
+# design's own exceptions too, as the flat check does. The flat sessions run
+# first and the view sessions after them, four at a time.
 LANE_MODEL_THREADS = 1
 LANE_MODEL_SPEF    = $(call orfs_results,lane)/6_final.spef
 LANE_VIEW_DIR      = $(BUILD)/lane
@@ -146,7 +147,8 @@ check-lane-model:
 	        shift) sdcs="constraints/timc_shift.sdc";; \
 	      esac; \
 	      case $$model in \
-	        flat) netlists="$(timc_FLAT_NETLISTS)";; \
+	        flat) netlists="$(timc_FLAT_NETLISTS)"; \
+	              if [ $$mode = func ]; then sdcs="$$sdcs $(timc_FLAT_func)"; fi;; \
 	        view) netlists="$(BUILD)/timc/final.v";; \
 	      esac; \
 	      session=$(CHECKS_DIR)/lane_model/$${mode}_$${corner}_$$model; \

@@ -74,8 +74,12 @@ scan checker, and the sign-off command's early checks on both levels. It ends wi
 `N passed, N failed`. `make signoff` rebuilds both levels to GDS, runs the sign-off command on the
 lane and then on the top, and runs the project's own checks (`make checks`: floorplan, utilization and channel widths of
 both placed levels, scan shift through every chain, four-state reset simulation, SLVT share, clock insertion and skew with the cross-ratio report,
-flat timing across the hierarchy in both modes at SS and FF, and the muted power ratio). Other targets are `make final-lane`, `make abstract-lane`,
-`make final-timc` and `make pictures`. `python3 model/self_test.py` runs the reference model's
+flat timing across the hierarchy in both modes at SS and FF, the lane's timing views against flat timing, and the muted power ratio), and
+then writes the cross-ratio and idle report `doc/cross_ratio.rst` (`make report RUN=name`). `RELEASE=1` runs the sign-off
+with the release bars, and `RECORD=1` writes its figures into `runs/signoff.csv`. `make handoff RUN=name` then collects
+the views, constraints and reports of that rebuild for chip integration into `build/handoff/`, with a manifest of
+checksums (`doc/integration.rst` describes them). Other targets are `make final-lane`, `make abstract-lane`,
+`make final-timc`, `make abstract-timc` and `make pictures`. `python3 model/self_test.py` runs the reference model's
 self-test, and `python3 model/make_vectors.py` regenerates the test vectors in `tests/cases`.
 
 The project needs these installed tools: the sign-off command `signoff`, which judges every level;
