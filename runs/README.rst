@@ -389,3 +389,43 @@ The runs are listed below in the order in which they were made.
      - 0
      - 2,129.1
      - lane-route-1.rst
+   * - signoff-lane-3
+     - lane
+     - full sign-off under the new limits, SIGNOFF PASS
+     - 0 (worst slack +94.2, func at SS)
+     - 0
+     - +13.6 ps (FF)
+     - 2 edges over the adjusted capacity, with free tracks
+     - 0
+     - 2,112.9
+     - signoff-lane-3.rst
+   * - signoff-timc-4
+     - timc
+     - full sign-off, SIGNOFF FAIL (the tap-update multicycle matched no path)
+     - 0 (worst slack +54.0, func at SS)
+     - 0
+     - +10.2 ps (FF)
+     - 1 edge over the adjusted capacity, with free tracks
+     - 0
+     - 4,830.9 and 21,785.7 of macros
+     - signoff-timc-5.rst
+   * - signoff-timc-5
+     - timc
+     - full sign-off under the new limits, SIGNOFF PASS
+     - 0 (worst slack +54.0, func at SS)
+     - 0
+     - +10.2 ps (FF)
+     - 1 edge over the adjusted capacity, with free tracks
+     - 0
+     - 4,830.9 and 21,785.7 of macros
+     - signoff-timc-5.rst
+   * - checks-3
+     - both
+     - own checks on signoff-lane-3 and signoff-timc-5, 9 passed, 1 failed (lane-model)
+     - 0 (flat, worst +27.4 ps, func at SS)
+     - 0
+     - +6.8 ps (flat, FF, inside a lane)
+     - not judged
+     - not judged
+     - not judged
+     - checks-3.rst

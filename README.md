@@ -12,16 +12,18 @@ bridge, clock and reset generation and all eight SRAMs.
 
 ![Placed top, lanes in one column](runs/timc_small.png)
 
-**Status: signed off.** Both levels are routed to GDS, and each level's full sign-off run gives
-SIGNOFF PASS: the lane in run signoff-lane-2 and the top, with the lanes as hard macros, in run
-signoff-timc-3. The project's own checks all pass on the same layouts (run checks-2), flat timing
-across the hierarchy among them. `signoff/pending` lists no open item. `make signoff` from a clean checkout reproduced both passes and
-the own checks (run signoff-clean-1). Figures that rest on the
-SRAMs' typical-only views are estimates.
+**Status: signed off, release 1.0 pending its clean rebuild.** Both levels are routed to GDS, and each
+level's full sign-off run gives SIGNOFF PASS under the limits that bound both dies' areas and judge
+power at full load: the lane in run signoff-lane-3 and the top, with the lanes as hard macros, in run
+signoff-timc-5. The project's own checks pass 9 of 10 on the same layouts (run checks-3): the lane
+timing model check fails, because the lane's views are up to 35.8 ps too kind in setup on the rep
+inputs, where flat timing keeps more than 600 ps of slack. That miss is the one row of
+`signoff/pending`. Figures that rest on the SRAMs' typical-only views are estimates.
 
-**RTL freeze.** The RTL (`rtl/`, with the SRAM models in `macros/`) is frozen as of the commit that
-adds run record `runs/rtl-freeze-1.rst`; its last change was commit 7e37e1b. From here on an RTL
-change needs a reason from a report, a review or a failing test, and is recorded in `runs/`.
+**RTL freeze.** The RTL (`rtl/`, with the SRAM models in `macros/`) was frozen in run rtl-freeze-1.
+One change was made since, with a report as its reason: clock gates on the capture's control and on
+the register file, which the muted-power breakdown of run timc-mute-1 found clocked in mute for no
+functional reason.
 
 ## Targets and results
 
@@ -31,34 +33,40 @@ views and on typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| setup, func and shift, SS and FF, extracted, 5% OCV | slack >= 0 | +79.9 ps (func, SS) | +92.1 ps (func, SS) | signoff-lane-2, signoff-timc-3 |
-| hold, every mode and corner | slack >= 0 | +11.2 ps (shift, FF) | +2.4 ps (shift, FF) | signoff-lane-2, signoff-timc-3 |
-| flat timing, all four lanes with their parasitics, between registers | slack >= 0 | | setup +48.2 ps (func, SS), hold +12.7 ps (FF) | flat-1 |
-| clk_dac setup at SS after placement | WNS >= -50 ps | +59.9 ps | +150.7 ps | lane-placed-3, timc-cts-3 |
-| skew within a domain | 100 ps lane, 80 ps top | 7.5 ps (clk_dac) | 36.4 ps (clk_dac) | checks-2 |
-| clk_dac insertion delay | 595 ps lane, 350 ps top | 163.3 ps (303.3 ps from the top's port) | 307.0 ps | checks-2 |
-| divided clock insertion delay | 714 ps lane, 420 ps top | 117.1 ps (298.3 ps from the top's port) | 307.0 ps | checks-2 |
-| SLVT share of cells | <= 28 % | 2.4 % | 5.1 % (3.5 % of the whole design) | checks-2 |
-| muted standard-cell power | <= 15 % of full load | | 4.7 % of the whole design | checks-2 |
-| static IR drop | 0.5 % lane, 2.5 % top | 0.066 % | 1.44 % | signoff-lane-2, signoff-timc-3 |
-| DRC, LVS | clean | clean | clean | signoff-lane-2, signoff-timc-3 |
-| lane utilization | 58 % | 57.7 % placed, 59.6 % routed | | lane-placed-3, signoff-lane-2 |
+| setup, func and shift, SS and FF, extracted, 5% OCV | slack >= 0 | +94.2 ps (func, SS) | +54.0 ps (func, SS) | signoff-lane-3, signoff-timc-5 |
+| hold, every mode and corner | slack >= 0 | +13.6 ps (FF) | +10.2 ps (FF) | signoff-lane-3, signoff-timc-5 |
+| flat timing, all four lanes with their parasitics, every endpoint | slack >= 0 | | setup +27.4 ps (func, SS), hold +6.8 ps (FF, inside a lane) | checks-3 |
+| die area | 4,000 um2 lane, 50,000 um2 top | 3,901.5 um2 | 49,858 um2 | signoff-lane-3, signoff-timc-5 |
+| skew within a domain | 100 ps lane, 80 ps top | 8.9 ps (clk_dac) | 30.5 ps (clk_dac) | checks-3 |
+| clk_dac insertion delay | 595 ps lane, 350 ps top | 167.4 ps (331.2 ps from the top's port) | 344.0 ps | checks-3 |
+| divided clock insertion delay | 714 ps lane, 420 ps top | 174.8 ps (320.2 ps from the top's port) | 336.1 ps | checks-3 |
+| offset between the synchronous clocks at each lane's flops | planned under 40 ps | | 11.5 ps | checks-3 |
+| clock slew at TT | 60 ps | 28.8 ps | 33.3 ps | signoff-lane-3, signoff-timc-5 |
+| SLVT share of cells | <= 28 % | 3.65 % | 4.17 % (3.86 % of the whole design) | checks-3 |
+| muted standard-cell power | <= 15 % of full load | 0.6 % | 17.9 % of its own (4.0 % of the whole design) | checks-3 |
+| power at full load (TT, sustained window) | | 6.78 mW | 68.9 mW with lanes and SRAMs | signoff-lane-3, signoff-timc-5 |
+| static IR drop at full load | 0.5 % lane, 2.5 % top | 0.132 % | 1.46 % | signoff-lane-3, signoff-timc-5 |
+| DRC, LVS | clean | clean | clean | signoff-lane-3, signoff-timc-5 |
+| global route overflow for detailed routing | 0 | 2 edges over the adjusted capacity (free tracks) | 1 edge | signoff-lane-3, signoff-timc-5 |
+| lane utilization | 58 % | 57.7 % placed, 58.7 % routed | | checks-3, signoff-lane-3 |
 | lane aspect (height to width) | 1:2 | 44.820 x 87.048 um | | lane-placed-3 |
-| channels between lanes | <= 12 um | | 11.88 um | timc-cts-3 |
+| channels between lanes | <= 12 um | | 11.88 um | checks-3 |
 | throughput | 8 samples per cycle | | 8 | testbench, `test=workload` |
 | latency, input port to DAC port | <= 11 cycles | | 10 | testbench, every run |
-| scan shift through every chain | every chain | 2 chains | 12 chains, 12,137 flops | checks-2 |
-| coverage, lines and branches | 90 % | 100 %, 95.5 % | 98.5 %, 98.3 % | signoff-lane-2, signoff-timc-3 |
-| mutants, all and control | 85 %, 70 % | 93.3 %, 80 % | 93.3 %, 95 % | signoff-lane-2, signoff-timc-3 |
+| scan shift through every chain | every chain | 2 chains | 12 chains | checks-3 |
+| coverage, lines and branches | 90 % | 100 %, 95.5 % | 98.5 %, 98.0 % | signoff-lane-3, signoff-timc-5 |
+| mutants, all and control (own bench alone) | 85 %, 70 % | 93.3 %, 80 % (100 %, 95 % with the lane's bench) | 93.3 %, 95 % | signoff-lane-3, signoff-timc-5 |
 
 The plan expected about 26,000 cells a lane. Synthesis gave 10,447 cells at six taps and 11,893 at
 seven (run lane-taps-1), so `TAPS` is 7, the nearest within the accepted 4 to 7, and the lane is less
-than half the planned size. After the FIR was trimmed of constant registers the lane synthesizes to
-11,790 cells, and the top's own logic to 23,686. All levels together hold 70,828 cells
-(signoff-timc-3).
+than half the planned size; the specification's planned size is 24,000. The lane synthesizes to
+11,790 cells and the top's own logic to 22,647. All levels together hold 69,789 cells
+(signoff-timc-5).
 
-The narrowest margins are hold in shift at FF at the top (+2.4 ps, from the input port `in_data[6]`)
-and the top's clock slew at TT (58.8 ps against 60 ps).
+The narrowest margins are the top's clk_dac insertion at SS (344.0 ps against 350 ps), hold at FF
+at the top (+10.2 ps, on a scan input of the register file) and hold inside the lanes in flat timing
+(+6.8 ps at FF, from the coefficient swap, where the top brings clk_qtr to the lanes' pins 12 to 14
+ps before clk_dac).
 
 ## Building and testing
 
@@ -102,5 +110,5 @@ layouts before the first run.
 | `tools/` | the make include and scripts that call the team's tools |
 | `designs/`, `signoff/` | sign-off configuration of both levels, the specification's limits, open items |
 | `scripts/` | the project's own checks, the floorplan checker and the power source generator |
-| `doc/` | specification, interface and register map, design review |
+| `doc/` | specification, interface and register map, integration notes, the generated cross-ratio and idle report, design review |
 | `runs/` | run table, run records and layout pictures |
