@@ -429,3 +429,13 @@ The runs are listed below in the order in which they were made.
      - not judged
      - not judged
      - checks-3.rst
+   * - release-1
+     - both
+     - make signoff RELEASE=1 and make handoff from a clean clone of f9e375e, SIGNOFF PASS at both levels, own checks 9 passed, 1 failed (lane-model)
+     - as signoff-lane-3 and signoff-timc-5 (record check passed)
+     - 0
+     - as signoff-lane-3 and signoff-timc-5
+     - as signoff-lane-3 and signoff-timc-5
+     - 0
+     - as signoff-lane-3 and signoff-timc-5
+     - release-1.rst

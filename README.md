@@ -12,13 +12,22 @@ bridge, clock and reset generation and all eight SRAMs.
 
 ![Placed top, lanes in one column](runs/timc_small.png)
 
-**Status: signed off, release 1.0 pending its clean rebuild.** Both levels are routed to GDS, and each
-level's full sign-off run gives SIGNOFF PASS under the limits that bound both dies' areas and judge
-power at full load: the lane in run signoff-lane-3 and the top, with the lanes as hard macros, in run
-signoff-timc-5. The project's own checks pass 9 of 10 on the same layouts (run checks-3): the lane
-timing model check fails, because the lane's views are up to 35.8 ps too kind in setup on the rep
-inputs, where flat timing keeps more than 600 ps of slack. That miss is the one row of
-`signoff/pending`. Figures that rest on the SRAMs' typical-only views are estimates.
+**Release 1.0, not signed off in full.** Release 1.0 is commit f9e375e, from which every figure
+below comes. A clean clone of it rebuilt both levels to GDS and views with `make signoff RELEASE=1`
+and collected the hand-off with `make handoff` (run release-1). The sign-off command gives SIGNOFF
+PASS with the release bars at both levels, reproducing the lane's run signoff-lane-3 and the top's
+run signoff-timc-5 (with the lanes as hard macros), under the limits that bound both dies' areas and
+judge power at full load. The project's own checks pass 9 of 10: the lane timing model check fails,
+because the lane's views are up to 35.8 ps too kind in setup on the rep inputs, where flat timing
+keeps more than 600 ps of slack. That miss is the one row of `signoff/pending`, and until it passes
+the design is not signed off. Figures that rest on the SRAMs' typical-only views are estimates.
+
+Closed in this release: full-load power and drop, hold at the ECO's aim in both modes at both
+corners with the flow's figures equal to sign-off's, the test-mode skew of the ring's tree, clock
+slew at the tap banks, most of the lane's congestion, flat timing of every endpoint, the FIR gate's mutants,
+the top's muted power, the cross-ratio and idle report, and the hand-off. Open: the lane timing model
+check, two edges of the lane's global route over the adjusted capacity (with free tracks, from 30),
+and the thin margins named below.
 
 **RTL freeze.** The RTL (`rtl/`, with the SRAM models in `macros/`) was frozen in run rtl-freeze-1.
 One change was made since, with a report as its reason: clock gates on the capture's control and on
