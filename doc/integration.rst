@@ -107,8 +107,8 @@ signed off with. Hold uncertainty is 10 ps on every clock.
 clk_half and clk_qtr are made inside the block by clock gates on the clk_dac root, with rising edges
 aligned to clk_dac, and need no pins. Every crossing between clk_dac, clk_obs and clk_ring passes
 through a synchronizer inside the block, so the chip needs no phase relation between them. In the
-routed block clk_dac reaches the top's own flops within 307.0 ps of its pin and the lanes' flops
-within 303.3 ps at SS (run checks-2), against limits of 350 ps and 595 ps.
+routed block clk_dac reaches the top's own flops within 344.0 ps of its pin and the lanes' flops
+within 331.2 ps at SS (runs checks-3 and release-1), against limits of 350 ps and 595 ps.
 
 The three resets may be asserted at any time and in any order. Each is released inside the block
 through its own synchronizer, so the chip needs no reset sequencing. Transmit starts 15 clk_dac
@@ -122,7 +122,7 @@ Every port is registered inside the block. A port's budget is the share of the p
 chip may use outside the block, counted from the clock edge as it arrives at the block's port
 registers, on the mean of their arrivals. The chip's clock at each clock pin must therefore be
 balanced with the block's own latency to its port registers, which is given below from sign-off run
-signoff-timc-3.
+signoff-timc-5 (release-1 gives the same).
 
 .. list-table::
    :header-rows: 1
@@ -135,28 +135,28 @@ signoff-timc-3.
      - Largest deviation SS
    * - clk_dac
      - 227
-     - 261.7 ps
-     - 201.3 ps
-     - 169.3 ps
-     - 8.9 ps
+     - 303.3 ps
+     - 233.4 ps
+     - 196.2 ps
+     - 12.7 ps
    * - clk_obs
      - 65
-     - 124.6 ps
-     - 90.9 ps
-     - 72.8 ps
-     - 1.7 ps
+     - 127.6 ps
+     - 96.0 ps
+     - 79.0 ps
+     - 1.5 ps
    * - clk_ring
      - 18
-     - 172.6 ps
-     - 138.2 ps
-     - 119.8 ps
-     - 0.5 ps
+     - 301.6 ps
+     - 233.4 ps
+     - 195.9 ps
+     - 1.0 ps
    * - scan_clk, shift
      - 316
-     - 593.4 ps
-     - 430.3 ps
-     - 339.9 ps
-     - 139.5 ps
+     - 502.5 ps
+     - 371.5 ps
+     - 299.4 ps
+     - 30.5 ps
 
 The budgets in the functional mode are listed below. The minimum delay of every port is 0, so the
 chip must hold each input until the clock edge has reached the port registers, and may capture each
@@ -326,7 +326,7 @@ The sign-off power grid analysis places its sources at the straps under each pad
 centre line and 6 um either side, because a single point per bump concentrates the current where a
 lane draws most. The static drop budget of 3% per rail is shared between the levels, since their
 drops add. The top takes 2.5% and each lane 0.5%, and both rest on this feed. The results are listed
-below at the typical corner over ``test=workload``.
+below at the typical corner over the sustained traffic of ``test=workload`` (22,781 to 27,811 ns).
 
 .. list-table::
    :header-rows: 1
@@ -337,19 +337,19 @@ below at the typical corner over ``test=workload``.
      - Share
      - Run
    * - top
-     - 1.44% (10.1 mV)
-     - 1.24% (8.7 mV)
+     - 1.46% (10.2 mV)
+     - 1.25% (8.8 mV)
      - 2.5%
-     - signoff-timc-3
+     - signoff-timc-5
    * - lane
-     - 0.048% (0.34 mV)
-     - 0.066% (0.46 mV)
+     - 0.109% (0.77 mV)
+     - 0.132% (0.92 mV)
      - 0.5%
-     - signoff-lane-2
+     - signoff-lane-3
 
-The full load at the typical corner is 42.9 mW over ``test=workload`` (signoff-timc-3), of which
-40.4 mW is the SRAMs at their planning figures (6, 3 and 2 mW per macro) and the lanes at their own
-level's figure. The worst drop lies at the observed register files under the north edge.
+The full load at the typical corner is 68.9 mW in that window (signoff-timc-5), of which 62.2 mW is
+the SRAMs at their planning figures (6, 3 and 2 mW per macro) and the lanes at their own level's
+figure (6.78 mW each, signoff-lane-3). The worst drop lies at the observed register files under the north edge.
 
 10. Estimates
 =============
