@@ -382,7 +382,13 @@ netlist and SPEF standing in each lane, by the slack through every lane pin at S
 modes. A view may be too kind by no more than the least slack that the top leaves at any lane pin in
 that mode, corner and check, and the check fails above it.
 
-The largest differences in run checks-3 are given below, as the view's slack less the flat slack in
+The lanes' views give their setup and hold checks without the 5% late derate that flat timing puts
+on the lane's own cells and wires. Without it, the views of the rep inputs were up to 35.78 ps too
+kind in setup at SS (run checks-3), more than the least slack at a lane pin (26.58 ps), and the check
+failed. Wherever the lanes are timed through their views, as sign-off times the top, their checks now
+take that derate from ``constraints/timc_views.sdc``; the flow and the flat design do not read it.
+
+The largest differences in run checks-4 are given below, as the view's slack less the flat slack in
 ps, so that a positive figure is a view that is too kind. The flat sessions read the flat design's
 own tap-update multicycle (``constraints/timc_func_flat.sdc``), as the flat check does. The least
 slack at a lane pin was 26.58 ps for setup and 121.02 ps for hold at SS, and 214.71 ps and 57.28 ps
@@ -397,19 +403,19 @@ at FF, in the functional mode.
      - FF setup
      - FF hold
    * - ``win_*``, ``coef_*``, ``rst_*``
-     - -0.06
+     - -24.66
      - +0.05
-     - -0.04
+     - -11.10
      - +0.04
    * - ``out_*``, ``acc_tap*``, ``scan_*``
-     - -6.38
+     - -7.86
      - +5.66
-     - -3.58
+     - -4.89
      - +3.22
    * - ``rep_*``
-     - +35.78
+     - +5.90 (and down to -34.18)
      - +0.05
-     - +16.15
+     - -17.83
      - +0.06
    * - ``acc_data*``
      - -2.31
@@ -417,13 +423,9 @@ at FF, in the functional mode.
      - -1.60
      - -12.61
 
-Every difference in hold and at FF is covered by the margin at the lane pins. The views of the rep
-inputs are too kind by up to 35.78 ps in setup at SS, on paths into the correlator's accumulators,
-which is more than that margin, so the check fails and stays listed as open. The figure is close to
-5% of the 716 ps that such a path spends inside the lane, which suggests that the view's setup
-checks carry none of the 5% late derate that flat timing puts on the lane's own cells and wires;
-this was not proved. Those paths are covered by their own slack, at least 629.55 ps at SS in flat
-timing, and by the flat timing check, which judges every endpoint of the flat design.
+The largest difference that is too kind is 5.90 ps, in setup at SS on ``u_lane2/rep_residual[24]``,
+which the margin at the lane pins covers, and the check passes. With the derate the views are up to
+34.18 ps too strict, on the rep inputs' setup at SS.
 
 The top's tap-update multicycle names the paths from the lanes' clk_half pins through ``acc_data``
 to clk_qtr, the form that the timer applies to a view and that sign-off finds paths for. Timed in one

@@ -126,11 +126,13 @@ check-flat:
 # The routed top is timed once with the lane's netlist and SPEF in each lane
 # and once with the lane's Liberty view of the corner, in each mode, and the
 # slack through every lane pin is compared. The flat sessions read the flat
-# design's own exceptions too, as the flat check does. The flat sessions run
+# design's own exceptions too, as the flat check does, and the view sessions
+# the views' derate, as sign-off does. The flat sessions run
 # first and the view sessions after them, four at a time.
 LANE_MODEL_THREADS = 1
 LANE_MODEL_SPEF    = $(call orfs_results,lane)/6_final.spef
 LANE_VIEW_DIR      = $(BUILD)/lane
+timc_VIEW_SDC      = constraints/timc_views.sdc
 
 check-lane-model:
 	@mkdir -p $(CHECKS_DIR)/lane_model
@@ -149,7 +151,7 @@ check-lane-model:
 	      case $$model in \
 	        flat) netlists="$(timc_FLAT_NETLISTS)"; \
 	              if [ $$mode = func ]; then sdcs="$$sdcs $(timc_FLAT_func)"; fi;; \
-	        view) netlists="$(BUILD)/timc/final.v";; \
+	        view) netlists="$(BUILD)/timc/final.v"; sdcs="$$sdcs $(timc_VIEW_SDC)";; \
 	      esac; \
 	      session=$(CHECKS_DIR)/lane_model/$${mode}_$${corner}_$$model; \
 	      { MODEL=$$model NETLISTS="$$netlists" TOP=$(timc_TOP) SPEF=$(call orfs_results,timc)/6_final.spef \

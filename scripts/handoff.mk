@@ -84,6 +84,7 @@ HANDOFF_ENTRIES = \
   timc|SDC|func|constraints/timc_func_case.sdc|timc/timc_func_case.sdc| \
   timc|SDC|func|constraints/timc_func.sdc|timc/timc_func.sdc| \
   timc|SDC|shift|constraints/timc_shift.sdc|timc/timc_shift.sdc| \
+  timc|SDC|views|constraints/timc_views.sdc|timc/timc_views.sdc| \
   $(foreach mode,func shift,$(foreach corner,SS TT FF,\
     timc|SDC-as-timed|$(mode)-$(corner)|$(SIGNOFF_DIR)/timc/timing/$(mode)/$(corner)/effective.sdc|timc/timc_$(mode)_$(corner)_timed.sdc|)) \
   design|report|all|$(CROSS_REPORT)|report/cross_ratio.rst| \

@@ -19,11 +19,11 @@ gds   = "build/timc/final.gds"
 # -----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/timc_func_case.sdc", "constraints/timc_func.sdc"]
+sdc  = ["constraints/timc_func_case.sdc", "constraints/timc_func.sdc", "constraints/timc_views.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/timc_shift.sdc"]
+sdc  = ["constraints/timc_shift.sdc", "constraints/timc_views.sdc"]
 
 # -----------------------------------------------------------------------------
 # Port budgets
