@@ -439,3 +439,13 @@ The runs are listed below in the order in which they were made.
      - 0
      - as signoff-lane-3 and signoff-timc-5
      - release-1.rst
+   * - checks-4
+     - both
+     - views' derate; top sign-off again (signoff-timc-6, SIGNOFF PASS) and own checks, 10 passed
+     - 0 (worst slack +54.0, func at SS)
+     - 0
+     - +10.2 ps (FF)
+     - as signoff-timc-5
+     - 0
+     - as signoff-timc-5
+     - checks-4.rst
