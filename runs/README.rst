@@ -449,3 +449,13 @@ The runs are listed below in the order in which they were made.
      - 0
      - as signoff-timc-5
      - checks-4.rst
+   * - release-2
+     - both
+     - make signoff RELEASE=1 and make handoff from a clean clone of 9042445, SIGNOFF PASS at both levels, own checks 10 passed
+     - as signoff-lane-3 and signoff-timc-6 (record check passed)
+     - 0
+     - as signoff-lane-3 and signoff-timc-6
+     - as signoff-lane-3 and signoff-timc-6
+     - 0
+     - as signoff-lane-3 and signoff-timc-6
+     - release-2.rst

@@ -12,18 +12,14 @@ bridge, clock and reset generation and all eight SRAMs.
 
 ![Placed top, lanes in one column](runs/timc_small.png)
 
-**Release 1.0.** Release 1.0 is commit f9e375e. A clean clone of it rebuilt both levels to GDS and
-views with `make signoff RELEASE=1` and collected the hand-off with `make handoff` (run release-1):
-the sign-off command gives SIGNOFF PASS with the release bars at both levels, reproducing the lane's
-run signoff-lane-3 and the top's run signoff-timc-5 (with the lanes as hard macros), under the limits
-that bound both dies' areas and judge power at full load. One of the project's own checks failed
-there: the lane timing model check, because the lane's views gave their setup checks without the 5%
-derate. Commit 9042445 adds that derate for the views (`constraints/timc_views.sdc`), which changes no
-layout: on the same layouts the top's sign-off passes again (signoff-timc-6) and all ten own checks
-pass (run checks-4), and `signoff/pending` is empty. A clean-checkout run of that commit was started
-as run release-2; its result is given in its record when it exists, and until then the design's
-sign-off rests on the rebuilt working layouts, which are byte-identical to release-1's. Figures that
-rest on the SRAMs' typical-only views are estimates.
+**Release 1.0: signed off.** Release 1.0 is commit 9042445. A clean clone of it rebuilt both levels
+to GDS and views with `make signoff RELEASE=1` and collected the hand-off with `make handoff` (run
+release-2): the sign-off command gives SIGNOFF PASS with the release bars at both levels, reproducing
+the lane's run signoff-lane-3 and the top's runs signoff-timc-5 and signoff-timc-6 (with the lanes as
+hard macros), under the limits that bound both dies' areas and judge power at full load, and all ten
+of the project's own checks pass. `signoff/pending` is empty. The earlier clean run of f9e375e
+(release-1) failed the lane timing model check, which the views' derate of 9042445 closed without a
+layout change (checks-4). Figures that rest on the SRAMs' typical-only views are estimates.
 
 Closed in this release: full-load power and drop, hold at the ECO's aim in both modes at both
 corners with the flow's figures equal to sign-off's, the test-mode skew of the ring's tree, clock
