@@ -265,6 +265,8 @@ CI_STEPS := \
   "model|python3 model/self_test.py" \
   "design-lane|signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-lane" \
   "design-timc|signoff run signoff/timc.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-timc" \
+  "eco-sources|$(MAKE) --no-print-directory eco-src" \
+  "design-timc_eco1|signoff run signoff/timc_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-timc_eco1" \
   "flow-lane|$(MAKE) --no-print-directory ci-flow" \
   "equivalence-lane|$(MAKE) --no-print-directory ci-equivalence" \
   "floorplan-lane|python3 scripts/check_floorplan.py lane $(BUILD)/lane/global_placed.def flow/lane/config.mk" \
@@ -292,3 +294,4 @@ clean:
 include tools/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/eco.mk
