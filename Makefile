@@ -295,3 +295,4 @@ include tools/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/eco.mk
+include scripts/clock_stages.mk
