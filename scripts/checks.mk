@@ -30,7 +30,7 @@ CHECKS := floorplan slvt clocks flat lane-model scan-lane scan-timc reset-lane r
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 MACRO_MODELS = $(foreach sram,$(SRAMS),macros/$(sram).v)
 
-.PHONY: checks $(addprefix check-,$(CHECKS))
+.PHONY: checks $(addprefix check-,$(CHECKS)) check-swap
 
 # -----------------------------------------------------------------------------
 # Floorplan, utilization and channels
@@ -50,8 +50,12 @@ check-slvt:
 # -----------------------------------------------------------------------------
 # Insertion delay, skew and cross-ratio paths
 # -----------------------------------------------------------------------------
-# One session per level and corner, so that no view mixes corners. A session
-# that fails leaves no complete table, which the report counts as a failure.
+# One session per level and corner, so that no view mixes corners, run one
+# after another. A session that fails leaves no complete table, which the
+# report counts as a failure, and so does a driver with loads that the SPEF
+# leaves without parasitics.
+CLOCK_THREADS = 2
+
 check-clocks:
 	@mkdir -p $(CHECKS_DIR)/clocks
 	@rm -f $(CHECKS_DIR)/clocks/*.tsv
@@ -69,11 +73,10 @@ check-clocks:
 	    esac; \
 	    DEF=$$def SPEF="$$spef" LEFS="$$lefs" LIBS="$$libs" SDCS="$$sdcs" \
 	    TABLE=$(CHECKS_DIR)/clocks/$${level}_$$corner.tsv \
-	      timeout $(SESSION_TIME) openroad -no_splash -exit scripts/clock_arrivals.tcl \
-	      > $(CHECKS_DIR)/clocks/$${level}_$$corner.log 2>&1 & \
+	      timeout $(SESSION_TIME) openroad -threads $(CLOCK_THREADS) -no_splash -exit scripts/clock_arrivals.tcl \
+	      > $(CHECKS_DIR)/clocks/$${level}_$$corner.log 2>&1 || true; \
 	  done; \
-	done; \
-	wait
+	done
 	python3 scripts/clock_report.py $(CHECKS_DIR)/clocks $(CHECKS_DIR)/cross_ratio.txt
 
 # -----------------------------------------------------------------------------
@@ -119,6 +122,43 @@ check-flat:
 	done; \
 	wait
 	python3 scripts/flat_report.py $(FLAT_LEVEL) $(CHECKS_DIR)/flat
+
+# -----------------------------------------------------------------------------
+# Coefficient swap in flat timing
+# -----------------------------------------------------------------------------
+# The engine's swap logic, its paths into the lanes and each lane's shadow to
+# active coefficients, in the functional mode at SS and at FF, one session
+# after the other. Another build of the top, such as the ECO's, is given by
+# its layout, netlist and SPEF (SWAP_slow_SPEF and SWAP_fast_SPEF where each
+# corner has its own) and a folder for the reports.
+SWAP_DIR       = $(CHECKS_DIR)/swap
+SWAP_THREADS   = 2
+SWAP_LAYOUT    = $(BUILD)/timc/final.def
+SWAP_NETLIST   = $(BUILD)/timc/final.v
+SWAP_SPEF      = $(call orfs_results,timc)/6_final.spef
+SWAP_slow_SPEF = $(SWAP_SPEF)
+SWAP_fast_SPEF = $(SWAP_SPEF)
+
+check-swap:
+	@mkdir -p $(SWAP_DIR)
+	@rm -f $(SWAP_DIR)/func_*.txt $(SWAP_DIR)/func_*.log
+	@failed=0; \
+	for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(slow_LIBS) $(timc_FLAT_LIBS)" spef="$(SWAP_slow_SPEF)" name=SS;; \
+	    fast) libs="$(fast_LIBS) $(timc_FLAT_LIBS)" spef="$(SWAP_fast_SPEF)" name=FF;; \
+	  esac; \
+	  session=$(SWAP_DIR)/func_$$corner; \
+	  LAYOUT=$(SWAP_LAYOUT) NETLIST=$(SWAP_NETLIST) SPEF=$$spef BLOCK=$(lane_TOP) \
+	  BLOCK_NETLIST=$(BUILD)/lane/final.v BLOCK_SPEF=$(call orfs_results,lane)/6_final.spef \
+	  LIBS="$$libs" SDCS="$(timc_SDCS)" FLAT_SDCS="$(timc_FLAT_func)" CORNER=$$name REPORT=$$session.txt \
+	    timeout $(SESSION_TIME) $(TIMER) -threads $(SWAP_THREADS) -no_splash -exit scripts/swap_paths.tcl \
+	    > $$session.log 2>&1 || failed=1; \
+	  if [ -f $$session.txt ]; then cat $$session.txt; else echo "FAIL  no report ($$session.log)"; fi; \
+	  if ! tail -1 $$session.txt 2>/dev/null | grep -q '^PASS'; then failed=1; tail -3 $$session.log; fi; \
+	  echo; \
+	done; \
+	test $$failed -eq 0
 
 # -----------------------------------------------------------------------------
 # Lane timing views against flat timing

@@ -2,7 +2,8 @@
 # clock_arrivals.tcl  Clock arrivals and cross-ratio paths of one corner
 # =============================================================================
 # Run in openroad. Settings come from the environment: DEF, SPEF (empty to
-# estimate from the placement), LEFS, LIBS, SDCS and TABLE, the output.
+# estimate from the placement), LEFS, LIBS, SDCS and TABLE, the output, with
+# the annotation table beside it (TABLE's name ending in _annotation).
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set clocks   {clk_dac clk_half clk_qtr}
@@ -37,10 +38,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$env(SPEF) ne ""} {
     read_spef $env(SPEF)
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    regexp {Found (\d+) unannotated} [sta::redirect_string_end] -> unannotated
-    set parasitics "read from $env(SPEF), $unannotated drivers unannotated"
+    set parasitics "read from $env(SPEF)"
 } elseif {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef [file rootname $env(TABLE)].spef
@@ -52,6 +50,65 @@ if {$env(SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from the placement, clock wires at M5's RC"
 }
+
+# -----------------------------------------------------------------------------
+# Drivers without parasitics
+# -----------------------------------------------------------------------------
+# A driver that the SPEF leaves out is timed with its pin loads alone, which
+# the report fails. An output that drives nothing has no net in the SPEF and
+# is only counted. A cell's own pins are not its loads, because the full
+# adder's CON drives SN inside the cell. The figures go to a table of their
+# own beside the main one, because the cross-ratio report reads the main
+# table too and takes no line that it does not know.
+set annotation [open [file rootname $env(TABLE)]_annotation.tsv w]
+if {[string match estimated* $parasitics]} {
+    puts $annotation "annotation\testimated"
+} else {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated} $report -> unannotated]
+            || ![regexp {Found (\d+) partially} $report -> partial]} {
+        error "no counts in the annotation report"
+    }
+    set unloaded 0
+    set loaded {}
+    set listed [string range $report [string first \n $report] [string first "Found $partial" $report]-1]
+    foreach line [split $listed \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            lappend loaded $name
+            continue
+        }
+        set cell [string range $name 0 [string last / $name]]
+        set loads 0
+        foreach load [get_fanout -from $pin -pin_levels 1] {
+            set load [get_full_name $load]
+            if {$load ne $name && ($cell eq "" || [string first $cell $load] != 0)} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            incr unloaded
+        } else {
+            lappend loaded $name
+        }
+    }
+    puts $annotation "annotation\t$unannotated\t$unloaded\t[llength $loaded]\t$partial"
+    foreach name $loaded {
+        puts $annotation "unannotated\t$name"
+    }
+    append parasitics ", $unannotated drivers unannotated, [llength $loaded] of them with loads"
+}
+puts $annotation "end"
+close $annotation
 
 set table [open $env(TABLE) w]
 puts $table "layout\t$env(DEF)\t[clock format [file mtime $env(DEF)] -format {%Y-%m-%d %H:%M} -gmt 1]"

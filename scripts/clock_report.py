@@ -22,6 +22,10 @@ INSERTION = {
 SKEW = {"lane": 100.0, "timc": 80.0}
 PLANNED_INTER_CLOCK = 40.0
 
+# Drivers with loads but without parasitics, and drivers with part of them
+UNANNOTATED_LIMIT = 0
+PARTIAL_LIMIT = 0
+
 
 # -----------------------------------------------------------------------------
 # Readers
@@ -57,6 +61,28 @@ def read_table(path):
         else:
             raise ValueError("%s: unparsed line '%s'" % (path, line))
     return table
+
+
+def read_annotation(path):
+    """The annotation table beside a corner's table: counts and the drivers with loads."""
+    annotation = {"counts": None, "unannotated": []}
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    if not lines or lines[-1] != "end":
+        raise ValueError("%s: incomplete, the session ended early" % path)
+    for line in lines[:-1]:
+        fields = line.split("\t")
+        if fields[0] == "annotation" and fields[1:] == ["estimated"]:
+            annotation["counts"] = "estimated"
+        elif fields[0] == "annotation" and len(fields) == 5 and all(field.isdigit() for field in fields[1:]):
+            annotation["counts"] = [int(field) for field in fields[1:]]
+        elif fields[0] == "unannotated" and len(fields) == 2:
+            annotation["unannotated"].append(fields[1])
+        else:
+            raise ValueError("%s: unparsed line '%s'" % (path, line))
+    if annotation["counts"] is None:
+        raise ValueError("%s: no annotation figures" % path)
+    return annotation
 
 
 def exception_text(path, number):
@@ -99,7 +125,9 @@ for level in ("lane", "timc"):
         path = os.path.join(table_dir, "%s_%s.tsv" % (level, corner))
         try:
             tables[(level, corner)] = read_table(path)
+            tables[(level, corner)]["annotation"] = read_annotation(path.replace(".tsv", "_annotation.tsv"))
         except (OSError, ValueError) as error:
+            tables.pop((level, corner), None)
             fail("clocks/%s/%s" % (level, corner), "cannot read: %s" % error)
 
 report = []
@@ -117,6 +145,21 @@ for (level, corner), table in sorted(tables.items()):
     report.append("")
     report.append("%s, %s corner, %s" % (level, corner, table["layout"]))
     report.append("  parasitics %s" % table["parasitics"])
+    name = "clocks/%s/%s/parasitics" % (level, corner)
+    annotation = table["annotation"]
+    if annotation["counts"] == "estimated":
+        results.append(("INFO", name, "estimated from the placement, no SPEF to hold"))
+    else:
+        unannotated, unloaded, loaded, partial = annotation["counts"]
+        text = ("%d drivers unannotated, %d of them without loads, %d partly annotated"
+                % (unannotated, unloaded, partial))
+        report.append("  %s" % text)
+        if loaded > UNANNOTATED_LIMIT or partial > PARTIAL_LIMIT:
+            first = " ".join(annotation["unannotated"][:5])
+            fail(name, "%s; %d with loads, limits %d and %d%s" % (text, loaded, UNANNOTATED_LIMIT, PARTIAL_LIMIT,
+                                                                 "; first: " + first if first else ""))
+        else:
+            results.append(("PASS", name, text))
     report.append("  %-9s %6s %9s %9s %9s %9s" % ("clock", "flops", "min ps", "mean ps", "max ps", "skew ps"))
     for clock in CLOCKS:
         name = "clocks/%s/%s/%s" % (level, corner, clock)

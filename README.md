@@ -55,7 +55,8 @@ views and on typical-only SRAM views, so they are estimates.
 | muted standard-cell power | <= 15 % of full load | 0.6 % | 17.9 % of its own (4.0 % of the whole design) | checks-3 |
 | power at full load (TT, sustained window) | | 6.78 mW | 68.9 mW with lanes and SRAMs | signoff-lane-3, signoff-timc-5 |
 | static IR drop at full load | 0.5 % lane, 2.5 % top | 0.132 % | 1.46 % | signoff-lane-3, signoff-timc-5 |
-| DRC, LVS | clean | clean | clean | signoff-lane-3, signoff-timc-5 |
+| DRC | no violation beyond the rules that stock blocks break | 0 on 36 of 45 windows, 13,843 markers in 7 stock rules | 0 on 106 of 528 windows, 107,166 markers in 15 stock rules | signoff-lane-3, signoff-timc-5, release-review-1 |
+| LVS as sign-off runs it: GDS against the database, shorts and opens, with no device extraction | clean | clean | clean | signoff-lane-3, signoff-timc-5 |
 | global route overflow for detailed routing | 0 | 2 edges over the adjusted capacity (free tracks) | 1 edge | signoff-lane-3, signoff-timc-5 |
 | lane utilization | 58 % | 57.7 % placed, 58.7 % routed | | checks-3, signoff-lane-3 |
 | lane aspect (height to width) | 1:2 | 44.820 x 87.048 um | | lane-placed-3 |
@@ -66,11 +67,26 @@ views and on typical-only SRAM views, so they are estimates.
 | coverage, lines and branches | 90 % | 100 %, 95.5 % | 98.5 %, 98.0 % | signoff-lane-3, signoff-timc-5 |
 | mutants, all and control (own bench alone) | 85 %, 70 % | 93.3 %, 80 % (100 %, 95 % with the lane's bench) | 93.3 %, 95 % | signoff-lane-3, signoff-timc-5 |
 
-The plan expected about 26,000 cells a lane. Synthesis gave 10,447 cells at six taps and 11,893 at
-seven (run lane-taps-1), so `TAPS` is 7, the nearest within the accepted 4 to 7, and the lane is less
-than half the planned size; the specification's planned size is 24,000. The lane synthesizes to
-11,790 cells and the top's own logic to 22,647. All levels together hold 69,789 cells
-(signoff-timc-5).
+DRC was run on part of each die. The sign-off command checks a die of more than 36 windows of
+about 10 um on a share of them that its seed draws. In signoff-lane-3 the lane's deck ran on 36 of
+its 45 windows (80 % of its area, leaving out nine windows on its north and south edges), and in
+signoff-timc-5 the top's on 106 of its 528 (20 %), which cover 32 % of the area of the top's own
+cells, 4 % of the placed lanes and 8 % of the SRAMs, of which only the pins are drawn. With the
+top's windows over the four lanes, 85 % of the lane's layout was checked in at least one copy. No
+marker lies outside the rules that stock blocks break, and markers in those rules are not judged
+(release-review-1).
+
+The plan expected about 26,000 cells a lane (Wollongong-TIMC Specification, section 1). Synthesis
+gave 10,447 cells at six taps and 11,893 at seven (run lane-taps-1), so `TAPS` is 7, the nearest
+within the accepted 4 to 7, and the lane is less than half the planned size; the specification's
+planned size for sign-off is 24,000 cells a lane and 30,000 for the top's own logic. The lane
+synthesizes to 11,790 cells and the top's own logic to 22,647 (signoff-lane-3, signoff-timc-5).
+Sign-off's count for all levels, 69,789 cells, is that of the synthesized netlists less buffers and
+ties, 22,641 of the top's own and 11,787 in each of the four lanes, and holds no cell that the
+layout adds. Placed, a lane holds 13,534 cells and the top 36,190 of its own, so the whole design
+holds 90,326 placed cells with its clock trees and its hold and repair buffers, and 235,983 with
+the fill, decap and tap cells as well, against the requirements' figure of about 119,000 placed
+cells (release-review-1).
 
 The narrowest margins are the top's clk_dac insertion at SS (344.0 ps against 350 ps), hold at FF
 at the top (+10.2 ps, on a scan input of the register file) and hold inside the lanes in flat timing
