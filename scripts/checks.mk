@@ -4,14 +4,35 @@
 
 include tools/simulate.mk
 
+# The top as the checks take it: 1.0's, or with ECO=1 the top after the
+# release 1.1 ECO, with the patched RTL and the router's extraction of its
+# layout, checked into a folder of its own. The lane is 1.0's in both.
+ECO ?=
+ifeq ($(ECO),1)
+CHECKS_DIR   = $(BUILD)/checks-eco1
+TOP_LEVEL    = timc_eco1
+TOP_DIR      = $(ECO_DIR)
+TOP_LAYOUT   = $(ECO_DIR)/final.def
+TOP_PLACED   = $(ECO_DIR)/final.def
+TOP_SPEF     = $(ECO_DIR)/final_flow.spef
+TOP_RTL      = $(eco_RTL)
+else
 CHECKS_DIR   = $(BUILD)/checks
-CHECK_LEVELS = lane timc
+TOP_LEVEL    = timc
+TOP_DIR      = $(BUILD)/timc
+TOP_LAYOUT   = $(firstword $(wildcard $(BUILD)/timc/final.def) $(BUILD)/timc/clocked.def)
+TOP_PLACED   = $(BUILD)/timc/placed.def
+TOP_SPEF     = $(call orfs_results,timc)/6_final.spef
+TOP_RTL      = $(timc_RTL)
+endif
+TOP_NETLIST  = $(TOP_DIR)/final.v
+CHECK_LEVELS = lane $(TOP_LEVEL)
 
 # A level's latest layout: the final one, else the top's clock tree.
 lane_LAYOUT  = $(BUILD)/lane/final.def
-timc_LAYOUT  = $(firstword $(wildcard $(BUILD)/timc/final.def) $(BUILD)/timc/clocked.def)
+timc_LAYOUT  = $(TOP_LAYOUT)
 lane_SPEF    = $(wildcard $(call orfs_results,lane)/6_final.spef)
-timc_SPEF    = $(if $(filter %final.def,$(timc_LAYOUT)),$(wildcard $(call orfs_results,timc)/6_final.spef))
+timc_SPEF    = $(if $(filter %final.def,$(timc_LAYOUT)),$(wildcard $(TOP_SPEF)))
 
 lane_LAYOUT_LEFS = $(CELL_LEFS)
 timc_LAYOUT_LEFS = $(CELL_LEFS) $(timc_MACRO_LEFS)
@@ -39,7 +60,7 @@ MACRO_MODELS = $(foreach sram,$(SRAMS),macros/$(sram).v)
 # lane after global placement.
 check-floorplan:
 	python3 scripts/check_floorplan.py lane $(BUILD)/lane/placed.def flow/lane/config.mk
-	python3 scripts/check_floorplan.py timc $(BUILD)/timc/placed.def flow/timc/config.mk $(BUILD)/lane/lane.lef
+	python3 scripts/check_floorplan.py timc $(TOP_PLACED) flow/timc/config.mk $(BUILD)/lane/lane.lef
 
 # -----------------------------------------------------------------------------
 # SLVT share
@@ -90,7 +111,7 @@ check-clocks:
 FLAT_LEVEL         = timc
 FLAT_THREADS       = 2
 lane_FLAT_NETLISTS = $(BUILD)/lane/final.v
-timc_FLAT_NETLISTS = $(BUILD)/timc/final.v $(BUILD)/lane/final.v
+timc_FLAT_NETLISTS = $(TOP_NETLIST) $(BUILD)/lane/final.v
 timc_FLAT_BLOCK    = $(lane_TOP)
 timc_FLAT_LIBS     = $(filter-out $(BUILD)/lane/%,$(timc_slow_LIBS))
 FLAT_BLOCK_SPEF    = $(if $($(FLAT_LEVEL)_FLAT_BLOCK),$(call orfs_results,lane)/6_final.spef)
@@ -133,9 +154,9 @@ check-flat:
 # corner has its own) and a folder for the reports.
 SWAP_DIR       = $(CHECKS_DIR)/swap
 SWAP_THREADS   = 2
-SWAP_LAYOUT    = $(BUILD)/timc/final.def
-SWAP_NETLIST   = $(BUILD)/timc/final.v
-SWAP_SPEF      = $(call orfs_results,timc)/6_final.spef
+SWAP_LAYOUT    = $(TOP_LAYOUT)
+SWAP_NETLIST   = $(TOP_NETLIST)
+SWAP_SPEF      = $(TOP_SPEF)
 SWAP_slow_SPEF = $(SWAP_SPEF)
 SWAP_fast_SPEF = $(SWAP_SPEF)
 
@@ -191,10 +212,10 @@ check-lane-model:
 	      case $$model in \
 	        flat) netlists="$(timc_FLAT_NETLISTS)"; \
 	              if [ $$mode = func ]; then sdcs="$$sdcs $(timc_FLAT_func)"; fi;; \
-	        view) netlists="$(BUILD)/timc/final.v"; sdcs="$$sdcs $(timc_VIEW_SDC)";; \
+	        view) netlists="$(TOP_NETLIST)"; sdcs="$$sdcs $(timc_VIEW_SDC)";; \
 	      esac; \
 	      session=$(CHECKS_DIR)/lane_model/$${mode}_$${corner}_$$model; \
-	      { MODEL=$$model NETLISTS="$$netlists" TOP=$(timc_TOP) SPEF=$(call orfs_results,timc)/6_final.spef \
+	      { MODEL=$$model NETLISTS="$$netlists" TOP=$(timc_TOP) SPEF=$(TOP_SPEF) \
 	        BLOCK=$(lane_TOP) BLOCK_SPEF="$(LANE_MODEL_SPEF)" \
 	        BLOCK_LIB=$(LANE_VIEW_DIR)/lane_$$corner.lib LIBS="$$libs" SDCS="$$sdcs" TABLE=$$session.tsv \
 	        timeout $(SESSION_TIME) $(TIMER) -threads $(LANE_MODEL_THREADS) -no_splash -exit \
@@ -252,9 +273,9 @@ check-reset-lane: $(CELL_MODELS)
 
 check-reset-timc: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/reset_timc
-	python3 scripts/reset_bench.py bench timc rtl/top/timc.sv $(CHECKS_DIR)/reset_timc
+	python3 scripts/reset_bench.py bench timc $(filter %/top/timc.sv,$(TOP_RTL)) $(CHECKS_DIR)/reset_timc
 	$(call simulate,$(CHECKS_DIR)/reset_timc,reset_bench,\
-	  $(timc_RTL) $(filter-out $(timc_RTL),$(lane_RTL)) $(MACRO_MODELS) $(CELL_MODELS) $(CHECKS_DIR)/reset_timc/reset_bench.sv)
+	  $(TOP_RTL) $(filter-out $(timc_RTL),$(lane_RTL)) $(MACRO_MODELS) $(CELL_MODELS) $(CHECKS_DIR)/reset_timc/reset_bench.sv)
 	python3 scripts/reset_bench.py judge timc $(CHECKS_DIR)/reset_timc/sim.log
 
 # -----------------------------------------------------------------------------

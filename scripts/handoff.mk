@@ -27,7 +27,7 @@ define cross_session
 	echo $$? > $(CROSS_DIR)/$(1).status
 endef
 
-flat_SPEF       = $(call orfs_results,timc)/6_final.spef
+flat_SPEF       = $(TOP_SPEF)
 flat_BLOCK_SPEF = $(call orfs_results,lane)/6_final.spef
 
 cross-paths:
@@ -35,9 +35,9 @@ cross-paths:
 	@rm -f $(CROSS_DIR)/*.tsv $(CROSS_DIR)/*.log $(CROSS_DIR)/*.status
 	$(call cross_session,lane_slow,$(BUILD)/lane/final.v,$(lane_TOP),$(lane_SPEF),,,$(slow_LIBS),$(lane_SDCS))
 	$(call cross_session,lane_fast,$(BUILD)/lane/final.v,$(lane_TOP),$(lane_SPEF),,,$(fast_LIBS),$(lane_SDCS))
-	$(call cross_session,timc_slow,$(BUILD)/timc/final.v,$(timc_TOP),$(timc_SPEF),,,\
+	$(call cross_session,timc_slow,$(TOP_NETLIST),$(timc_TOP),$(timc_SPEF),,,\
 	  $(slow_LIBS) $(timc_slow_LIBS),$(timc_SDCS))
-	$(call cross_session,timc_fast,$(BUILD)/timc/final.v,$(timc_TOP),$(timc_SPEF),,,\
+	$(call cross_session,timc_fast,$(TOP_NETLIST),$(timc_TOP),$(timc_SPEF),,,\
 	  $(fast_LIBS) $(timc_fast_LIBS),$(timc_SDCS))
 	$(call cross_session,flat_slow,$(timc_FLAT_NETLISTS),$(timc_TOP),$(flat_SPEF),$(lane_TOP),$(flat_BLOCK_SPEF),\
 	  $(slow_LIBS) $(timc_FLAT_LIBS),$(timc_SDCS) $(timc_FLAT_func))

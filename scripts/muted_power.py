@@ -114,15 +114,16 @@ def judge(out_dir, levels):
     # The lane's runs give the power of lane 0 alone, which stands for each
     # of the four. The top's runs count the lanes as macros, at their own
     # level's figure, so they are left out of the top's cell power above.
-    if "lane" in powers and "timc" in powers:
-        lane_inputs, top_inputs = powers["lane"][2], powers["timc"][2]
+    top = next((level for level in levels if level != "lane"), None)
+    if "lane" in powers and top in powers:
+        lane_inputs, top_inputs = powers["lane"][2], powers[top][2]
         changed = sorted(path for path in set(lane_inputs) & set(top_inputs)
                          if lane_inputs[path] != top_inputs[path])
         if changed:
             print("FAIL  power/design  the levels' runs read different files: %s" % " ".join(changed))
             return 1
-        muted = powers["timc"][0] + LANES * powers["lane"][0]
-        full = powers["timc"][1] + LANES * powers["lane"][1]
+        muted = powers[top][0] + LANES * powers["lane"][0]
+        full = powers[top][1] + LANES * powers["lane"][1]
         failed += verdict("power/design", muted, full, "(the top and four times lane 0)", True)
     else:
         print("FAIL  power/design  needs both levels")
