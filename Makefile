@@ -292,6 +292,7 @@ clean:
 	rm -rf $(BUILD)/lane $(BUILD)/timc $(BUILD)/ci
 
 include tools/flow.mk
+include tools/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/eco.mk
