@@ -8,7 +8,7 @@ Wollongong-TIMC Interface and Register Map
 A word is the eight 14-bit two's complement samples that cross a port in one clk_dac cycle. Sample
 ``k`` of a word (``k = 0`` is the earliest) occupies bits ``14k+13:14k`` and is converted by sub-DAC
 phase ``k``. Every top port is registered at the port. Resets are active low. ``TAPS`` is the number
-of taps per phase, set in ``timc_pkg`` (6 unless stated otherwise), and ``T`` stands for it below.
+of taps per phase, set in ``timc_pkg`` (7 in this design), and ``T`` stands for it below.
 Tap ``t`` of a phase multiplies the sample at offset ``d(t) = t - floor(T/2)``.
 
 Registers are 16 bits wide. Unused register bits read as zero and ignore writes.
@@ -342,7 +342,10 @@ enter every window as zero. ``dac_data`` is zero in every cycle in which ``dac_f
 
 ``coef_swap`` reaches the four lanes in the same clk_dac cycle. A swap therefore takes effect between
 two consecutive words in all eight phases at once: each output word is computed wholly with either
-the old or the new set, and all words after the first new one use the new set.
+the old or the new set, and all words after the first new one use the new set. With ``MODE`` bit 1
+(``SWAP_IN_MUTE``) set, ``coef_swap`` is high only in the cycle after a muted slot, so the switch
+falls between two muted words and every burst is corrected with one set. The muted slot and the
+timing of the pulse are defined in the Wollongong-TIMC Specification, section 4.6.
 
 5. Observation input
 ====================
@@ -436,7 +439,7 @@ value clears them.
    * - 0x00
      - ``ID``
      - RO
-     - 0x7C01
+     - 0x7C02
      - block identifier
    * - 0x01
      - ``CONFIG``
@@ -449,17 +452,20 @@ value clears them.
      - 0
      - write 1 to request: bit 0 capture, bit 1 commit, bit 2 swap, bit 3 store, bit 4 load,
        bit 5 clear sweep. Reads give bit 0 while a capture, replay or update is pending or
-       running, bits 4:1 while that operation is pending or running, and bit 5 as zero.
+       running, bits 4:1 while that operation is pending, held or running, bit 2 also while a swap
+       waits, and bit 5 as zero.
    * - 0x03
      - ``MODE``
      - RW
      - 0
-     - bit 0 ``AUTO_COMMIT``: after every update, commit and swap
+     - bit 0 ``AUTO_COMMIT``: after every update, commit and swap. Bit 1 ``SWAP_IN_MUTE``: hold
+       every swap to a muted slot (section 8)
    * - 0x04
      - ``STATUS``
      - RO
      - 0
-     - bit 0 capture busy, bit 1 replay busy, bit 2 engine busy, bits 15:8 phases filled
+     - bit 0 capture busy, bit 1 replay busy, bit 2 engine busy (an operation pending, held,
+       waiting or running), bit 3 swap waiting for a muted slot, bits 15:8 phases filled
    * - 0x05
      - ``PHI``
      - RW
@@ -549,7 +555,7 @@ value clears them.
      - ``IGNORED_COUNT``
      - RC
      - 0
-     - capture requests ignored while busy
+     - capture requests ignored while busy or while a swap is held
    * - 0x17
      - ``RING_ERROR_COUNT``
      - RC
@@ -614,6 +620,24 @@ pulses ``coef_swap``. A store writes the rounded master taps, in the layout of t
 words of lane ``l``, to tap bank ``l`` at addresses ``4 BANK_SET + w``, and a load reads them back
 into the master taps with zero fraction.
 
+With ``SWAP_IN_MUTE`` set, a swap is held from the clk_qtr edge at which it becomes pending, whether
+requested or queued by ``AUTO_COMMIT``, until it takes effect. The engine takes a held swap in its
+turn, and the swap then waits (``STATUS`` bit 3) until no capture, replay, update or commit runs or
+is pending, and then for a muted slot. It pulses ``coef_swap`` in the cycle after that slot, takes
+effect at the clk_qtr edge that ends the pulse or follows it, and clears the sweep as the
+clear-sweep command does. The muted slot, the exact conditions and the timing are given in the
+Wollongong-TIMC Specification, section 4.6. While a swap is held, requests are treated as follows:
+
+- A capture request is ignored and counted in ``IGNORED_COUNT``. A capture requested in the same
+  write as a swap is treated alike.
+- A commit or load request is held, and ``COMMAND`` bit 1 or 4 reads 1. It becomes pending one
+  clk_qtr cycle after the swap has taken effect, so the set swapped in is the one committed before
+  the swap was requested. A held load reads ``BANK_SET`` when it starts.
+- A store runs in its turn, whether or not a commit or load is held. It writes the rounded master
+  taps, which can differ from the set waiting to be swapped in.
+- A ``TAP_DATA`` write is answered with status 4 while a load is held, as while a load is pending.
+- A further swap request is merged with the held swap.
+
 A sample of zero has a positive sign, both for the regressors and in the lag search. ``TAP_DATA``
 reads zero for a tap at or above ``T`` and ignores writes to it. A discarded block sets the outcome
 in ``LAST_RESULT`` to 6 and leaves its lag field, ``LAST_EXCITATION`` and ``LAST_LEVEL`` unchanged.
@@ -624,8 +648,10 @@ than one status applies, unknown command wins over unknown address, and unknown 
 =====================
 
 The engine runs one operation at a time. Pending requests are taken in this order: update, load,
-commit, store, swap. A request for an operation that is already pending is merged with it. The
-outcomes of requests that meet on one resource are listed below.
+commit, store, swap. A request for an operation that is already pending is merged with it. A commit
+or load held behind a swap (section 8) is not pending, and blocks no other operation. The outcomes
+of requests that meet on one resource are listed below. The rows from the first one that names a
+held swap on apply only with ``SWAP_IN_MUTE`` set, or while it is being cleared.
 
 .. list-table::
    :header-rows: 1
@@ -663,6 +689,42 @@ outcomes of requests that meet on one resource are listed below.
      - allowed, so the words written can mix old and new values of that tap
    * - Writes to ``MU``, ``PHI``, ``DELAY`` and the thresholds during a capture
      - take effect from the next capture; ``MU`` from the next update
+   * - Capture requested while a swap is held
+     - ignored, ``IGNORED_COUNT`` incremented
+   * - Capture and swap requested in one write with ``SWAP_IN_MUTE`` set
+     - the capture is ignored and counted, and the swap is held
+   * - Capture, replay or update running, or update requested, when a swap becomes held
+     - the swap waits for them, including an update that the block completes, and their blocks are
+       cleared when the swap takes effect
+   * - Swap requested while a swap is held
+     - merged with it, one ``coef_swap`` pulse
+   * - Commit or load requested while a swap is held
+     - held, pending one clk_qtr cycle after the swap has taken effect, then taken in the usual order
+   * - Commit or load requested in the same write as a swap, with ``SWAP_IN_MUTE`` set
+     - runs before the swap, which loads the set committed then
+   * - Store requested while a swap is held, with or without a held commit or load
+     - runs in its turn and writes the rounded master taps
+   * - ``TAP_DATA`` write while a swap is held
+     - performed, changing the master tap but not the set waiting to be swapped in, except while a
+       load is held, pending or running, or an update is pending or running (status 4)
+   * - Clear sweep requested while a swap is held
+     - applied by the rows above, and the swap clears the sweep again as it takes effect
+   * - Update with ``AUTO_COMMIT`` ending while a swap is held
+     - its commit runs without being held, its swap merges with the held one, and the held swap
+       waits for the commit and loads that set
+   * - Muted slot while a waiting swap is not yet ready
+     - no swap, which fires in the first muted slot after it becomes ready
+   * - ``SWAP_IN_MUTE`` cleared while a swap waits
+     - ``coef_swap`` in the cycle after the one that the write's clk_qtr edge starts (after the end
+       of a pending or running commit), then the sweep is cleared and held commits and loads become
+       pending
+   * - ``SWAP_IN_MUTE`` cleared while a swap is pending but not yet waiting
+     - the swap is no longer held; held commits and loads become pending one clk_qtr cycle after
+       the write and take their turns with it in the usual order
+   * - ``SWAP_IN_MUTE`` set while a swap is pending
+     - the swap is held from the clk_qtr edge that writes ``MODE``
+   * - ``rst_dac_n`` while a swap is held
+     - the swap and any held commit or load are dropped, with no ``coef_swap`` pulse
 
 10. Resets
 ==========
@@ -682,8 +744,9 @@ listed below.
      - Other domains
    * - ``rst_dac_n``
      - distributor, lanes (active and shadow sets to zero, accumulators to zero), capture, replay,
-       engine (master taps to zero, mask cleared), registers to their reset values; ``dac_data``
-       and ``dac_frame`` are low from the cycle after assertion until valid words pass again
+       engine (master taps to zero, mask cleared, a held swap, commit or load dropped), registers to
+       their reset values, the path counted as muted; ``dac_data`` and ``dac_frame`` are low from the
+       cycle after assertion until valid words pass again
      - an observation capture in progress is aborted; a ring access in progress is answered
        with status 3
    * - ``rst_obs_n``

@@ -32,7 +32,7 @@ and Register Map, which this specification does not repeat. The units are listed
    * - Distributor
      - top
      - clk_dac
-     - input port registers, current and previous word, one window register per lane
+     - input port registers, mute counter, current and previous word, one window register per lane
    * - FIR
      - lane
      - clk_dac
@@ -282,11 +282,14 @@ bits never overflows. The word sizes of the update are listed below.
      - 34
      - 16 coefficient bits and ``MU_MAX + 3`` = 18 fraction bits
 
-A coefficient is the master tap rounded half up to 16 bits, at commit and at ``TAP_DATA`` reads. A
-commit writes the rounded taps to the lanes' shadow sets, with zero in the slots of taps at or above
-``TAPS``. A swap loads every lane's active set on the same clk_dac edge. A store copies the shadow
-words to the tap banks and a load returns them to the master taps with zero fraction, so a stored
-set is the committed one.
+A coefficient is the master tap rounded half up to 16 bits, at commit, at store and at ``TAP_DATA``
+reads. A commit writes the rounded taps to the lanes' shadow sets, with zero in the slots of taps at
+or above ``TAPS``. A swap loads every lane's active set on the same clk_dac edge. A store writes the
+rounded master taps to the tap banks in the layout of the shadow words, and a load returns them to
+the master taps with zero fraction. A stored set is therefore the committed one only while no
+update, load or ``TAP_DATA`` write has changed the master taps since the last commit. While a swap
+is held (section 4.6) a store still writes the master taps, which can differ from the set waiting
+to be swapped in.
 
 4.5 Step size
 -------------
@@ -343,6 +346,69 @@ the same setting diverged.
 
 ``MU`` = 12 is kept as the reset value because it is stable for every input. A system that knows its
 signal is broadband and below full scale can use 10 or 11 to converge two to four times faster.
+
+4.6 Swap in a muted slot
+------------------------
+
+With ``MODE`` bit 1 (``SWAP_IN_MUTE``) clear, a swap takes effect as soon as the engine reaches it,
+wherever the transmit burst stands, so the words of a burst before the swap are corrected with the
+old set and those after it with the new one. A TDD transmitter needs one set for a whole burst and
+the change in the receive slot, where clk_dac keeps running and ``in_valid`` is low. With the bit
+set, every swap is held until transmit is muted, and adaptation pauses while it is held. Nothing in
+this section applies while the bit is clear.
+
+Clk_dac cycle ``m`` is a muted slot when ``in_valid`` was low in each of the ten cycles ``m - 10``
+to ``m - 1``. No register of the path in section 3 then holds a valid word in cycle ``m``, since the
+input port register holds the word of cycle ``m - 1`` and the output port register that of cycle
+``m - 10``, so the count is the latency of section 3. The top counts the cycles in which the input
+port register holds a muted word, with a counter on the free-running clk_dac that saturates at nine,
+and recognizes cycle ``m`` from that count and from the port register in cycle ``m``. A reset empties
+the path, so a cycle whose ``in_valid`` was ignored because the clk_dac logic was in reset counts as
+low.
+
+A held swap that is ready fires in the first muted slot ``m``, and ``coef_swap`` is high in cycle
+``m + 1``. The active set loads at the end of that cycle, and the first window computed with it
+belongs to the word of cycle ``m - 2`` (the window presented in a cycle belongs to the word that
+was at ``in_data`` three cycles earlier, Interface and Register Map, section 3.1). That word is
+muted, so every valid word before the mute is corrected with the old set and every valid word after
+it with the new one, even when the word of cycle ``m`` is already valid. The timing at the ports is
+therefore as follows. With ``in_valid`` high in cycle ``c``, low in cycles ``c + 1`` to ``c + 10``
+and high again in cycle ``c + 11``, a swap that is ready in cycle ``c + 11`` makes ``coef_swap``
+high in cycle ``c + 12``, and the word of cycle ``c + 11`` is the first valid word corrected with
+the new set. A mute of nine cycles contains no muted slot and never takes a held swap. In a longer
+mute, every cycle from ``c + 11`` up to the cycle in which ``in_valid`` is high again is a muted
+slot, so a swap that becomes ready at a clk_qtr edge during the mute fires in the clk_dac cycle that
+this edge starts.
+
+A swap is held from the clk_qtr edge at which it becomes pending with the bit set, whether it was
+requested or queued by ``AUTO_COMMIT``, until it takes effect. The engine takes it in its turn among
+the operations (Interface and Register Map, section 9), and from then on the swap waits, which
+``STATUS`` bit 3 shows. A waiting swap becomes ready at a clk_qtr edge if, just before that edge,
+no capture or replay runs, no update is requested, pending or running, no commit is pending or
+running and no further swap is pending. Once ready it stays ready until it fires.
+The swap takes effect at the first clk_qtr edge that ends its ``coef_swap`` cycle or follows it. At
+that edge it stops waiting, and the sweep is cleared as by the clear-sweep command, so the filled
+mask, the accumulators and the sweep level start afresh under the new active set.
+
+While a swap is held, a capture request is ignored and counted in ``IGNORED_COUNT``, and a commit
+or load request is held until the swap has taken effect, so the set swapped in is the one committed
+before the swap was requested. Every update then steps the master taps from blocks measured under
+the active set that it replaces, and no sweep mixes blocks taken under two sets. Without the pause,
+each sweep completed during a long burst with ``AUTO_COMMIT`` would step the master taps again by
+the error measured on the same old set, and the set swapped in at the next mute would lie several
+steps away. At the loop gain of 0.85 of ``MU`` = 12 (section 4.5), three such steps act as one step
+of gain 2.5, and the loop diverges. With ``AUTO_COMMIT`` and ``SWAP_IN_MUTE`` the taps therefore
+take one step per swap, and so at most one in each burst. A capture that was accepted before the swap was held
+runs to its end, and the swap waits for it and for any update that its block completes. An update
+that ends while a swap is held with ``AUTO_COMMIT`` set is committed without being held, and its
+swap merges with the held one, which then loads that commit.
+
+Clearing the bit while a swap waits releases the swap. ``coef_swap`` is then high in the clk_dac
+cycle that follows the one started by the clk_qtr edge that writes ``MODE``, whether or not the
+swap is ready or transmit is muted. If a commit is pending or running, the edge that ends the commit
+takes the place of the write. The swap then takes effect and
+clears the sweep as a held swap does. The interaction of a held swap with every other request, and
+with the resets, is given in the Wollongong-TIMC Interface and Register Map, sections 9 and 10.
 
 5. Memories
 ===========
@@ -487,6 +553,12 @@ clk_qtr). A value crosses in a register that holds it for the whole period of th
 an event crosses as a toggle of a register, never as a one-cycle pulse, which the slower clock could
 miss or the faster one see twice.
 
+The held swap of section 4.6 crosses between clk_qtr and clk_dac as levels. The engine's wait and
+ready flags are clk_qtr registers read on clk_dac. The clk_dac flag that marks the swap as fired
+stays set until the engine has seen it and stopped waiting, and falls on the next clk_dac edge. The
+engine can take a new held swap only on a later clk_qtr edge, after the flag has fallen, so neither
+side misses or repeats a swap. All of these paths are single cycle.
+
 The only exception is the tap update. The path from the lane accumulators (clk_half) through
 ``acc_data`` and the cross-lane sum into the master taps (clk_qtr) has a multicycle of 2 for setup
 and 1 for hold, both counted on the start clock. It rests on the accumulator enable, because
@@ -601,7 +673,8 @@ lane's four gates are given in the Wollongong-TIMC Interface and Register Map, s
    * - engine
      - clk_qtr
      - engine state and master taps
-     - a pending or running update, commit, swap, store or load, or a ``TAP_DATA`` write
+     - a pending or running update, commit, swap, store or load, a held commit or load as it is
+       released, or a ``TAP_DATA`` write
    * - registers
      - clk_qtr
      - control registers, command toggles and event counters
@@ -613,7 +686,9 @@ gated registers. The lane's active coefficients have their own gate on the lane'
 so a swap during a mute takes effect, and the engine gate opens for any pending request, so a commit
 or swap never stalls. The capture's request and done detectors, its filled mask and the register
 file's handshake and response stay on the free-running clocks, because they must follow toggles and
-link resets while the control and register gates are closed. Every functional gate is open while its
+link resets while the control and register gates are closed. The held swap's wait and ready flags,
+the held commit and load and the mute counter are on the free-running clocks as well, so the engine
+gate stays closed while a swap waits through a burst. Every functional gate is open while its
 domain is in reset, so the synchronous resets act, and reset release waits until clk_qtr has seen
 two edges with the gates open. No gate has a constant enable.
 

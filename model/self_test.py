@@ -14,6 +14,7 @@ import numpy as np
 import timc_model as model
 import closed_loop
 import make_vectors
+from plant import InterleavedDac, Observer
 
 CHECKS = []
 
@@ -276,6 +277,115 @@ def commit_slots_and_bank_round_trip():
     adaptation.master[:] = 0
     adaptation.load(63)
     assert np.array_equal(adaptation.master, rounded << model.MASTER_FRACTION)
+
+
+# ----------------------------------------------------------------------------
+# Swap in a muted slot
+# ----------------------------------------------------------------------------
+@check
+def held_swap_needs_ten_muted_cycles():
+    for gap, wanted in ((9, None), (10, 4 + 12), (30, 4 + 12)):
+        valid = np.array([True] * 5 + [False] * gap + [True] * 20)
+        assert model.held_swap_cycle(valid, 5) == wanted, gap
+    valid = np.array([True] * 5 + [False] * 40 + [True] * 5)
+    assert model.held_swap_cycle(valid, 30) == 31
+    assert model.held_swap_cycle(valid, 46) is None
+    assert model.held_swap_cycle(np.zeros(5, bool), 0) == 1
+
+
+@check
+def swap_in_a_muted_slot_keeps_each_burst_on_one_set():
+    random = np.random.default_rng(15)
+    valid = np.array([True] * 30 + [False] * 10 + [True] * 30)
+    words = random.integers(-8192, 8192, size=(len(valid), 8))
+    old, new = (random.integers(-4000, 4001, size=(8, model.TAPS)) for _ in range(2))
+    assert model.held_swap_cycle(valid, 0) == 1
+    swap_cycle = model.held_swap_cycle(valid, 1)
+    assert swap_cycle == 29 + 12
+    output = model.correct_across_swap(words, valid, old, new, swap_cycle)
+    assert np.array_equal(output[:40], model.correct(words, valid, old)[:40])
+    assert np.array_equal(output[40:], model.correct(words, valid, new)[40:])
+
+
+@check
+def held_swap_pauses_captures_commits_and_loads():
+    adaptation = model.Adaptation(swap_in_mute=True)
+    adaptation.tap_write(0, 0, 100)
+    adaptation.store(5)
+    adaptation.request_commit()
+    adaptation.request_swap()
+    assert adaptation.swap_held and not adaptation.active.any()
+    reference, observed = periodic_block(0, 0)
+    adaptation.block(reference, observed, 0)
+    assert adaptation.filled
+    assert not adaptation.request_capture() and adaptation.counts["ignored"] == 1
+
+    adaptation.tap_write(0, 0, 200)
+    adaptation.request_commit()
+    adaptation.request_load(5)
+    assert adaptation.commit_held and adaptation.tap_write_refused()
+    adaptation.store(6)
+    assert adaptation.banks[0][24] & 0xFFFF == 200
+    assert model.coefficients_from_words(adaptation.shadow)[0, 0] == 100
+
+    adaptation.muted_slot()
+    assert adaptation.active[0, 0] == 100 and adaptation.filled == 0 and adaptation.sweep_level is None
+    assert adaptation.tap_read(0, 0) == 100
+    assert model.coefficients_from_words(adaptation.shadow)[0, 0] == 100
+    assert not adaptation.swap_held and not adaptation.tap_write_refused() and adaptation.request_capture()
+
+
+@check
+def clearing_the_bit_releases_a_held_swap():
+    adaptation = model.Adaptation(swap_in_mute=True)
+    adaptation.tap_write(3, 2, -77)
+    adaptation.commit()
+    adaptation.request_swap()
+    adaptation.request_swap()
+    adaptation.set_swap_in_mute(False)
+    assert adaptation.active[3, 2] == -77 and not adaptation.swap_held
+    adaptation.request_swap()
+    assert not adaptation.swap_held
+
+
+def burst_loop(mu, bursts, requests, seed):
+    """AUTO_COMMIT and SWAP_IN_MUTE over bursts of capture requests."""
+    random = np.random.default_rng(seed)
+    dac = InterleavedDac(gain=random.normal(0.0, 0.005, model.PHASES),
+                         skew=random.normal(0.0, 0.01, model.PHASES))
+    observer = Observer(gain=1.002, noise=1.0, seed=seed + 1)
+    signal = closed_loop.SIGNALS["broadband"]
+    adaptation = model.Adaptation(settings=dict(model.RESET_SETTINGS, mu=mu), auto_commit=True,
+                                  swap_in_mute=True)
+    test = closed_loop.band_noise(np.random.default_rng(seed + 2), closed_loop.TEST_SAMPLES, **signal)
+    block_samples = (model.REF_WORDS + 2 * closed_loop.PAD_WORDS) * model.PHASES
+    start = closed_loop.PAD_WORDS * model.PHASES
+
+    figures = [closed_loop.mismatch_db(dac, adaptation.active, test)]
+    steps = []
+    for _ in range(bursts):
+        updates = adaptation.counts["update"]
+        for _ in range(requests):
+            if not adaptation.request_capture():
+                continue
+            phi = next(pair for pair in range(4) if not adaptation.filled & (1 << pair))
+            stimulus = closed_loop.band_noise(random, block_samples, **signal)
+            words = stimulus.reshape(-1, model.PHASES)
+            corrected = model.correct(words, np.ones(len(words), bool), adaptation.active)
+            observed = observer.block(dac.output(corrected.reshape(-1)), start, phi, int(random.integers(-2, 3)))
+            adaptation.block(stimulus[start:start + model.REF_SAMPLES], observed, phi)
+        steps.append(adaptation.counts["update"] - updates)
+        adaptation.muted_slot()
+        figures.append(closed_loop.mismatch_db(dac, adaptation.active, test))
+    return steps, figures, adaptation
+
+
+@check
+def bursts_with_held_swaps_step_once_each():
+    steps, figures, adaptation = burst_loop(12, 20, 12, 7)
+    assert steps == [1] * 20
+    assert adaptation.counts["ignored"] == 20 * 8
+    assert figures[-1] < figures[0] - 3.0
 
 
 # ----------------------------------------------------------------------------

@@ -252,21 +252,62 @@ def coefficients_from_words(lanes, taps=TAPS):
 
 
 # ----------------------------------------------------------------------------
+# Swap in a muted slot
+# ----------------------------------------------------------------------------
+LATENCY      = 10
+WINDOW_DELAY = 3
+
+
+def muted_slots(valid):
+    """True for every cycle whose ten previous in_valid samples were low.
+
+    Cycles before the first count as low, as they do after a reset.
+    """
+    low = np.concatenate([np.ones(LATENCY, bool), ~np.asarray(valid, bool)])
+    return np.lib.stride_tricks.sliding_window_view(low, LATENCY)[:len(low) - LATENCY].all(axis=1)
+
+
+def held_swap_cycle(valid, ready):
+    """Cycle in which coef_swap is high for a held swap ready from cycle ready on."""
+    slots = np.flatnonzero(muted_slots(valid)[ready:])
+    return ready + int(slots[0]) + 1 if len(slots) else None
+
+
+def correct_across_swap(words, valid, old, new, swap_cycle, taps=TAPS):
+    """Correction with the active set loaded at the end of cycle swap_cycle.
+
+    Word w is at in_data in cycle w. The window presented in the swap cycle,
+    that of word swap_cycle - 3, is the first one computed with the new set.
+    """
+    first_new = np.arange(len(words)) >= swap_cycle - WINDOW_DELAY
+    return np.where(first_new[:, None], correct(words, valid, new, taps), correct(words, valid, old, taps))
+
+
+# ----------------------------------------------------------------------------
 # Adaptation state
 # ----------------------------------------------------------------------------
 class Adaptation:
-    """Capture judgement, correlators, engine and tap banks after a reset."""
+    """Capture judgement, correlators, engine and tap banks after a reset.
 
-    def __init__(self, taps=TAPS, settings=None, auto_commit=False):
+    The request methods follow the register interface. With swap_in_mute set,
+    a swap is held until muted_slot() is called, captures are refused while it
+    is held, and commits and loads wait for it.
+    """
+
+    def __init__(self, taps=TAPS, settings=None, auto_commit=False, swap_in_mute=False):
         self.taps = taps
         self.settings = dict(RESET_SETTINGS if settings is None else settings)
         self.auto_commit = auto_commit
+        self.swap_in_mute = swap_in_mute
+        self.swap_held = False
+        self.commit_held = False
+        self.load_held = None
         self.master = np.zeros((PHASES, taps), dtype=np.int64)
         self.shadow = commit_words(np.zeros((PHASES, taps), dtype=np.int64))
         self.active = np.zeros((PHASES, taps), dtype=np.int64)
         self.banks = [dict() for _ in range(LANES)]
         self.counts = {name: 0 for name in
-                       ("freeze", "level", "repeat", "discard", "update", "hold")}
+                       ("freeze", "level", "repeat", "discard", "update", "hold", "ignored")}
         self.clear_sweep()
 
     def clear_sweep(self):
@@ -305,7 +346,7 @@ class Adaptation:
         self.clear_sweep()
         if self.auto_commit:
             self.commit()
-            self.swap()
+            self.request_swap()
 
     def commit(self):
         self.shadow = commit_words(round_master(self.master))
@@ -314,9 +355,10 @@ class Adaptation:
         self.active = coefficients_from_words(self.shadow, self.taps)
 
     def store(self, bank_set):
+        words = commit_words(round_master(self.master))
         for lane in range(LANES):
             for word in range(4):
-                self.banks[lane][4 * bank_set + word] = self.shadow[lane][word]
+                self.banks[lane][4 * bank_set + word] = words[lane][word]
 
     def load(self, bank_set):
         lanes = [[self.banks[lane].get(4 * bank_set + word, 0) for word in range(4)]
@@ -328,3 +370,56 @@ class Adaptation:
 
     def tap_write(self, phase, tap, value):
         self.master[phase, tap] = int(value) << MASTER_FRACTION
+
+    # Register requests
+    def request_capture(self, with_swap=False):
+        """False for a capture refused and counted because a swap is held.
+
+        with_swap marks a capture written together with a swap request.
+        """
+        if self.swap_held or (with_swap and self.swap_in_mute):
+            self.counts["ignored"] += 1
+            return False
+        return True
+
+    def request_swap(self):
+        if self.swap_in_mute:
+            self.swap_held = True
+        else:
+            self.swap()
+
+    def request_commit(self):
+        if self.swap_held:
+            self.commit_held = True
+        else:
+            self.commit()
+
+    def request_load(self, bank_set):
+        if self.swap_held:
+            self.load_held = bank_set
+        else:
+            self.load(bank_set)
+
+    def tap_write_refused(self):
+        return self.load_held is not None
+
+    def set_swap_in_mute(self, value):
+        self.swap_in_mute = bool(value)
+        if not self.swap_in_mute and self.swap_held:
+            self.release()
+
+    def muted_slot(self):
+        if self.swap_held:
+            self.release()
+
+    def release(self):
+        """The held swap takes effect, clears the sweep and frees held requests."""
+        self.swap()
+        self.clear_sweep()
+        self.swap_held = False
+        if self.load_held is not None:
+            self.load(self.load_held)
+            self.load_held = None
+        if self.commit_held:
+            self.commit()
+            self.commit_held = False
