@@ -70,7 +70,10 @@
       "+test=sweep",
       "+test=adapt",
       "+test=ring",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=held_swap",
+      "+test=held_order",
+      "+test=held_adapt"
     ]
   },
   "spec": "doc/specification.rst",
