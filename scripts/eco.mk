@@ -14,7 +14,7 @@ ECO_TREES   = rtl macros tb tests
 
 eco-src: $(ECO_SRC)/.applied
 
-$(ECO_SRC)/.applied: $(ECO_PATCHES) $(shell find $(ECO_TREES) -type f 2>/dev/null) scripts/eco.mk
+$(ECO_SRC)/.applied: $(ECO_PATCHES) $(shell find $(ECO_TREES) -type f 2>/dev/null)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_TREES) $(ECO_SRC)/
@@ -37,3 +37,23 @@ synth-eco: $(ECO_DIR)/synth.v
 
 $(ECO_DIR)/synth.v: $(ECO_SRC)/.applied $(eco_SDC) $(BUILD)/lane/lane_slow.lib tools/synth.tcl
 	$(call synthesize,eco)
+
+# -----------------------------------------------------------------------------
+# Netlist patch
+# -----------------------------------------------------------------------------
+# The patched top's changed registers, enables and outputs, with their
+# fan-in cones cut at nets of the routed 1.0 netlist. The plan estimated
+# under a hundred cells; the read-data mux, which synthesis builds anew,
+# takes more, so the bound is set at 200 (run record timc-eco1-1).
+ECO_MAX_CELLS := 200
+ECO_PATCH_LIBS = $(SLOW_LIBS) $(timc_MACRO_LIBS)
+
+.PHONY: eco-patch
+eco-patch: $(ECO_DIR)/edits.tcl
+
+$(ECO_DIR)/edits.tcl $(ECO_DIR)/patch.json $(ECO_DIR)/patched.v &: $(BUILD)/timc/final.v $(BUILD)/timc/final.def \
+                                                               $(ECO_DIR)/synth.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --start $(BUILD)/timc/final.v --def $(BUILD)/timc/final.def \
+	  --new $(ECO_DIR)/synth.v --lib $(ECO_PATCH_LIBS) --out $(ECO_DIR) --max-cells $(ECO_MAX_CELLS) \
+	  > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	@tail -3 $(ECO_DIR)/patch.log
