@@ -123,11 +123,15 @@ SIGNOFF_CORES := 12
 # on the checks.
 SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
-signoff: final-lane abstract-lane final-timc abstract-timc
+# Release 1.1: 1.0 is rebuilt and signed off as before, the ECO is applied to
+# its routed top and signed off as the level timc_eco1, and the own checks and
+# the report are run on the ECO's top.
+signoff: final-lane abstract-lane final-timc abstract-timc eco-layout eco-views eco-report signoff/timc_eco1.frozen.toml
 	signoff run signoff/lane.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/timc.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks; status=$$?; \
-	$(MAKE) --no-print-directory report RUN=$(RUN) && exit $$status
+	signoff run signoff/timc_eco1.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks ECO=1; status=$$?; \
+	$(MAKE) --no-print-directory report ECO=1 RUN=$(RUN) && exit $$status
 
 $(BUILD)/lane/synth.v: $(lane_RTL) $(lane_SDC) tools/synth.tcl
 	$(call synthesize,lane)

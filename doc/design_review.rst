@@ -135,3 +135,125 @@ their ``test=`` argument. The findings are listed below.
 
 The tap-update multicycle of the specification, section 6.3, is covered by an assertion in the top's
 RTL that runs in every testbench run.
+
+Release 1.1
+===========
+
+The plan's release 1.1 change, a coefficient swap held to a muted slot and made as a functional ECO
+on the routed 1.0 top, was reviewed in the same way by one reader who had the requirements, the
+plan, and the 1.0 interface, specification and engine RTL. Rows ECO-1 and ECO-2 are its faults and
+rows ECO-3 to ECO-7 its smaller points. The held-swap runs are in the release 1.1 bench, and the runs
+of the ECO are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - ``MODE`` = ``AUTO_COMMIT`` | ``SWAP_IN_MUTE``, ``MU`` = 12, captures requested in a loop
+       through a long burst. The first update queues a swap that waits, and later sweeps in the same
+       burst are still measured on the old set, so each steps the master taps again by the same
+       error. At the next mute the set swapped in lies several steps away, and three such steps at
+       the loop gain of 0.85 diverge. A sweep across the swap mixes blocks taken under two sets.
+     - high
+     - A capture requested while a swap is held is ignored and counted in ``IGNORED_COUNT``; the
+       held swap waits until no capture, replay or update runs and clears the sweep as it takes
+       effect.
+     - ``test=held_adapt`` (40 ignored captures, one step per burst, taps equal to the model's
+       after each burst), model self-test
+   * - ECO-2
+     - A swap waits in mid-burst and a commit is requested. The 1.0 operation select starts a store
+       only with no commit or load pending, so a store requested next waits for the mute, and in
+       continuous transmit for ever. A held load keeps every ``TAP_DATA`` write at status 4.
+     - high
+     - A commit or load requested while a swap is held is kept apart from the pending requests
+       until the swap has taken effect, so the operation select sees only requests that are free to
+       run and a store runs at once. A ``TAP_DATA`` write while a load is held gets status 4.
+     - ``test=held_order`` (store completes in the burst, status 4, held load and commit after the
+       swap in that order, traffic that never mutes)
+   * - ECO-3
+     - Two swap requests during one burst. A merge that compares toggles sees two flips as none
+       and drops both.
+     - medium
+     - The waiting state is set and cleared, never compared, and a second request merges with it.
+     - ``test=held_swap`` (two requests in one burst give one swap and none in the next mute),
+       ``test=held_adapt`` (a request merged with the automatic swap)
+   * - ECO-4
+     - The top's clk_dac insertion is 344.0 ps against 350 ps, and new clk_dac flops placed late on
+       the tree could push it over.
+     - medium
+     - The layout stage joins each new register to the nearest buffered leaf of its frozen tree
+       whose arrival at SS is no later than the tree's mean, and the ECO's level runs the clock
+       check.
+     - runs timc-eco1-1 (leaves chosen) and checks-eco1-1 (clock check on the ECO's top)
+   * - ECO-5
+     - Holding commit and load changes the next state of many clk_qtr registers. A waiting flag on
+       clk_dac would make 1 ns clk_dac to clk_qtr paths through logic that was closed at 4 ns.
+     - medium
+     - The waiting, ready and held flags are clk_qtr registers of the engine; the clk_dac side keeps
+       only the mute count, the fired flag and the pulse. The new paths between clk_dac and clk_qtr
+       are single cycle.
+     - sign-off of the ECO's level (signoff-eco1-1) and the cross-ratio report regenerated on the
+       ECO's top
+   * - ECO-6
+     - No tool computes a functional patch, and the frozen placement counts a removed start cell as
+       a change.
+     - low
+     - The netlist patch copies the changed sinks' cones from the resynthesized netlist down to
+       nets that carry a 1.0 function and keeps old gates where it can. Every removed start cell
+       and every new register is listed under the ECO level's frozen exceptions, each with its
+       reason.
+     - run timc-eco1-1 (patch proved equal to the resynthesized netlist; frozen check)
+   * - ECO-7
+     - The specification said that a stored set is the committed one. With commits held, a store
+       writes the master taps, which can differ from the set waiting to be swapped in.
+     - low
+     - The specification, section 4.4, says that a store writes the rounded master taps, and which
+       set that is while a swap is held.
+     - ``test=held_order`` (the stored bank set holds the master taps of the burst)
+
+Release 1.0 review
+==================
+
+A review of release 1.0 found five points that needed no new layout. Each was worked on the 1.0
+results and is recorded in a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - ID
+     - Point
+     - Outcome
+     - Run
+   * - RR-1
+     - DRC was called clean, but the deck ran on 106 of the top's 528 windows and 36 of the lane's
+       45, with 107,166 and 13,843 markers in rules that stock blocks break.
+     - Confirmed; every DRC statement now gives the windows, the share of the die and the markers.
+     - release-review-1
+   * - RR-2
+     - "All levels together hold 69,789 cells" did not say what it counts.
+     - That figure is sign-off's count of the synthesized netlists less buffers and ties. Placed:
+       13,534 a lane, 36,190 of the top's own, 90,326 in all, against the requirements' figure
+       and the specification's planned size.
+     - release-review-1
+   * - RR-3
+     - The clock-arrival sessions printed unannotated drivers and judged nothing.
+     - The clock check fails on any driver with loads that has no parasitics (seen to fail on a
+       SPEF with one net taken out) and counts the unloaded drivers left out (137 lane, 48 top).
+     - release-review-1
+   * - RR-4
+     - The top's clk_dac insertion rose from 307.0 to 344.0 ps and the cause was not traced.
+     - Traced by stage: the lanes' views (delay chains, extracted wires) account for it; recovery
+       needs a new layout and stays open.
+     - timc-insertion-1
+   * - RR-5
+     - Flat hold at the coefficient swap is +6.8 ps at FF.
+     - The group is timed by ``make check-swap`` before and after the ECO: +6.76 ps at FF on the
+       lanes' shadow-to-active paths, inside the lanes.
+     - release-review-1, checks-eco1-1

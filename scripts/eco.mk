@@ -57,3 +57,8 @@ $(ECO_DIR)/edits.tcl $(ECO_DIR)/patch.json $(ECO_DIR)/patched.v &: $(BUILD)/timc
 	  --new $(ECO_DIR)/synth.v --lib $(ECO_PATCH_LIBS) --out $(ECO_DIR) --max-cells $(ECO_MAX_CELLS) \
 	  > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 	@tail -3 $(ECO_DIR)/patch.log
+
+# The ECO level's [frozen] table names the new registers and the removed
+# start cells, so it is written again from each patch.
+signoff/timc_eco1.frozen.toml: $(ECO_DIR)/patch.json $(BUILD)/timc/final.v scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(BUILD)/timc/final.v $(ECO_DIR)/patch.json $@

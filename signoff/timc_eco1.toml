@@ -1,7 +1,7 @@
 # =============================================================================
 # timc_eco1.toml  Sign-off of the top after the release 1.1 ECO
 # =============================================================================
-include  = "signoff/timc_eco1.limits.toml"
+include  = ["signoff/timc_eco1.limits.toml", "signoff/timc_eco1.frozen.toml"]
 design   = "designs/timc_eco1.json"
 patience = 3
 
