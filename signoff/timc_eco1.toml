@@ -15,6 +15,33 @@ def   = "build/eco/final.def"
 gds   = "build/eco/final.gds"
 
 # -----------------------------------------------------------------------------
+# Size of the ECO
+# -----------------------------------------------------------------------------
+# Bounds derived in run record timc-eco1-1: the netlist patch's own bound of
+# 200 cells and 20 repair buffers; the removed start cells of the patch; no
+# start cell resized or moved; the nets of the patch (added, removed and
+# repinned, 589) and a tenth more for neighbours that the router moves.
+[[goal]]
+figure = "cells_added"
+max    = 220
+
+[[goal]]
+figure = "cells_removed"
+max    = 100
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 650
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]
