@@ -8,8 +8,9 @@ include tools/simulate.mk
 # release 1.1 ECO, with the patched RTL and the router's extraction of its
 # layout, checked into a folder of its own. The lane is 1.0's in both.
 ECO ?=
+ECO_CHECKS_DIR = $(BUILD)/checks-eco1
 ifeq ($(ECO),1)
-CHECKS_DIR   = $(BUILD)/checks-eco1
+CHECKS_DIR   = $(ECO_CHECKS_DIR)
 TOP_LEVEL    = timc_eco1
 TOP_DIR      = $(ECO_DIR)
 TOP_LAYOUT   = $(ECO_DIR)/final.def
@@ -26,7 +27,8 @@ TOP_SPEF     = $(call orfs_results,timc)/6_final.spef
 TOP_RTL      = $(timc_RTL)
 endif
 TOP_NETLIST  = $(TOP_DIR)/final.v
-CHECK_LEVELS = lane $(TOP_LEVEL)
+CHECK_LEVELS = lane timc
+POWER_LEVELS = lane $(TOP_LEVEL)
 
 # A level's latest layout: the final one, else the top's clock tree.
 lane_LAYOUT  = $(BUILD)/lane/final.def
@@ -115,7 +117,7 @@ timc_FLAT_NETLISTS = $(TOP_NETLIST) $(BUILD)/lane/final.v
 timc_FLAT_BLOCK    = $(lane_TOP)
 timc_FLAT_LIBS     = $(filter-out $(BUILD)/lane/%,$(timc_slow_LIBS))
 FLAT_BLOCK_SPEF    = $(if $($(FLAT_LEVEL)_FLAT_BLOCK),$(call orfs_results,lane)/6_final.spef)
-FLAT_SPEF          = $(call orfs_results,$(FLAT_LEVEL))/6_final.spef
+FLAT_SPEF          = $(if $(filter timc,$(FLAT_LEVEL)),$(TOP_SPEF),$(call orfs_results,$(FLAT_LEVEL))/6_final.spef)
 FLAT_func_SDCS     = $($(FLAT_LEVEL)_SDCS)
 FLAT_shift_SDCS    = constraints/$(FLAT_LEVEL)_shift.sdc
 timc_FLAT_func     = constraints/timc_func_flat.sdc
@@ -286,7 +288,7 @@ check-reset-timc: $(CELL_MODELS)
 # passed power check in its report, which the judgement counts as a failure.
 check-power:
 	@mkdir -p $(CHECKS_DIR)/power
-	@for level in $(CHECK_LEVELS); do \
+	@for level in $(POWER_LEVELS); do \
 	  python3 scripts/muted_power.py config $$level $(CHECKS_DIR)/power > /dev/null || exit 1; \
 	  for window in workload mute; do \
 	    signoff run $(CHECKS_DIR)/power/$${level}_$$window.toml --only power -j $(THREADS) \
@@ -294,7 +296,7 @@ check-power:
 	      || true; \
 	  done; \
 	done
-	python3 scripts/muted_power.py judge $(CHECKS_DIR)/power $(CHECK_LEVELS)
+	python3 scripts/muted_power.py judge $(CHECKS_DIR)/power $(POWER_LEVELS)
 
 # -----------------------------------------------------------------------------
 # All checks

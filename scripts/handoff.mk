@@ -78,18 +78,33 @@ handoff_views = \
   $(1)|DEF|all|$(BUILD)/$(1)/final.def|-|$($(1)_RESULTS)/6_final.def \
   $(1)|signoff|all|$(SIGNOFF_DIR)/$(1)/report.json|report/signoff_$(1).txt|
 
+# Release 1.1 hands off the ECO's top (level timc_eco1, under the name
+# timc) with the unchanged 1.0 lane. The ECO's netlist and DEF are those of
+# its finish step, and its SPEF is the sign-off's own extraction.
+RELEASE_NAME := 1.1
+eco1_views = \
+  timc|GDS|all|$(ECO_DIR)/final.gds|timc/timc.gds| \
+  timc|LEF|all|$(ECO_DIR)/timc.lef|timc/timc.lef| \
+  $(foreach pair,$(CORNER_NAMES),\
+    timc|Liberty|$(lastword $(subst :, ,$(pair)))|$(ECO_DIR)/timc_$(firstword $(subst :, ,$(pair))).lib|timc/timc_$(firstword $(subst :, ,$(pair))).lib| \
+    timc|SPEF|$(lastword $(subst :, ,$(pair)))|$(SIGNOFF_DIR)/timc_eco1/parasitics/$(lastword $(subst :, ,$(pair))).spef|timc/timc_$(lastword $(subst :, ,$(pair))).spef|) \
+  timc|netlist|all|$(ECO_DIR)/final.v|timc/timc.v| \
+  timc|DEF|all|$(ECO_DIR)/final.def|-| \
+  timc|signoff|all|$(SIGNOFF_DIR)/timc_eco1/report.json|report/signoff_timc_eco1.txt|
+
 HANDOFF_ENTRIES = \
   $(call handoff_views,lane) \
-  $(call handoff_views,timc) \
+  $(eco1_views) \
   timc|SDC|func|constraints/timc_func_case.sdc|timc/timc_func_case.sdc| \
   timc|SDC|func|constraints/timc_func.sdc|timc/timc_func.sdc| \
   timc|SDC|shift|constraints/timc_shift.sdc|timc/timc_shift.sdc| \
   timc|SDC|views|constraints/timc_views.sdc|timc/timc_views.sdc| \
   $(foreach mode,func shift,$(foreach corner,SS TT FF,\
-    timc|SDC-as-timed|$(mode)-$(corner)|$(SIGNOFF_DIR)/timc/timing/$(mode)/$(corner)/effective.sdc|timc/timc_$(mode)_$(corner)_timed.sdc|)) \
+    timc|SDC-as-timed|$(mode)-$(corner)|$(SIGNOFF_DIR)/timc_eco1/timing/$(mode)/$(corner)/effective.sdc|timc/timc_$(mode)_$(corner)_timed.sdc|)) \
   design|report|all|$(CROSS_REPORT)|report/cross_ratio.rst| \
-  $(foreach check,$(CHECKS),design|checks|$(check)|$(CHECKS_DIR)/$(check).log|report/checks.txt|)
+  $(foreach check,$(CHECKS),design|checks|$(check)|$(ECO_CHECKS_DIR)/$(check).log|report/checks.txt|)
 
 handoff:
 	$(need_run)
+	HANDOFF_RELEASE="$(RELEASE_NAME), commit $$(git rev-parse --short HEAD)" \
 	python3 scripts/handoff.py $(RUN) $(BUILD) $(HANDOFF_DIR) $(foreach entry,$(HANDOFF_ENTRIES),'$(entry)')

@@ -161,7 +161,11 @@ def collect(run, build, out_dir, entries):
 
     manifest = os.path.join(staging, "MANIFEST.tsv")
     with open(manifest, "w") as handle:
-        handle.write("# Hand-off of Wollongong-TIMC, run %s. Written by scripts/handoff.py (make handoff).\n" % run)
+        release = os.environ.get("HANDOFF_RELEASE")
+        if not release:
+            raise Refused("the release is not named (HANDOFF_RELEASE)")
+        handle.write("# Hand-off of Wollongong-TIMC release %s, run %s. Written by scripts/handoff.py (make handoff).\n"
+                     % (release, run))
         for note in notes:
             handle.write("# %s\n" % note)
         handle.write("file\tlevel\tview\tcorner or mode\tsha256\tsource\trun\n")
