@@ -46,3 +46,27 @@ timc,setup_slack_ns,0.054007
 timc,synth_cells,22647
 timc,timed_endpoints,21574
 timc,wire_length_um,315561
+timc_eco1,bench_adapt_mismatch_end_db,-51.3
+timc_eco1,bench_adapt_mismatch_start_db,-31
+timc_eco1,bench_busy_end_ns,25781
+timc_eco1,bench_busy_start_ns,22781
+timc_eco1,bench_latency_cycles,10
+timc_eco1,bench_mute_end_ns,28811
+timc_eco1,bench_mute_start_ns,25811
+timc_eco1,bench_samples_per_cycle,8
+timc_eco1,bench_workload_end_ns,27811
+timc_eco1,bench_workload_start_ns,22781
+timc_eco1,cell_area_um2,4841.3
+timc_eco1,core_area_um2,48832.3
+timc_eco1,die_area_um2,49858
+timc_eco1,excepted_endpoints,1196
+timc_eco1,exceptions,20
+timc_eco1,hold_slack_ns,0.010186
+timc_eco1,max_delays_ns,17
+timc_eco1,multicycles,3
+timc_eco1,period_ns,1
+timc_eco1,power_mw,68.8764
+timc_eco1,setup_slack_ns,0.054012
+timc_eco1,synth_cells,22602
+timc_eco1,timed_endpoints,21598
+timc_eco1,wire_length_um,317787
