@@ -16,7 +16,9 @@ measured clock figures behind it are in the Wollongong-TIMC Cross-Ratio and Idle
 ========
 
 ``make handoff RUN=name`` collects the views of one rebuild into ``build/handoff``, with a manifest
-(``MANIFEST.tsv``) that gives each file's level, corner or mode, checksum and run. The target fails
+(``MANIFEST.tsv``) that names the release and its commit and gives each file's level, corner or mode,
+checksum and run. From release 1.1 on, the top's views are those of the top after the release 1.1
+ECO (section 12), and the lane's are release 1.0's. The target fails
 when a view is missing, when the netlist is not that of the last finished layout, or when a file
 differs from the one that the level's sign-off run read. The views are listed below.
 
@@ -431,3 +433,46 @@ The top's tap-update multicycle names the paths from the lanes' clk_half pins th
 to clk_qtr, the form that the timer applies to a view and that sign-off finds paths for. Timed in one
 cycle, the update misses by 1,255 ps at SS, because the engine adds ``acc_data`` to the master taps
 through a long adder chain. The flat design sets the same multicycle on the lanes' accumulators.
+
+12. Changes in release 1.1
+==========================
+
+Release 1.1 holds a coefficient swap until transmit is muted (Wollongong-TIMC Specification,
+section 4.6). It was made as a functional ECO on the routed 1.0 top, so the block's boundary is
+unchanged and only the register map changed.
+
+Unchanged from 1.0: the outline (154.656 x 322.380 um), every pin's shape, layer, edge and order,
+the power grid and its bumps, the four lanes and their views, the eight SRAMs and their places, the
+clock trees and their roots, the port budgets and the constraints of both modes, the scan ports and
+the twelve chains with their lengths. The top's LEF is that of 1.0 apart from the order of the two
+supply pins in the file. The top's Liberty, netlist and SPEF change with the new cells, and the
+chip must take the 1.1 views; the port budgets are met as in 1.0 (run timc-eco1-1, with the worst
+setup and hold of every mode and corner within 1 ps of 1.0's except shift hold at SS, 2 ps better).
+
+Changed in the register map (Wollongong-TIMC Interface and Register Map, sections 7 to 10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change
+   * - ``ID``
+     - reads 0x7C02 (0x7C01 in 1.0), so software can tell the releases apart
+   * - ``MODE``
+     - bit 1 ``SWAP_IN_MUTE``, reset 0; with it clear the block behaves as 1.0
+   * - ``COMMAND``
+     - reads bit 2 while a swap is held, and bits 1 and 4 while a commit or load waits behind it
+   * - ``STATUS``
+     - bit 3: a swap waits for a muted slot; bit 2 (engine busy) also while an operation is held
+       or waiting
+   * - ``IGNORED_COUNT``
+     - also counts captures requested while a swap is held
+
+Software that writes ``MODE`` with bit 1 set on a 1.0 block sees it read back as zero. The muted
+slot needs ``in_valid`` low for ten clk_dac cycles; a TDD frame whose receive slot is shorter keeps
+a held swap waiting until a longer one, and clearing ``SWAP_IN_MUTE`` releases it at once.
+
+The 12 registers added by the ECO are not on a scan chain, so the stuck-at faults that only they
+control or observe are not covered by the chip's scan patterns; the chains' lengths and order are
+1.0's.
+

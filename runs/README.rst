@@ -459,3 +459,43 @@ The runs are listed below in the order in which they were made.
      - 0
      - as signoff-lane-3 and signoff-timc-6
      - release-2.rst
+   * - timc-insertion-1
+     - timc
+     - clk_dac insertion traced by stage on the checks-2 and checks-3 layouts, clock-tree trials with swapped lane views
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - timc-insertion-1.rst
+   * - release-review-1
+     - both
+     - review of release 1.0 without new layout: DRC coverage and cell counts, clock check fails on drivers without parasitics (passes), swap paths in flat timing (passes)
+     - not judged
+     - not judged
+     - +6.76 ps (flat, FF, shadow to active coefficients in lane 0)
+     - not judged
+     - as signoff-lane-3 and signoff-timc-5 (deck on 36 of 45 and 106 of 528 windows)
+     - not judged
+     - release-review-1.rst
+   * - timc-eco1-1
+     - timc_eco1
+     - release 1.1 functional ECO on the routed 1.0 top: 192 cells added, 96 removed, 0 moved, 608 nets rerouted; sign-off signoff-eco1-1, SIGNOFF PASS (lane signed off again as signoff-lane-4, PASS)
+     - 0 (worst slack +54.0, func at SS)
+     - 0
+     - +10.2 ps (FF)
+     - 0 (incremental route)
+     - 0
+     - 4,841.3 and 21,785.7 of macros
+     - timc-eco1-1.rst
+   * - checks-eco1-1
+     - both, ECO's top
+     - own checks on the ECO's top, 8 passed and 2 failed on the make include, both passed again after its fix; swap group and clock stages after the ECO
+     - 0 (flat, worst slack +27.5, func at SS)
+     - 0
+     - +6.7 ps (flat, FF, inside lane 0)
+     - not judged
+     - not judged
+     - not judged
+     - checks-eco1-1.rst
