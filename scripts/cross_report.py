@@ -29,6 +29,9 @@ INSERTION = {
     "timc": {"clk_dac": 350.0, "clk_half": 420.0, "clk_qtr": 420.0},
 }
 SKEW = {"lane": 100.0, "timc": 80.0}
+# The top's power runs carry the name of the level that was checked: timc,
+# or timc_eco1 after the release 1.1 ECO (POWER_TOP).
+POWER_RUNS = {"lane": "lane", "timc": os.environ.get("POWER_TOP", "timc")}
 PLANNED_OFFSET = 40.0
 MUTED_LIMIT_PCT = 15.0
 
@@ -264,7 +267,7 @@ def main(arguments):
                 paths[(design, corner)] = read_paths(base + ".tsv")
         for level in ("lane", "timc"):
             for window in ("workload", "mute"):
-                power[(level, window)] = power_run(power_dir, "%s_%s" % (level, window))
+                power[(level, window)] = power_run(power_dir, "%s_%s" % (POWER_RUNS[level], window))
         reasons = {}
         for table_ in paths.values():
             for exception in table_["exception"]:
@@ -319,7 +322,8 @@ def main(arguments):
                      table_date(os.path.join(paths_dir, "%s_slow.tsv" % design))])
     for (level, window), figures in sorted(power.items()):
         rows.append(["power, %s, %s" % (level, figures["run"]), "the level's final layout", "extracted by the power run",
-                     figures["mode"], table_date(os.path.join(power_dir, "%s_%s" % (level, window), "report.json"))])
+                     figures["mode"], table_date(os.path.join(power_dir, "%s_%s" % (POWER_RUNS[level], window),
+                                                               "report.json"))])
     table(["Session", "Layout or netlist", "Parasitics", "Constraints", "Table written"], rows)
     para("The top's figures rest on the lane's timing views and on the SRAMs' typical-only views, which stand at "
          "both corners with a 10% derate, so they are estimates. The flat design times the lane's own routed "

@@ -51,7 +51,8 @@ cross-paths:
 # signoff runs it after the checks.
 report: cross-paths
 	$(need_run)
-	python3 scripts/cross_report.py $(RUN) $(CHECKS_DIR)/clocks $(CROSS_DIR) $(CHECKS_DIR)/power $(CROSS_REPORT)
+	POWER_TOP=$(TOP_LEVEL) python3 scripts/cross_report.py $(RUN) $(CHECKS_DIR)/clocks $(CROSS_DIR) $(CHECKS_DIR)/power \
+	  $(CROSS_REPORT)
 
 # -----------------------------------------------------------------------------
 # Hand-off
