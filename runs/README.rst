@@ -499,3 +499,13 @@ The runs are listed below in the order in which they were made.
      - not judged
      - not judged
      - checks-eco1-1.rst
+   * - release-3
+     - all three
+     - make signoff RELEASE=1 from a clean clone of f7e50af: SIGNOFF PASS at lane, timc and timc_eco1, own checks 10 passed on the ECO's top; the report failed on the power runs' name, fixed in 6f161b4, then report and hand-off (32 files) in the same build
+     - as signoff-lane-3, signoff-timc-6 and signoff-eco1-1 (record check passed)
+     - 0
+     - as signoff-eco1-1
+     - as timc-eco1-1
+     - 0
+     - as signoff-eco1-1
+     - release-3.rst

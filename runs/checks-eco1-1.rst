@@ -33,13 +33,13 @@ parasitics. Both failed rather than passing on the wrong data. After the fix in 
      - 4.18 % of the top (1,515 of 36,286), 3.86 % of the design
    * - clk_dac insertion at SS, top's flops
      - 344.0 ps (limit 350)
-     - 344.0 ps
+     - 344.0 ps, the same register
    * - clk_dac skew at SS, top
      - 30.5 ps (limit 80)
      - 30.5 ps
    * - clk_half and clk_qtr insertion at SS, top
-     - 327.5, 337.3 ps
-     - 327.5, 337.3 ps
+     - 327.1, 336.1 ps (release-review-1)
+     - 327.5, 337.3 ps; the new registers on their leaves add 0.4 and 1.2 ps to the latest ones
    * - largest offset between the synchronous clocks at a lane
      - 11 to 15 ps
      - 11.1 to 15.0 ps
