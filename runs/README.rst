@@ -509,3 +509,13 @@ The runs are listed below in the order in which they were made.
      - 0
      - as signoff-eco1-1
      - release-3.rst
+   * - release-4
+     - all three
+     - make signoff RELEASE=1 and make handoff from a clean clone of 6f161b4: SIGNOFF PASS at lane, timc and timc_eco1, own checks 10 passed on the ECO's top, report and hand-off (32 files)
+     - as signoff-lane-3, signoff-timc-6 and signoff-eco1-1 (record check passed)
+     - 0
+     - as signoff-eco1-1
+     - as timc-eco1-1
+     - 0
+     - as signoff-eco1-1
+     - release-4.rst

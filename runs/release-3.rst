@@ -68,4 +68,5 @@ and as sign-off timed them), the 1.0 lane's views, the sign-off summaries of the
 ECO's top, the report and the own checks.
 
 Every sign-off and every own check of release 1.1 passed from a clean checkout; only the report
-step ran from the fixed commit in the same build. A full clean rebuild of 6f161b4 is release-4.
+step ran from the fixed commit in the same build. The full clean rebuild of 6f161b4 is release-4,
+which passed every step.

@@ -12,14 +12,14 @@ bridge, clock and reset generation and all eight SRAMs.
 
 ![Placed top, lanes in one column](runs/timc_small.png)
 
-**Release 1.1: signed off.** Release 1.1 is commit 6f161b4. A clean clone of f7e50af rebuilt release
-1.0 to GDS and views, applied the release 1.1 ECO to the routed 1.0 top, and ran the sign-off command
-with the release bars at all three levels (`lane`, `timc` and the ECO's top, `timc_eco1`) and the
-ten own checks on the ECO's top (`make signoff THREADS=8 RELEASE=1 RUN=release-3`, run release-3):
-SIGNOFF PASS at every level and all ten own checks pass. Its last step, the cross-ratio report,
-failed on the name of the top's power runs; 6f161b4 fixes that alone, and the report and the
-hand-off (`make handoff RUN=release-3`) were then made from it in the same build. `signoff/pending`
-is empty. Release 1.0 stays buildable from its own commit, 9042445.
+**Release 1.1: signed off.** Release 1.1 is commit 6f161b4. A clean clone of it rebuilt release 1.0
+to GDS and views, applied the release 1.1 ECO to the routed 1.0 top, ran the sign-off command with the
+release bars at all three levels (`lane`, `timc` and the ECO's top, `timc_eco1`), the ten own checks
+on the ECO's top and the report, and collected the hand-off (`make signoff THREADS=8 RELEASE=1
+RUN=release-4` and `make handoff RUN=release-4`, run release-4): SIGNOFF PASS at every level and all
+ten own checks pass. The earlier clean run of f7e50af (release-3) passed every sign-off and check
+too and stopped at the report, whose fix is 6f161b4. `signoff/pending` is empty. Release 1.0 stays
+buildable from its own commit, 9042445.
 
 What changed since 1.0:
 
