@@ -8,10 +8,20 @@
 # -----------------------------------------------------------------------------
 # clk_dac and its divided clocks
 # -----------------------------------------------------------------------------
-create_clock -name clk_dac -period 1000 [get_ports clk_dac]
+# clk_dac's period is the speed grade's, given as CLK_DAC_PERIOD by the flow
+# and by sign-off's modes: 1000 ps for release 1.1, 888 ps for the 9 GS/s
+# grade. clk_obs and the crossings' bounds follow it.
+set dac_period 1000
+if {[info exists ::env(CLK_DAC_PERIOD)]} {
+    set dac_period $::env(CLK_DAC_PERIOD)
+}
+set half_period [expr {2 * $dac_period}]
+set qtr_period  [expr {4 * $dac_period}]
+
+create_clock -name clk_dac -period $dac_period [get_ports clk_dac]
 
 # The dividers are clock gates on the clk_dac root that pass one clk_dac pulse
-# in two or four, so the divided clocks keep a 500 ps high phase.
+# in two or four, so the divided clocks keep the high phase of clk_dac.
 set half_gate [get_pins u_clocks.u_half_gate.u_cell/GCLK]
 set qtr_gate  [get_pins u_clocks.u_qtr_gate.u_cell/GCLK]
 create_generated_clock -name clk_half -source [get_ports clk_dac] -edges {1 2 5} $half_gate
@@ -24,8 +34,9 @@ set_clock_uncertainty -setup 120 [get_clocks clk_qtr]
 # -----------------------------------------------------------------------------
 # Asynchronous clocks
 # -----------------------------------------------------------------------------
-create_clock -name clk_obs  -period 2000  [get_ports clk_obs]
-create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+create_clock -name clk_obs  -period $half_period [get_ports clk_obs]
+set ring_period 10000
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 
 set_clock_uncertainty -setup 60  [get_clocks clk_obs]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
@@ -95,18 +106,19 @@ set_output_delay {*}$dac  -min 0    [get_ports scan_out*]
 # Each reset is asserted asynchronously and released through a synchronizer in
 # its own clock. The assertion is bounded by the period of the fastest clock
 # that it reaches, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_dac_n]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_obs_n]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_max_delay $dac_period  -ignore_clock_latency -from [get_ports rst_dac_n]
+set_max_delay $half_period -ignore_clock_latency -from [get_ports rst_obs_n]
+set_max_delay $qtr_period  -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports {rst_dac_n rst_obs_n rst_ring_n}]
 
 # -----------------------------------------------------------------------------
 # Capture handshake, clk_half and clk_obs
 # -----------------------------------------------------------------------------
 # The trigger and done toggles cross through two-flop synchronizers with their
-# data held. The crossing is bounded by one 2000 ps period and has no hold check.
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_half] -to [get_clocks clk_obs]
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_obs]  -to [get_clocks clk_half]
+# data held. The crossing is bounded by one clk_half period and has no hold
+# check.
+set_max_delay $half_period -ignore_clock_latency -from [get_clocks clk_half] -to [get_clocks clk_obs]
+set_max_delay $half_period -ignore_clock_latency -from [get_clocks clk_obs]  -to [get_clocks clk_half]
 set_false_path -hold -from [get_clocks clk_half] -to [get_clocks clk_obs]
 set_false_path -hold -from [get_clocks clk_obs]  -to [get_clocks clk_half]
 
@@ -114,10 +126,10 @@ set_false_path -hold -from [get_clocks clk_obs]  -to [get_clocks clk_half]
 # Register access handshake, clk_qtr and clk_ring
 # -----------------------------------------------------------------------------
 # The request and acknowledge toggles cross through two-flop synchronizers
-# with command, address and data held. The crossing is bounded by the 4000 ps
-# clk_qtr period and has no hold check.
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_qtr]  -to [get_clocks clk_ring]
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_qtr]
+# with command, address and data held. The crossing is bounded by one clk_qtr
+# period and has no hold check.
+set_max_delay $qtr_period -ignore_clock_latency -from [get_clocks clk_qtr]  -to [get_clocks clk_ring]
+set_max_delay $qtr_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_qtr]
 set_false_path -hold -from [get_clocks clk_qtr]  -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_qtr]
 
@@ -136,3 +148,26 @@ set acc_pins  [get_pins u_lane*/acc_data*]
 set acc_clock [get_pins u_lane*/clk_half]
 set_multicycle_path -setup 2 -start -from $acc_clock -through $acc_pins -to [get_clocks clk_qtr]
 set_multicycle_path -hold  1 -start -from $acc_clock -through $acc_pins -to [get_clocks clk_qtr]
+
+# -----------------------------------------------------------------------------
+# Test paths into and out of clk_ring, flow only
+# -----------------------------------------------------------------------------
+# The flow reads this file without timc_func_case.sdc, so scan_en is free and
+# the enables and chains are timed on the functional clocks. Where clk_ring's
+# 10 ns is no multiple of clk_dac's period, as at the 9 GS/s grade, setup on
+# these paths is judged against edges a few ps apart, which no repair can
+# meet. They carry no data in the functional mode, where scan_en is held at 0,
+# and shift mode times them on scan_clk, setup and hold, so they are not
+# timed here.
+set scan_free [expr {![info exists ::timc_test_held]}]
+if {$scan_free && fmod($ring_period, $dac_period) != 0} {
+    set ring_clock   [get_clocks clk_ring]
+    set other_clocks [get_clocks {clk_dac clk_half clk_qtr clk_obs}]
+    set scan_inputs  [get_pins -hierarchical */SI]
+
+    # test enables into clk_ring registers
+    set_false_path -from [get_ports {scan_en scan_mode}] -to $ring_clock
+    # chain links between clk_ring and the other clocks
+    set_false_path -from $ring_clock -through $scan_inputs -to $other_clocks
+    set_false_path -from $other_clocks -through $scan_inputs -to $ring_clock
+}
