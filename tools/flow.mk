@@ -16,7 +16,7 @@ TIMER    ?= $(LAYPNR)
 # $(call synthesize,LEVEL): tools/synth.tcl on the level's RTL, SDC and boxes
 define synthesize
 	@mkdir -p $(BUILD)/$(1)
-	@SYNTH_TOP="$($(1)_TOP)" SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC="$($(1)_SDC)" \
+	@CLK_DAC_PERIOD=$(or $($(1)_SYNTH_PERIOD),$($(1)_PERIOD)) SYNTH_TOP="$($(1)_TOP)" SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC="$($(1)_SDC)" \
 	SYNTH_LIBS="$(SYNTH_LIBS) $($(1)_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_BLACKBOXES="$($(1)_BOXES)" SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) \
 	$(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
@@ -36,7 +36,7 @@ endef
 orfs_results = $(abspath $(BUILD)/$(1)/orfs)/results/asap7/$(1)/base
 
 define orfs
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	CLK_DAC_PERIOD=$($(1)_PERIOD) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	  WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) FLOW_VARIANT=base \
 	  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
@@ -45,9 +45,9 @@ define orfs
 	  -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
 endef
 
-# $(call stage_inputs,LEVEL,STAGE,FILES)
+# $(call stage_inputs,LEVEL,STAGE,FILES): the files and the clock period
 define stage_inputs
-	@new=$$(for f in $(3); do echo $$f; cat $$f; done | sha256sum | cut -c1-32); \
+	@new=$$({ echo period $($(1)_PERIOD); for f in $(3); do echo $$f; cat $$f; done; } | sha256sum | cut -c1-32); \
 	old=$$(cat $(call orfs_results,$(1))/$(2).inputs 2>/dev/null); \
 	if [ "$$new" != "$$old" ]; then \
 	  echo "stage $(2) of $(1): inputs changed"; \
@@ -70,7 +70,7 @@ endef
 
 # $(call placed_report,LEVEL,STAGE,DEF,LEGAL,CLOCKED): timing, checks and DEF of a stage
 define placed_report
-	@cd $(BUILD)/$(1) && \
+	@cd $(BUILD)/$(1) && CLK_DAC_PERIOD=$($(1)_PERIOD) \
 	LEVEL=$(1) DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DESIGN_SDC=$(abspath $($(1)_SDC)) \
 	LIBS="$(abspath $(SLOW_LIBS) $($(1)_MACRO_LIBS))" \
 	REPORT=$(abspath $(BUILD)/$(1)/$(2).rpt) DEF_OUT=$(abspath $(3)) LEGAL=$(4) CLOCKED=$(or $(5),0) \
@@ -96,7 +96,7 @@ define hold_eco
 	DEF=$(3).def SPEF=$(3).spef \
 	openroad -no_splash -threads $(THREADS) -exit $(abspath scripts/routed_extract.tcl) > $(3)_extract.log 2>&1 \
 	  || { tail -20 $(3)_extract.log; exit 1; }
-	@cd $(BUILD)/$(1) && \
+	@cd $(BUILD)/$(1) && CLK_DAC_PERIOD=$($(1)_PERIOD) \
 	DESIGN_DB=$(call orfs_results,$(1))/$(2).odb SPEF=$(abspath $(BUILD)/$(1)/eco/$(3).spef) \
 	ECO_SDCS="$(abspath $($(1)_ECO_$(7)_SDCS))" LIBS="$(abspath $(5))" \
 	ECO_HOLD_MARGIN=10 ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_BUFFER_PS=$(ECO_BUFFER_PS_$(4)) \
@@ -122,10 +122,14 @@ lane_ECO_func_SDCS  = constraints/lane_func_case.sdc $(lane_SDC)
 lane_ECO_shift_SDCS = $(lane_TEST_SDC)
 timc_ECO_func_SDCS  = constraints/timc_func_case.sdc $(timc_SDC)
 timc_ECO_shift_SDCS = $(timc_TEST_SDC)
+lane_9gs_ECO_func_SDCS  = $(lane_ECO_func_SDCS)
+lane_9gs_ECO_shift_SDCS = $(lane_ECO_shift_SDCS)
+timc_9gs_ECO_func_SDCS  = $(timc_ECO_func_SDCS)
+timc_9gs_ECO_shift_SDCS = $(timc_ECO_shift_SDCS)
 
 # $(call abstract,LEVEL,STAGE,CORNER,LIBS,LEF): one corner's view per session
 define abstract
-	@cd $(BUILD)/$(1) && \
+	@cd $(BUILD)/$(1) && CLK_DAC_PERIOD=$($(1)_PERIOD) \
 	DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DESIGN_SDC=$(abspath $(BUILD)/$(1)/abstract.sdc) \
 	LIBS="$(4)" CORNER=$(3) LIB_OUT=$(abspath $(BUILD)/$(1)/$(1)_$(3).lib) LEF_OUT=$(5) \
 	$(LAYPNR) -threads $(THREADS) -exit $(abspath flow/common/abstract.tcl) \
