@@ -33,82 +33,105 @@ FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 FILL_CELLS     := FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
 
 # -----------------------------------------------------------------------------
+# Speed grades
+# -----------------------------------------------------------------------------
+# Release 1.1 runs clk_dac at 1000 ps and the 9 GS/s grade at 888 ps. The
+# constraints read the period as CLK_DAC_PERIOD, and each level's stages keep
+# it among their inputs. The grade's levels build in folders of their own.
+lane_PERIOD     := 1000
+timc_PERIOD     := 1000
+lane_9gs_PERIOD := 888
+timc_9gs_PERIOD := 888
+
+# The grade's lane has no room to grow in its outline, so its synthesis is
+# held to release 1.1's netlist and the layout closes the shorter period.
+lane_9gs_SYNTH_PERIOD := 1000
+
+# -----------------------------------------------------------------------------
 # Lane
 # -----------------------------------------------------------------------------
-lane_TOP        := timc_lane
-lane_RTL        := rtl/timc_pkg.sv rtl/common/timc_clock_gate.sv $(sort $(wildcard rtl/lane/*.sv))
-lane_SDC        := constraints/lane_func.sdc
-lane_TEST_SDC   := constraints/lane_shift.sdc
-lane_BOXES      :=
-lane_MACRO_LIBS :=
+LANE_RTL := rtl/timc_pkg.sv rtl/common/timc_clock_gate.sv $(sort $(wildcard rtl/lane/*.sv))
 
-lane_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 4_1_cts \
+# $(call lane_settings,LEVEL): the lane's sources, constraints and stage inputs
+define lane_settings
+$(1)_TOP        := timc_lane
+$(1)_RTL        := $(LANE_RTL)
+$(1)_SDC        := constraints/lane_func.sdc
+$(1)_TEST_SDC   := constraints/lane_shift.sdc
+$(1)_BOXES      :=
+$(1)_MACRO_LIBS :=
+
+$(1)_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 4_1_cts \
                             5_2_route
-lane_1_synth             := $(BUILD)/lane/synth.v $(lane_SDC) flow/lane/config.mk
-lane_2_1_floorplan       := flow/common/scan_swap.tcl flow/lane/floorplan.tcl flow/common/pins.tcl
-lane_2_4_floorplan_pdn   := flow/lane/pdn.tcl
-lane_3_3_place_gp        := flow/common/scan_stitch.tcl
-lane_3_4_place_resized   := flow/common/repair_placed.tcl
-lane_4_1_cts             := flow/common/clock_cells.tcl flow/common/clock_wires.tcl flow/common/clock_roots.tcl \
+$(1)_1_synth             := $(BUILD)/$(1)/synth.v constraints/lane_func.sdc $(sort flow/lane/config.mk flow/$(1)/config.mk)
+$(1)_2_1_floorplan       := flow/common/scan_swap.tcl flow/lane/floorplan.tcl flow/common/pins.tcl
+$(1)_2_4_floorplan_pdn   := flow/lane/pdn.tcl
+$(1)_3_3_place_gp        := flow/common/scan_stitch.tcl
+$(1)_3_4_place_resized   := flow/common/repair_placed.tcl
+$(1)_4_1_cts             := flow/common/clock_cells.tcl flow/common/clock_wires.tcl flow/common/clock_roots.tcl \
                             flow/lane/clock_delay.tcl \
-                            flow/common/test_mode.tcl flow/common/repair_clocked.tcl $(lane_TEST_SDC)
-lane_5_2_route           := tools/routed_repair.tcl
-lane_FLOW_FILES          := $(foreach stage,$(lane_STAGES),$(lane_$(stage)))
+                            flow/common/test_mode.tcl flow/common/repair_clocked.tcl constraints/lane_shift.sdc
+$(1)_5_2_route           := tools/routed_repair.tcl
+$(1)_FLOW_FILES          := $$(foreach stage,$$($(1)_STAGES),$$($(1)_$$(stage)))
+endef
+
+$(eval $(call lane_settings,lane))
+$(eval $(call lane_settings,lane_9gs))
 
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
 # The lanes are hardened blocks here, read as the placed lane's abstract and
-# timing views, and the SRAMs are the kit's macros.
-SRAMS           := fakeram_256x128 fakeregfile_128x64 fakeram_256x64
+# timing views, and the SRAMs are the kit's macros. The grade's top is built
+# from release 1.1's sources, the 1.0 RTL with the patches of eco/.
+SRAMS       := fakeram_256x128 fakeregfile_128x64 fakeram_256x64
+TOP_SOURCES := rtl/timc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
-timc_TOP        := timc
-timc_RTL        := rtl/timc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-timc_SDC        := constraints/timc_func.sdc
-timc_TEST_SDC   := constraints/timc_shift.sdc
-timc_BOXES      :=
-timc_MACRO_LIBS := $(BUILD)/lane/lane_slow.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
-timc_MACRO_LEFS := $(BUILD)/lane/lane.lef $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
+timc_LANE     := lane
+timc_9gs_LANE := lane_9gs
+timc_RTL      := $(TOP_SOURCES)
+timc_9gs_RTL  := $(addprefix $(BUILD)/eco/src/,$(TOP_SOURCES))
 
-timc_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 4_1_cts \
+# $(call top_settings,LEVEL): the top's constraints, views and stage inputs
+define top_settings
+$(1)_TOP        := timc
+$(1)_SDC        := constraints/timc_func.sdc
+$(1)_TEST_SDC   := constraints/timc_shift.sdc
+$(1)_BOXES      :=
+$(1)_LANE_DIR   := $(BUILD)/$$($(1)_LANE)
+$(1)_MACRO_LIBS := $$($(1)_LANE_DIR)/$$($(1)_LANE)_slow.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+$(1)_MACRO_LEFS := $$($(1)_LANE_DIR)/$$($(1)_LANE).lef $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
+
+$(1)_STAGES              := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 4_1_cts \
                             5_2_route
-timc_1_synth             := $(BUILD)/timc/synth.v $(timc_SDC) flow/timc/config.mk \
-                            $(BUILD)/lane/lane.lef $(BUILD)/lane/lane_slow.lib $(BUILD)/lane/lane_fast.lib
-timc_2_1_floorplan       := flow/common/scan_swap.tcl flow/timc/floorplan.tcl flow/common/pins.tcl
-timc_2_4_floorplan_pdn   := flow/timc/pdn.tcl
-timc_3_3_place_gp        := flow/common/scan_stitch.tcl
-timc_3_4_place_resized   := flow/common/repair_placed.tcl
-timc_4_1_cts             := flow/timc/cts_pre.tcl flow/common/clock_cells.tcl flow/common/clock_wires.tcl \
+$(1)_1_synth             := $(BUILD)/$(1)/synth.v constraints/timc_func.sdc $(sort flow/timc/config.mk flow/$(1)/config.mk) \
+                            $$($(1)_LANE_DIR)/$$($(1)_LANE).lef $$($(1)_LANE_DIR)/$$($(1)_LANE)_slow.lib \
+                            $$($(1)_LANE_DIR)/$$($(1)_LANE)_fast.lib
+$(1)_2_1_floorplan       := flow/common/scan_swap.tcl flow/timc/floorplan.tcl flow/common/pins.tcl
+$(1)_2_4_floorplan_pdn   := flow/timc/pdn.tcl
+$(1)_3_3_place_gp        := flow/common/scan_stitch.tcl
+$(1)_3_4_place_resized   := flow/common/repair_placed.tcl
+$(1)_4_1_cts             := flow/timc/cts_pre.tcl flow/common/clock_cells.tcl flow/common/clock_wires.tcl \
                             flow/common/clock_roots.tcl flow/timc/cts_post.tcl flow/common/test_mode.tcl \
-                            flow/common/repair_clocked.tcl flow/timc/clock_delay.tcl $(timc_TEST_SDC)
-timc_5_2_route           := tools/routed_repair.tcl
-timc_FLOW_FILES          := $(foreach stage,$(timc_STAGES),$(timc_$(stage)))
+                            flow/common/repair_clocked.tcl flow/timc/clock_delay.tcl constraints/timc_shift.sdc
+$(1)_5_2_route           := tools/routed_repair.tcl
+$(1)_FLOW_FILES          := $$(foreach stage,$$($(1)_STAGES),$$($(1)_$$(stage)))
+endef
+
+$(eval $(call top_settings,timc))
+$(eval $(call top_settings,timc_9gs))
 
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 .DELETE_ON_ERROR:
 
-.PHONY: all synth-lane place-lane cts-lane route-lane final-lane abstract-lane synth-timc place-timc \
-        cts-timc route-timc final-timc abstract-timc pictures signoff \
-        ci ci-flow ci-equivalence early clean
+.PHONY: all pictures signoff ci ci-flow ci-equivalence early clean \
+        $(foreach level,lane lane_9gs timc timc_9gs,\
+          $(addsuffix -$(level),synth place cts route final abstract))
 
 all: place-lane abstract-lane place-timc pictures
 
-synth-lane:    $(BUILD)/lane/synth.v
-place-lane:    $(BUILD)/lane/placed.def
-cts-lane:      $(BUILD)/lane/clocked.def
-route-lane:    $(BUILD)/lane/routed.def
-final-lane:    $(BUILD)/lane/final.def
-abstract-lane: $(BUILD)/lane/lane.lef $(BUILD)/lane/lane_slow.lib \
-               $(BUILD)/lane/lane_fast.lib $(BUILD)/lane/lane_typical.lib
-synth-timc:    $(BUILD)/timc/synth.v
-place-timc:    $(BUILD)/timc/placed.def
-cts-timc:      $(BUILD)/timc/clocked.def
-route-timc:    $(BUILD)/timc/routed.def
-final-timc:    $(BUILD)/timc/final.def
-abstract-timc: $(BUILD)/timc/timc.lef $(BUILD)/timc/timc_slow.lib \
-               $(BUILD)/timc/timc_fast.lib $(BUILD)/timc/timc_typical.lib
 pictures:      runs/lane_placed.png runs/timc_placed.png runs/timc_small.png \
                runs/lane_final.png runs/timc_final.png
 
@@ -133,99 +156,109 @@ signoff: final-lane abstract-lane final-timc abstract-timc eco-layout eco-views 
 	$(MAKE) --no-print-directory checks ECO=1; status=$$?; \
 	$(MAKE) --no-print-directory report ECO=1 RUN=$(RUN) && exit $$status
 
-$(BUILD)/lane/synth.v: $(lane_RTL) $(lane_SDC) tools/synth.tcl
-	$(call synthesize,lane)
-
-$(BUILD)/lane/placed.def: $(lane_FLOW_FILES) flow/common/placed.tcl
-	$(call place,lane,3_place)
-	$(call placed_report,lane,3_place,$@,1)
-
-$(BUILD)/lane/clocked.def: $(BUILD)/lane/placed.def $(lane_FLOW_FILES)
-	$(call place,lane,4_cts)
-	$(call placed_report,lane,4_cts,$@,1,1)
-
 # Each routed level gets its last hold buffers in sessions of one corner and
 # one mode, and is then timed again in each.
 ECO_FILES := tools/hold_eco.tcl tools/routed_def.tcl scripts/routed_extract.tcl
 
-$(BUILD)/lane/routed.def: $(BUILD)/lane/clocked.def $(lane_FLOW_FILES) $(ECO_FILES)
-	$(call place,lane,5_route)
-	$(call hold_eco,lane,5_route,slow_func,slow,$(SLOW_LIBS),1,func)
-	$(call hold_eco,lane,5_route,slow_shift,slow,$(SLOW_LIBS),1,shift)
-	$(call hold_eco,lane,5_route,fast_func,fast,$(FAST_LIBS),1,func)
-	$(call hold_eco,lane,5_route,fast_shift,fast,$(FAST_LIBS),1,shift)
-	$(call hold_eco,lane,5_route,slow_func_check,slow,$(SLOW_LIBS),0,func)
-	$(call hold_eco,lane,5_route,slow_shift_check,slow,$(SLOW_LIBS),0,shift)
-	$(call hold_eco,lane,5_route,fast_func_check,fast,$(FAST_LIBS),0,func)
-	$(call hold_eco,lane,5_route,fast_shift_check,fast,$(FAST_LIBS),0,shift)
-	$(call placed_report,lane,5_route,$@,1,1)
+# $(call level_targets,LEVEL): the stages of a level from synthesis to its final layout
+define level_targets
+synth-$(1):    $(BUILD)/$(1)/synth.v
+place-$(1):    $(BUILD)/$(1)/placed.def
+cts-$(1):      $(BUILD)/$(1)/clocked.def
+route-$(1):    $(BUILD)/$(1)/routed.def
+final-$(1):    $(BUILD)/$(1)/final.def
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib \
+               $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typical.lib
 
-$(BUILD)/lane/final.def: $(BUILD)/lane/routed.def $(lane_FLOW_FILES)
-	$(call place,lane,finish)
-	cp $(call orfs_results,lane)/6_final.gds $(BUILD)/lane/final.gds
-	cp $(call orfs_results,lane)/6_final.v $(BUILD)/lane/final.v
-	cp $(call orfs_results,lane)/6_final.def $@
+$(BUILD)/$(1)/placed.def: $$($(1)_FLOW_FILES) flow/common/placed.tcl
+	$$(call place,$(1),3_place)
+	$$(call placed_report,$(1),3_place,$$@,1)
 
-$(BUILD)/timc/synth.v: $(timc_RTL) $(timc_SDC) $(BUILD)/lane/lane_slow.lib tools/synth.tcl
-	$(call synthesize,timc)
+$(BUILD)/$(1)/clocked.def: $(BUILD)/$(1)/placed.def $$($(1)_FLOW_FILES)
+	$$(call place,$(1),4_cts)
+	$$(call placed_report,$(1),4_cts,$$@,1,1)
 
-$(BUILD)/timc/placed.def: $(timc_FLOW_FILES) flow/common/placed.tcl
-	$(call place,timc,3_place)
-	$(call placed_report,timc,3_place,$@,1)
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/routed.def $$($(1)_FLOW_FILES) $$($(1)_FINAL_FILES)
+	$$(call place,$(1),finish)
+	cp $$(call orfs_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $$(call orfs_results,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $$(call orfs_results,$(1))/6_final.def $$@
+endef
 
-$(BUILD)/timc/clocked.def: $(BUILD)/timc/placed.def $(timc_FLOW_FILES)
-	$(call place,timc,4_cts)
-	$(call placed_report,timc,4_cts,$@,1,1)
+# $(call lane_targets,LEVEL): synthesis, hold rounds and views of a lane level
+define lane_targets
+$(BUILD)/$(1)/synth.v: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl
+	$$(call synthesize,$(1))
 
-timc_FAST_MACRO_LIBS = $(subst _slow.lib,_fast.lib,$(timc_MACRO_LIBS))
-
-$(BUILD)/timc/routed.def: $(BUILD)/timc/clocked.def $(timc_FLOW_FILES) $(ECO_FILES)
-	$(call place,timc,5_route)
-	$(call hold_eco,timc,5_route,slow_func,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),1,func)
-	$(call hold_eco,timc,5_route,slow_shift,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),1,shift)
-	$(call hold_eco,timc,5_route,fast_func,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1,func)
-	$(call hold_eco,timc,5_route,fast_shift,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1,shift)
-	$(call hold_eco,timc,5_route,fast_func_2,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1,func)
-	$(call hold_eco,timc,5_route,fast_shift_2,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),1,shift)
-	$(call hold_eco,timc,5_route,slow_func_check,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),0,func)
-	$(call hold_eco,timc,5_route,slow_shift_check,slow,$(SLOW_LIBS) $(timc_MACRO_LIBS),0,shift)
-	$(call hold_eco,timc,5_route,fast_func_check,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),0,func)
-	$(call hold_eco,timc,5_route,fast_shift_check,fast,$(FAST_LIBS) $(timc_FAST_MACRO_LIBS),0,shift)
-	$(call placed_report,timc,5_route,$@,1,1)
-
-$(BUILD)/timc/final.def: $(BUILD)/timc/routed.def $(timc_FLOW_FILES) $(BUILD)/lane/final.def flow/timc/layer_rc.tcl
-	$(call place,timc,finish)
-	cp $(call orfs_results,timc)/6_final.gds $(BUILD)/timc/final.gds
-	cp $(call orfs_results,timc)/6_final.v $(BUILD)/timc/final.v
-	cp $(call orfs_results,timc)/6_final.def $@
+$(BUILD)/$(1)/routed.def: $(BUILD)/$(1)/clocked.def $$($(1)_FLOW_FILES) $$(ECO_FILES)
+	$$(call place,$(1),5_route)
+	$$(call hold_eco,$(1),5_route,slow_func,slow,$$(SLOW_LIBS),1,func)
+	$$(call hold_eco,$(1),5_route,slow_shift,slow,$$(SLOW_LIBS),1,shift)
+	$$(call hold_eco,$(1),5_route,fast_func,fast,$$(FAST_LIBS),1,func)
+	$$(call hold_eco,$(1),5_route,fast_shift,fast,$$(FAST_LIBS),1,shift)
+	$$(call hold_eco,$(1),5_route,slow_func_check,slow,$$(SLOW_LIBS),0,func)
+	$$(call hold_eco,$(1),5_route,slow_shift_check,slow,$$(SLOW_LIBS),0,shift)
+	$$(call hold_eco,$(1),5_route,fast_func_check,fast,$$(FAST_LIBS),0,func)
+	$$(call hold_eco,$(1),5_route,fast_shift_check,fast,$$(FAST_LIBS),0,shift)
+	$$(call placed_report,$(1),5_route,$$@,1,1)
 
 # Views are written from an SDC without set_driving_cell.
-$(BUILD)/lane/abstract.sdc: $(lane_SDC)
-	grep -v '^set_driving_cell' $< > $@
+$(BUILD)/$(1)/abstract.sdc: $$($(1)_SDC)
+	grep -v '^set_driving_cell' $$< > $$@
 
-$(BUILD)/lane/lane_slow.lib $(BUILD)/lane/lane.lef: $(BUILD)/lane/final.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
-	$(call abstract,lane,6_final,slow,$(SLOW_LIBS),$(abspath $(BUILD)/lane/lane.lef))
+$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/abstract.sdc flow/common/abstract.tcl
+	$$(call abstract,$(1),6_final,slow,$$(SLOW_LIBS),$$(abspath $(BUILD)/$(1)/$(1).lef))
 
-$(BUILD)/lane/lane_fast.lib: $(BUILD)/lane/final.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
-	$(call abstract,lane,6_final,fast,$(FAST_LIBS),)
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/abstract.sdc flow/common/abstract.tcl
+	$$(call abstract,$(1),6_final,fast,$$(FAST_LIBS),)
 
-$(BUILD)/lane/lane_typical.lib: $(BUILD)/lane/final.def $(BUILD)/lane/abstract.sdc flow/common/abstract.tcl
-	$(call abstract,lane,6_final,typical,$(TYPICAL_LIBS),)
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/abstract.sdc flow/common/abstract.tcl
+	$$(call abstract,$(1),6_final,typical,$$(TYPICAL_LIBS),)
+endef
+
+# $(call top_targets,LEVEL): synthesis, hold rounds and views of a top level
+define top_targets
+$(1)_FINAL_FILES      = $$($(1)_LANE_DIR)/final.def flow/timc/layer_rc.tcl
+$(1)_FAST_MACRO_LIBS  = $$(subst _slow.lib,_fast.lib,$$($(1)_MACRO_LIBS))
+$(1)_VIEW_LIBS        = $$(abspath $$(foreach sram,$$(SRAMS),$$(LIB_DIR)/$$(sram).lib))
+
+$(BUILD)/$(1)/synth.v: $$($(1)_RTL) $$($(1)_SDC) $$($(1)_LANE_DIR)/$$($(1)_LANE)_slow.lib tools/synth.tcl
+	$$(call synthesize,$(1))
+
+$(BUILD)/$(1)/routed.def: $(BUILD)/$(1)/clocked.def $$($(1)_FLOW_FILES) $$(ECO_FILES)
+	$$(call place,$(1),5_route)
+	$$(call hold_eco,$(1),5_route,slow_func,slow,$$(SLOW_LIBS) $$($(1)_MACRO_LIBS),1,func)
+	$$(call hold_eco,$(1),5_route,slow_shift,slow,$$(SLOW_LIBS) $$($(1)_MACRO_LIBS),1,shift)
+	$$(call hold_eco,$(1),5_route,fast_func,fast,$$(FAST_LIBS) $$($(1)_FAST_MACRO_LIBS),1,func)
+	$$(call hold_eco,$(1),5_route,fast_shift,fast,$$(FAST_LIBS) $$($(1)_FAST_MACRO_LIBS),1,shift)
+	$$(call hold_eco,$(1),5_route,fast_func_2,fast,$$(FAST_LIBS) $$($(1)_FAST_MACRO_LIBS),1,func)
+	$$(call hold_eco,$(1),5_route,fast_shift_2,fast,$$(FAST_LIBS) $$($(1)_FAST_MACRO_LIBS),1,shift)
+	$$(call hold_eco,$(1),5_route,slow_func_check,slow,$$(SLOW_LIBS) $$($(1)_MACRO_LIBS),0,func)
+	$$(call hold_eco,$(1),5_route,slow_shift_check,slow,$$(SLOW_LIBS) $$($(1)_MACRO_LIBS),0,shift)
+	$$(call hold_eco,$(1),5_route,fast_func_check,fast,$$(FAST_LIBS) $$($(1)_FAST_MACRO_LIBS),0,func)
+	$$(call hold_eco,$(1),5_route,fast_shift_check,fast,$$(FAST_LIBS) $$($(1)_FAST_MACRO_LIBS),0,shift)
+	$$(call placed_report,$(1),5_route,$$@,1,1)
 
 # The top's hand-off views, in the functional mode with the test inputs held.
-timc_VIEW_LIBS = $(abspath $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib))
+$(BUILD)/$(1)/abstract.sdc: constraints/timc_func_case.sdc $$($(1)_SDC)
+	cat $$^ | grep -v '^set_driving_cell' > $$@
 
-$(BUILD)/timc/abstract.sdc: constraints/timc_func_case.sdc $(timc_SDC)
-	cat $^ | grep -v '^set_driving_cell' > $@
+$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/abstract.sdc flow/common/abstract.tcl
+	$$(call abstract,$(1),6_final,slow,$$(SLOW_LIBS) $$(abspath $$($(1)_LANE_DIR)/$$($(1)_LANE)_slow.lib) $$($(1)_VIEW_LIBS),$$(abspath $(BUILD)/$(1)/$(1).lef))
 
-$(BUILD)/timc/timc_slow.lib $(BUILD)/timc/timc.lef: $(BUILD)/timc/final.def $(BUILD)/timc/abstract.sdc flow/common/abstract.tcl
-	$(call abstract,timc,6_final,slow,$(SLOW_LIBS) $(abspath $(BUILD)/lane/lane_slow.lib) $(timc_VIEW_LIBS),$(abspath $(BUILD)/timc/timc.lef))
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/abstract.sdc flow/common/abstract.tcl
+	$$(call abstract,$(1),6_final,fast,$$(FAST_LIBS) $$(abspath $$($(1)_LANE_DIR)/$$($(1)_LANE)_fast.lib) $$($(1)_VIEW_LIBS),)
 
-$(BUILD)/timc/timc_fast.lib: $(BUILD)/timc/final.def $(BUILD)/timc/abstract.sdc flow/common/abstract.tcl
-	$(call abstract,timc,6_final,fast,$(FAST_LIBS) $(abspath $(BUILD)/lane/lane_fast.lib) $(timc_VIEW_LIBS),)
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/abstract.sdc flow/common/abstract.tcl
+	$$(call abstract,$(1),6_final,typical,$$(TYPICAL_LIBS) $$(abspath $$($(1)_LANE_DIR)/$$($(1)_LANE)_typical.lib) $$($(1)_VIEW_LIBS),)
+endef
 
-$(BUILD)/timc/timc_typical.lib: $(BUILD)/timc/final.def $(BUILD)/timc/abstract.sdc flow/common/abstract.tcl
-	$(call abstract,timc,6_final,typical,$(TYPICAL_LIBS) $(abspath $(BUILD)/lane/lane_typical.lib) $(timc_VIEW_LIBS),)
+$(foreach level,lane lane_9gs,$(eval $(call lane_targets,$(level))))
+$(foreach level,timc timc_9gs,$(eval $(call top_targets,$(level))))
+$(foreach level,lane lane_9gs timc timc_9gs,$(eval $(call level_targets,$(level))))
+
+# The grade's top reads release 1.1's patched sources.
+$(timc_9gs_RTL): $(BUILD)/eco/src/.applied
 
 # -----------------------------------------------------------------------------
 # Pictures
@@ -249,41 +282,87 @@ runs/timc_small.png: $(BUILD)/timc/placed.def flow/common/picture.tcl
 	DEF_IN=$(abspath $<) PICTURE=$(abspath $@) PICTURE_WIDTH=200 \
 	openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/timc/picture_small.log 2>&1
 
-# Lane from RTL through global placement, with the checks of placed.tcl.
-ci-flow: $(BUILD)/lane/synth.v $(lane_FLOW_FILES) flow/common/placed.tcl
-	$(call place,lane,3_3_place_gp)
-	$(call placed_report,lane,3_3_place_gp,$(BUILD)/lane/global_placed.def,0)
+# A lane level from RTL through global placement, with the checks of placed.tcl.
+define ci_flow
+ci-flow-$(1): $(BUILD)/$(1)/synth.v $$($(1)_FLOW_FILES) flow/common/placed.tcl
+	$$(call place,$(1),3_3_place_gp)
+	$$(call placed_report,$(1),3_3_place_gp,$(BUILD)/$(1)/global_placed.def,0)
+endef
+$(foreach level,lane lane_9gs,$(eval $(call ci_flow,$(level))))
+
+ci-flow: ci-flow-lane
 
 # The CI netlist against the RTL.
 ci-equivalence: ci-flow
 	$(call equivalence,lane,3_3_place_gp,clk_dac clk_half clk_qtr)
 
+# The grade's top for the early check in CI, synthesized against the 1.1
+# lane's view, since CI builds no layout of the grade's lane. The lane's
+# pins are the same in both; only slack, which the early check does not
+# judge, depends on the view.
+ci_timc_9gs_TOP        := timc
+ci_timc_9gs_RTL        := $(timc_9gs_RTL)
+ci_timc_9gs_SDC        := $(timc_9gs_SDC)
+ci_timc_9gs_BOXES      :=
+ci_timc_9gs_MACRO_LIBS := $(timc_MACRO_LIBS)
+ci_timc_9gs_PERIOD     := $(timc_9gs_PERIOD)
+
+$(BUILD)/ci_timc_9gs/synth.v: $(ci_timc_9gs_RTL) $(ci_timc_9gs_SDC) $(BUILD)/lane/lane_slow.lib tools/synth.tcl
+	$(call synthesize,ci_timc_9gs)
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# One line a step, then the count. A step that can't run fails.
-# Mutants run the bench many times, so the sign-off steps take most cores.
-CI_CORES := 12
+# One line a step, then the count. A step that can't run fails. The sign-off
+# command's design checks take one stream and the flow the other, side by
+# side, each step in its stream's order; the lines come in the list's order.
+CI_CORES   := 8
+CI_THREADS := 4
 
-CI_STEPS := \
-  "model|python3 model/self_test.py" \
+CI_FIRST := \
+  "eco-sources|$(MAKE) --no-print-directory eco-src"
+
+CI_DESIGN := \
   "design-lane|signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-lane" \
   "design-timc|signoff run signoff/timc.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-timc" \
-  "eco-sources|$(MAKE) --no-print-directory eco-src" \
   "design-timc_eco1|signoff run signoff/timc_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-timc_eco1" \
-  "flow-lane|$(MAKE) --no-print-directory ci-flow" \
-  "equivalence-lane|$(MAKE) --no-print-directory ci-equivalence" \
+  "design-lane_9gs|signoff run signoff/lane_9gs.toml --only lock,design -j $(CI_CORES) --out $(BUILD)/ci/signoff-lane_9gs" \
+  "design-timc_9gs|signoff run signoff/timc_9gs.toml --only lock,design -j $(CI_CORES) --out $(BUILD)/ci/signoff-timc_9gs"
+
+CI_FLOW := \
+  "model|python3 model/self_test.py" \
+  "flow-lane|$(MAKE) --no-print-directory ci-flow THREADS=$(CI_THREADS)" \
+  "equivalence-lane|$(MAKE) --no-print-directory ci-equivalence THREADS=$(CI_THREADS)" \
   "floorplan-lane|python3 scripts/check_floorplan.py lane $(BUILD)/lane/global_placed.def flow/lane/config.mk" \
   "early-lane|signoff run signoff/lane.toml --early $(BUILD)/lane/global_placed.def --out $(BUILD)/ci/early-lane" \
-  "synth-timc|$(MAKE) --no-print-directory abstract-lane synth-timc" \
-  "early-timc|signoff run signoff/timc.toml --early $(BUILD)/timc/synth.v --out $(BUILD)/ci/early-timc"
+  "synth-timc|$(MAKE) --no-print-directory abstract-lane synth-timc THREADS=$(CI_THREADS)" \
+  "early-timc|signoff run signoff/timc.toml --early $(BUILD)/timc/synth.v --out $(BUILD)/ci/early-timc" \
+  "flow-lane_9gs|$(MAKE) --no-print-directory ci-flow-lane_9gs THREADS=$(CI_THREADS)" \
+  "floorplan-lane_9gs|python3 scripts/check_floorplan.py lane $(BUILD)/lane_9gs/global_placed.def flow/lane_9gs/config.mk" \
+  "early-lane_9gs|signoff run signoff/lane_9gs.toml --early $(BUILD)/lane_9gs/global_placed.def --out $(BUILD)/ci/early-lane_9gs" \
+  "synth-timc_9gs|$(MAKE) --no-print-directory $(BUILD)/ci_timc_9gs/synth.v THREADS=$(CI_THREADS)" \
+  "early-timc_9gs|signoff run signoff/timc_9gs.toml --early $(BUILD)/ci_timc_9gs/synth.v --out $(BUILD)/ci/early-timc_9gs"
+
+# $(call ci_stream,STEPS): runs the steps in order, each into its log and result
+define ci_stream
+	for step in $(1); do \
+	  name=$${step%%|*}; command=$${step#*|}; \
+	  start=$$(date +%s); \
+	  if $$command > $(BUILD)/ci/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result $$(( $$(date +%s) - start ))" > $(BUILD)/ci/$$name.result; \
+	done
+endef
 
 ci:
-	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  name=$${step%%|*}; command=$${step#*|}; \
-	  if $$command > $(BUILD)/ci/$$name.log 2>&1; then \
-	    echo "PASS  $$name"; passed=$$((passed + 1)); \
+	@rm -rf $(BUILD)/ci; mkdir -p $(BUILD)/ci
+	@$(call ci_stream,$(CI_FIRST))
+	@{ $(call ci_stream,$(CI_DESIGN)); } & { $(call ci_stream,$(CI_FLOW)); } & wait
+	@passed=0; failed=0; \
+	for step in $(CI_FIRST) $(CI_DESIGN) $(CI_FLOW); do \
+	  name=$${step%%|*}; \
+	  read result seconds < $(BUILD)/ci/$$name.result 2>/dev/null || result=FAIL; \
+	  if [ "$$result" = PASS ]; then \
+	    echo "PASS  $$name  ($${seconds} s)"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL  $$name  ($(BUILD)/ci/$$name.log)"; tail -5 $(BUILD)/ci/$$name.log; \
 	    failed=$$((failed + 1)); \

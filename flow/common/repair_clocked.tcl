@@ -16,6 +16,10 @@ set_propagated_clock [all_clocks]
 source $here/test_mode.tcl
 estimate_parasitics -placement
 
+if {[info exists ::env(LEVEL_VT_FIRST)] && $::env(LEVEL_VT_FIRST)} {
+    repair_timing -setup -setup_margin $::env(LEVEL_SETUP_MARGIN) -match_cell_footprint \
+        -repair_tns 100 -verbose
+}
 repair_timing -setup -hold \
     -setup_margin $::env(LEVEL_SETUP_MARGIN) \
     -hold_margin  $::env(LEVEL_HOLD_MARGIN) \

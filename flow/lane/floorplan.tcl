@@ -32,6 +32,11 @@ set height    [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}]
 set rows      [expr {2 * round($height / $row_height / 2.0)}]
 set sites     [expr {round($core_area / ($rows * $row_height) / $site_width)}]
 
+# A drop-in derivative keeps the outline of the released lane instead.
+if {[info exists ::env(LANE_CORE_SITES)]} {
+    lassign $::env(LANE_CORE_SITES) sites rows
+}
+
 set margin_x  [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y  [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set core_x    [expr {$sites * $site_width}]

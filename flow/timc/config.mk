@@ -4,7 +4,8 @@
 
 TIMC_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(abspath $(TIMC_DIR)/../..)
-LANE_BUILD  := $(PROJECT_DIR)/build/lane
+LANE_LEVEL  ?= lane
+LANE_BUILD  := $(PROJECT_DIR)/build/$(LANE_LEVEL)
 SRAMS       := fakeram_256x128 fakeregfile_128x64 fakeram_256x64
 
 # -----------------------------------------------------------------------------
@@ -23,10 +24,10 @@ export SDC_FILE         = $(PROJECT_DIR)/constraints/timc_func.sdc
 export ASAP7_USE_VT     = RVT LVT SLVT
 export CORNER           = WC
 export CORNERS          = slow fast
-export ADDITIONAL_LEFS  = $(LANE_BUILD)/lane.lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
-export ADDITIONAL_LIBS  = $(LANE_BUILD)/lane_slow.lib $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS  = $(LANE_BUILD)/$(LANE_LEVEL).lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS  = $(LANE_BUILD)/$(LANE_LEVEL)_slow.lib $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(LANE_BUILD)/lane_fast.lib \
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(LANE_BUILD)/$(LANE_LEVEL)_fast.lib \
                           $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export GDS_ALLOW_EMPTY  = fake.*
 

@@ -1,0 +1,125 @@
+# =============================================================================
+# lane_9gs.toml  Sign-off of the lane at the 9 GS/s grade
+# =============================================================================
+include = "signoff/lane_9gs.limits.toml"
+design  = "designs/lane_9gs.json"
+
+# clk_half and clk_qtr are divided from clk_dac by clock gates at one root,
+# with rising edges aligned, so the three keep a fixed phase.
+related_clocks = [["clk_dac", "clk_half", "clk_qtr"]]
+
+[files]
+synth = "build/lane_9gs/synth.v"
+def   = "build/lane_9gs/final.def"
+gds   = "build/lane_9gs/final.gds"
+
+# -----------------------------------------------------------------------------
+# Drop-in
+# -----------------------------------------------------------------------------
+[frozen]
+start  = "build/lane/final.def"
+keep   = ["outline", "pins", "pin_order"]
+reason = "the grade is a drop-in for the release 1.1 lane: same outline, pins in the same places and order"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lane_func_case.sdc", "constraints/lane_func.sdc"]
+vars = { CLK_DAC_PERIOD = "888" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lane_shift.sdc"]
+vars = { CLK_DAC_PERIOD = "888" }
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Outside share of each period, counted from the mean clock arrival at the
+# lane's registers. The shares of clk_half and clk_qtr are those of release
+# 1.1 as fractions of the grade's periods.
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["win_data*", "win_valid", "rst_dac_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["out_data*", "out_valid"]
+modes     = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["coef_swap"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["coef_data*", "coef_index*", "coef_write", "rst_qtr_n"]
+modes     = ["func"]
+input_ns  = [0.0, 1.776]
+
+[[timing.port]]
+name      = ["rep_*", "acc_tap*", "rst_half_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.888]
+
+[[timing.port]]
+name      = ["acc_data*"]
+modes     = ["func"]
+output_ns = [0.0, 2.1312]
+
+[[timing.port]]
+name      = ["scan_mode", "scan_en", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["scan_in*", "win_*", "coef_*", "rep_*", "acc_tap*", "rst_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_out*", "out_*", "acc_data*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# -----------------------------------------------------------------------------
+# Lane bench
+# -----------------------------------------------------------------------------
+# The lane alone, checked at its ports, so that a clock gate held open or
+# shut in reset shows at out_data (tb/README.rst, section 3).
+[[extra_bench]]
+top      = "timc_lane_tb"
+files    = ["tb/lane/timc_lane_tb.sv"]
+plusargs = ["+test=gate"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by the flow after the first global placement"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+[power]
+# The sustained traffic of the workload run, between the two marks that the
+# testbench prints, so that power and static drop are judged at full load.
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
