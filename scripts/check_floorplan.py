@@ -2,16 +2,19 @@
 # =============================================================================
 # check_floorplan.py  Placed design held to the floorplan and scan targets
 # =============================================================================
-"""Usage: check_floorplan.py LEVEL DEF CONFIG [LEF ...]
+"""Usage: check_floorplan.py LEVEL DEF CONFIG [LEF ...] [--final DEF]
 
 LEVEL is lane or timc. The platform's LEFs are read from $FLOW_HOME; further
-LEFs (the lane's abstract at the top) follow the config. Prints one line per
-check and a final 'N passed, N failed'; exits 1 on any failure that
-signoff/pending does not list."""
+LEFs (the lane's abstract at the top) follow the config. The config is read
+by make, with the files that it includes. --final gives the lane's final
+layout, whose utilization after hold repair is given beside the placed one.
+Prints one line per check and a final 'N passed, N failed'; exits 1 on any
+failure that signoff/pending does not list."""
 
 import glob
 import os
 import re
+import subprocess
 import sys
 
 # -----------------------------------------------------------------------------
@@ -78,13 +81,30 @@ def read_lef_sizes(paths):
     return sizes
 
 
+# A grade's config includes the released level's and overrides a few
+# settings, so make itself reads it and prints every variable that a file set.
+PRINTER = """
+print-settings:
+	@:$(foreach name,$(.VARIABLES),$(if $(filter file,$(origin $(name))),$(info $(name)=$($(name)))))
+	@:$(info MAKEFILE_LIST=$(MAKEFILE_LIST))
+"""
+
+
 def read_config(path):
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MAKELEVEL", "MFLAGS", "MAKEFILES")}
+    done = subprocess.run(["make", "--no-print-directory", "-s", "-f", path, "-f", "-", "print-settings"],
+                          input=PRINTER, capture_output=True, text=True, env=environment)
+    if done.returncode != 0:
+        raise ValueError("make cannot read %s: %s" % (path, done.stderr.strip().splitlines()[-1:]))
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            found = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if found:
-                settings[found.group(1)] = found.group(2)
+    for line in done.stdout.splitlines():
+        name, _, value = line.partition("=")
+        settings[name] = value.strip()
+    root = os.getcwd() + os.sep
+    # The printer, read from standard input, comes last.
+    settings["files"] = [os.path.relpath(name) if os.path.abspath(name).startswith(root) else name
+                         for name in settings.get("MAKEFILE_LIST", "").split()[:-1]]
     return settings
 
 
@@ -174,6 +194,9 @@ class Result:
             self.failed += 1
         print("%-5s %-22s %s" % (verdict, name, detail))
 
+    def info(self, name, detail):
+        print("%-5s %-22s %s" % ("INFO", name, detail))
+
     def summary(self):
         if self.open:
             print("%d open" % self.open)
@@ -257,29 +280,59 @@ def check_layers(design, config, level, result):
                   else "supply pins on %s, target %s" % (sorted(set(supply_pins)) or "nothing", supply))
 
 
-def check_utilization(design, sizes, config, result):
+def core_box(design):
     rows = design["rows"]
-    if not rows:
-        result.report("utilization", False, "no rows in the DEF")
-        return
     core_x0 = min(row[0] for row in rows)
     core_x1 = max(row[0] + row[2] for row in rows)
     core_y0 = min(row[1] for row in rows)
     row_height = sorted(set(round(row[1], 3) for row in rows))
     pitch = min(b - a for a, b in zip(row_height, row_height[1:])) if len(row_height) > 1 else 0.27
     core_y1 = max(row[1] for row in rows) + pitch
-    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    return core_x0, core_y0, core_x1, core_y1
 
-    missing = sorted({master for master, *_ in design["components"].values() if master not in sizes})
+
+# Filler and decap cells fill the rows after routing and are left out.
+FILL = re.compile(r"^(FILLER|DECAP)")
+
+
+def cell_utilization(design, sizes):
+    """Placed cell area over core area in %, the core area, and masters without a size."""
+    core_x0, core_y0, core_x1, core_y1 = core_box(design)
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    masters = [master for master, *_ in design["components"].values() if not FILL.match(master)]
+    missing = sorted({master for master in masters if master not in sizes})
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master in masters if master in sizes)
+    return 100.0 * cell_area / core_area, core_area, cell_area, missing
+
+
+def check_utilization(design, sizes, config, result, final=None):
+    if not design["rows"]:
+        result.report("utilization", False, "no rows in the DEF")
+        return
+    core_x0, core_y0, core_x1, core_y1 = core_box(design)
+    utilization, core_area, cell_area, missing = cell_utilization(design, sizes)
     if missing:
         result.report("utilization", False, "no LEF size for %s" % ", ".join(missing[:5]))
         return
-    cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in design["components"].values())
-    utilization = 100.0 * cell_area / core_area
     setting = float(config.get("CORE_UTILIZATION", "nan"))
     ok = abs(utilization - LANE_UTILIZATION) <= UTILIZATION_TOLERANCE and setting == LANE_UTILIZATION
     result.report("utilization", ok, "%.1f%% of %.1f um2, setting %s, target %.0f +/- %.0f"
                   % (utilization, core_area, config.get("CORE_UTILIZATION"), LANE_UTILIZATION, UTILIZATION_TOLERANCE))
+
+    # After hold repair the figure is given, not judged.
+    if final is not None:
+        if not final["rows"]:
+            result.report("utilization_final", False, "no rows in the final DEF")
+            return
+        routed, routed_core, routed_cells, missing = cell_utilization(final, sizes)
+        if missing:
+            result.report("utilization_final", False, "no LEF size for %s" % ", ".join(missing[:5]))
+        elif abs(routed_core - core_area) > 1e-3:
+            result.report("utilization_final", False, "core of %.1f um2 in the final DEF, %.1f um2 when placed"
+                          % (routed_core, core_area))
+        else:
+            result.info("utilization_final", "%.1f%% of %.1f um2 after hold repair (%.1f um2 of cells, %+.1f um2 "
+                        "since placement)" % (routed, routed_core, routed_cells, routed_cells - cell_area))
 
     aspect = (core_y1 - core_y0) / (core_x1 - core_x0)
     result.report("aspect", abs(aspect - LANE_ASPECT) <= ASPECT_TOLERANCE * LANE_ASPECT / 0.5,
@@ -408,13 +461,19 @@ def check_chains(design, level, result):
 # Main
 # -----------------------------------------------------------------------------
 def main(arguments):
-    if len(arguments) < 3 or arguments[0] not in LEVELS:
+    final_path = None
+    if "--final" in arguments:
+        index = arguments.index("--final")
+        final_path = arguments[index + 1] if index + 1 < len(arguments) else ""
+        arguments = arguments[:index] + arguments[index + 2:]
+    if len(arguments) < 3 or arguments[0] not in LEVELS or final_path == "":
         print(__doc__)
         print("0 passed, 1 failed")
         return 1
     level, def_path, config_path = arguments[:3]
+    lefs = arguments[3:]
     result = Result(level, read_pending(PENDING))
-    for path in [def_path, config_path] + arguments[3:]:
+    for path in [def_path, config_path] + lefs + ([final_path] if final_path else []):
         if not os.path.exists(path):
             result.report("inputs", False, "%s does not exist" % path)
     if result.failed:
@@ -422,14 +481,20 @@ def main(arguments):
         return 1
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    sizes = read_lef_sizes(glob.glob(os.path.join(flow_home, "platforms/asap7/lef/*.lef")) + arguments[3:])
+    sizes = read_lef_sizes(glob.glob(os.path.join(flow_home, "platforms/asap7/lef/*.lef")) + lefs)
     design = read_def(def_path)
-    config = read_config(config_path)
+    try:
+        config = read_config(config_path)
+    except (OSError, ValueError) as error:
+        result.report("config", False, str(error))
+        result.summary()
+        return 1
+    result.info("inputs", "%s, settings of %s" % (def_path, " with ".join(config["files"])))
 
     check_pins(design, level, result)
     check_layers(design, config, level, result)
     if level == "lane":
-        check_utilization(design, sizes, config, result)
+        check_utilization(design, sizes, config, result, read_def(final_path) if final_path else None)
     else:
         check_top_macros(design, sizes, result)
         check_halos(design, sizes, result)

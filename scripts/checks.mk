@@ -4,65 +4,103 @@
 
 include tools/simulate.mk
 
-# The top as the checks take it: 1.0's, or with ECO=1 the top after the
-# release 1.1 ECO, with the patched RTL and the router's extraction of its
-# layout, checked into a folder of its own. The lane is 1.0's in both.
-ECO ?=
-ECO_CHECKS_DIR = $(BUILD)/checks-eco1
-ifeq ($(ECO),1)
+# The product that the checks take: 1.0's top, with ECO=1 release 1.1 (the
+# top after the ECO, with the patched RTL and the router's extraction of its
+# layout, and 1.0's lane), or with GRADE=1 the 9 GS/s grade (lane_9gs and
+# timc_9gs, built from release 1.1's RTL). Each product is checked into a
+# folder of its own, with the lane's files named after its level.
+ECO   ?=
+GRADE ?=
+ECO_CHECKS_DIR   = $(BUILD)/checks-eco1
+GRADE_CHECKS_DIR = $(BUILD)/checks-9gs
+ifeq ($(GRADE),1)
+CHECKS_DIR   = $(GRADE_CHECKS_DIR)
+LANE_LEVEL   = lane_9gs
+TOP_LEVEL    = timc_9gs
+TOP_FLOW     = timc_9gs
+TOP_DIR      = $(BUILD)/timc_9gs
+TOP_LAYOUT   = $(TOP_DIR)/final.def
+TOP_PLACED   = $(TOP_DIR)/placed.def
+TOP_SPEF     = $(call orfs_results,timc_9gs)/6_final.spef
+TOP_RTL      = $(timc_9gs_RTL)
+CHECK_PERIOD = $(timc_9gs_PERIOD)
+else ifeq ($(ECO),1)
 CHECKS_DIR   = $(ECO_CHECKS_DIR)
+LANE_LEVEL   = lane
 TOP_LEVEL    = timc_eco1
+TOP_FLOW     = timc
 TOP_DIR      = $(ECO_DIR)
 TOP_LAYOUT   = $(ECO_DIR)/final.def
 TOP_PLACED   = $(ECO_DIR)/final.def
 TOP_SPEF     = $(ECO_DIR)/final_flow.spef
 TOP_RTL      = $(eco_RTL)
+CHECK_PERIOD = $(timc_PERIOD)
 else
 CHECKS_DIR   = $(BUILD)/checks
+LANE_LEVEL   = lane
 TOP_LEVEL    = timc
+TOP_FLOW     = timc
 TOP_DIR      = $(BUILD)/timc
 TOP_LAYOUT   = $(firstword $(wildcard $(BUILD)/timc/final.def) $(BUILD)/timc/clocked.def)
 TOP_PLACED   = $(BUILD)/timc/placed.def
 TOP_SPEF     = $(call orfs_results,timc)/6_final.spef
 TOP_RTL      = $(timc_RTL)
+CHECK_PERIOD = $(timc_PERIOD)
 endif
-TOP_NETLIST  = $(TOP_DIR)/final.v
-CHECK_LEVELS = lane timc
-POWER_LEVELS = lane $(TOP_LEVEL)
+TOP_NETLIST      = $(TOP_DIR)/final.v
+LANE_DIR         = $(BUILD)/$(LANE_LEVEL)
+LANE_ROUTED_SPEF = $(call orfs_results,$(LANE_LEVEL))/6_final.spef
+CHECK_LEVELS     = lane timc
+POWER_LEVELS     = $(LANE_LEVEL) $(TOP_LEVEL)
 
-# A level's latest layout: the final one, else the top's clock tree.
-lane_LAYOUT  = $(BUILD)/lane/final.def
+# A level's latest layout: the final one, else the top's clock tree. Without
+# its SPEF, 1.0's layout is extracted with the platform's rules, while the
+# grade's checks fail.
+lane_LAYOUT  = $(LANE_DIR)/final.def
 timc_LAYOUT  = $(TOP_LAYOUT)
-lane_SPEF    = $(wildcard $(call orfs_results,lane)/6_final.spef)
+ifeq ($(GRADE),1)
+lane_SPEF    = $(LANE_ROUTED_SPEF)
+timc_SPEF    = $(TOP_SPEF)
+else
+lane_SPEF    = $(wildcard $(LANE_ROUTED_SPEF))
 timc_SPEF    = $(if $(filter %final.def,$(timc_LAYOUT)),$(wildcard $(TOP_SPEF)))
+endif
 
 lane_LAYOUT_LEFS = $(CELL_LEFS)
-timc_LAYOUT_LEFS = $(CELL_LEFS) $(timc_MACRO_LEFS)
+timc_LAYOUT_LEFS = $(CELL_LEFS) $(LANE_DIR)/$(LANE_LEVEL).lef $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
 lane_SDCS        = constraints/lane_func_case.sdc constraints/lane_func.sdc
 timc_SDCS        = constraints/timc_func_case.sdc constraints/timc_func.sdc
 slow_LIBS        = $(SLOW_LIBS)
 fast_LIBS        = $(FAST_LIBS)
-timc_slow_LIBS   = $(BUILD)/lane/lane_slow.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
-timc_fast_LIBS   = $(BUILD)/lane/lane_fast.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+timc_slow_LIBS   = $(LANE_DIR)/$(LANE_LEVEL)_slow.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+timc_fast_LIBS   = $(LANE_DIR)/$(LANE_LEVEL)_fast.lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 
 # Sessions of the timer stop after this many seconds, and then fail.
 SESSION_TIME = 1800
 
-CHECKS := floorplan slvt clocks flat lane-model scan-lane scan-timc reset-lane reset-timc power
+# The grade adds the drop-in check against release 1.1's layouts.
+RELEASE_CHECKS := floorplan slvt clocks flat lane-model scan-lane scan-timc reset-lane reset-timc power
+GRADE_CHECKS   := $(RELEASE_CHECKS) drop-in
+CHECKS         := $(if $(filter 1,$(GRADE)),$(GRADE_CHECKS),$(RELEASE_CHECKS))
 
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 MACRO_MODELS = $(foreach sram,$(SRAMS),macros/$(sram).v)
 
-.PHONY: checks $(addprefix check-,$(CHECKS)) check-swap
+.PHONY: checks $(addprefix check-,$(GRADE_CHECKS)) check-swap
+
+# Every session that reads an SDC runs at the product's clk_dac period.
+checks $(addprefix check-,$(GRADE_CHECKS)) check-swap cross-paths report: export CLK_DAC_PERIOD = $(CHECK_PERIOD)
 
 # -----------------------------------------------------------------------------
 # Floorplan, utilization and channels
 # -----------------------------------------------------------------------------
 # The placed levels against the floorplan and scan targets, as CI holds the
-# lane after global placement.
+# lane after global placement. The lane's utilization is given after hold
+# repair as well, from its final layout.
 check-floorplan:
-	python3 scripts/check_floorplan.py lane $(BUILD)/lane/placed.def flow/lane/config.mk
-	python3 scripts/check_floorplan.py timc $(TOP_PLACED) flow/timc/config.mk $(BUILD)/lane/lane.lef
+	python3 scripts/check_floorplan.py lane $(LANE_DIR)/placed.def flow/$(LANE_LEVEL)/config.mk \
+	  --final $(LANE_DIR)/final.def
+	python3 scripts/check_floorplan.py timc $(TOP_PLACED) flow/$(TOP_FLOW)/config.mk $(LANE_DIR)/$(LANE_LEVEL).lef
 
 # -----------------------------------------------------------------------------
 # SLVT share
@@ -76,12 +114,21 @@ check-slvt:
 # One session per level and corner, so that no view mixes corners, run one
 # after another. A session that fails leaves no complete table, which the
 # report counts as a failure, and so does a driver with loads that the SPEF
-# leaves without parasitics.
-CLOCK_THREADS = 2
+# leaves without parasitics. The top is timed once more at SS on sign-off's
+# own extraction of its layout, which gave about 6 ps more insertion than the
+# router's on release 1.1. The grade holds that figure 10 ps under the
+# specification's 350 ps and its clock offsets at the lanes under 40 ps.
+CLOCK_THREADS ?= 2
+ifeq ($(GRADE),1)
+CLOCK_REPORT_FLAGS = --extraction-limit 340 --offset-limit 40
+else
+CLOCK_REPORT_FLAGS = --extraction-limit 350
+endif
+SIGNOFF_RC_SPEF = $(CHECKS_DIR)/clocks/timc_signoff.spef
 
 check-clocks:
 	@mkdir -p $(CHECKS_DIR)/clocks
-	@rm -f $(CHECKS_DIR)/clocks/*.tsv
+	@rm -f $(CHECKS_DIR)/clocks/*.tsv $(SIGNOFF_RC_SPEF)
 	@for level in $(CHECK_LEVELS); do \
 	  for corner in slow fast; do \
 	    case $$level-$$corner in \
@@ -100,7 +147,14 @@ check-clocks:
 	      > $(CHECKS_DIR)/clocks/$${level}_$$corner.log 2>&1 || true; \
 	  done; \
 	done
-	python3 scripts/clock_report.py $(CHECKS_DIR)/clocks $(CHECKS_DIR)/cross_ratio.txt
+	@LEFS="$(timc_LAYOUT_LEFS)" LIBS="$(slow_LIBS) $(timc_slow_LIBS)" DEF=$(timc_LAYOUT) SPEF=$(SIGNOFF_RC_SPEF) \
+	  timeout $(SESSION_TIME) openroad -threads $(CLOCK_THREADS) -no_splash -exit scripts/routed_extract.tcl \
+	  > $(CHECKS_DIR)/clocks/timc_extract.log 2>&1 \
+	&& DEF=$(timc_LAYOUT) SPEF=$(SIGNOFF_RC_SPEF) LEFS="$(timc_LAYOUT_LEFS)" LIBS="$(slow_LIBS) $(timc_slow_LIBS)" \
+	  SDCS="$(timc_SDCS)" TABLE=$(CHECKS_DIR)/clocks/timc_slow_signoff.tsv \
+	  timeout $(SESSION_TIME) openroad -threads $(CLOCK_THREADS) -no_splash -exit scripts/clock_arrivals.tcl \
+	  > $(CHECKS_DIR)/clocks/timc_slow_signoff.log 2>&1 || true
+	python3 scripts/clock_report.py $(CLOCK_REPORT_FLAGS) $(CHECKS_DIR)/clocks $(CHECKS_DIR)/cross_ratio.txt
 
 # -----------------------------------------------------------------------------
 # Flat timing across the hierarchy
@@ -111,13 +165,15 @@ check-clocks:
 # the check. FLAT_LEVEL=lane times the lane alone. A level's exceptions in
 # the flat design are read after the mode's SDCs (timc_FLAT_func).
 FLAT_LEVEL         = timc
-FLAT_THREADS       = 2
-lane_FLAT_NETLISTS = $(BUILD)/lane/final.v
-timc_FLAT_NETLISTS = $(TOP_NETLIST) $(BUILD)/lane/final.v
+FLAT_THREADS      ?= 2
+lane_FLAT_NETLISTS = $(LANE_DIR)/final.v
+timc_FLAT_NETLISTS = $(TOP_NETLIST) $(LANE_DIR)/final.v
 timc_FLAT_BLOCK    = $(lane_TOP)
-timc_FLAT_LIBS     = $(filter-out $(BUILD)/lane/%,$(timc_slow_LIBS))
-FLAT_BLOCK_SPEF    = $(if $($(FLAT_LEVEL)_FLAT_BLOCK),$(call orfs_results,lane)/6_final.spef)
-FLAT_SPEF          = $(if $(filter timc,$(FLAT_LEVEL)),$(TOP_SPEF),$(call orfs_results,$(FLAT_LEVEL))/6_final.spef)
+timc_FLAT_LIBS     = $(filter-out $(LANE_DIR)/%,$(timc_slow_LIBS))
+lane_FLAT_SPEF     = $(LANE_ROUTED_SPEF)
+timc_FLAT_SPEF     = $(TOP_SPEF)
+FLAT_BLOCK_SPEF    = $(if $($(FLAT_LEVEL)_FLAT_BLOCK),$(LANE_ROUTED_SPEF))
+FLAT_SPEF          = $($(FLAT_LEVEL)_FLAT_SPEF)
 FLAT_func_SDCS     = $($(FLAT_LEVEL)_SDCS)
 FLAT_shift_SDCS    = constraints/$(FLAT_LEVEL)_shift.sdc
 timc_FLAT_func     = constraints/timc_func_flat.sdc
@@ -173,7 +229,7 @@ check-swap:
 	  esac; \
 	  session=$(SWAP_DIR)/func_$$corner; \
 	  LAYOUT=$(SWAP_LAYOUT) NETLIST=$(SWAP_NETLIST) SPEF=$$spef BLOCK=$(lane_TOP) \
-	  BLOCK_NETLIST=$(BUILD)/lane/final.v BLOCK_SPEF=$(call orfs_results,lane)/6_final.spef \
+	  BLOCK_NETLIST=$(LANE_DIR)/final.v BLOCK_SPEF=$(LANE_ROUTED_SPEF) \
 	  LIBS="$$libs" SDCS="$(timc_SDCS)" FLAT_SDCS="$(timc_FLAT_func)" CORNER=$$name REPORT=$$session.txt \
 	    timeout $(SESSION_TIME) $(TIMER) -threads $(SWAP_THREADS) -no_splash -exit scripts/swap_paths.tcl \
 	    > $$session.log 2>&1 || failed=1; \
@@ -193,8 +249,8 @@ check-swap:
 # the views' derate, as sign-off does. The flat sessions run
 # first and the view sessions after them, four at a time.
 LANE_MODEL_THREADS = 1
-LANE_MODEL_SPEF    = $(call orfs_results,lane)/6_final.spef
-LANE_VIEW_DIR      = $(BUILD)/lane
+LANE_MODEL_SPEF    = $(LANE_ROUTED_SPEF)
+LANE_VIEW_DIR      = $(LANE_DIR)
 timc_VIEW_SDC      = constraints/timc_views.sdc
 
 check-lane-model:
@@ -219,7 +275,7 @@ check-lane-model:
 	      session=$(CHECKS_DIR)/lane_model/$${mode}_$${corner}_$$model; \
 	      { MODEL=$$model NETLISTS="$$netlists" TOP=$(timc_TOP) SPEF=$(TOP_SPEF) \
 	        BLOCK=$(lane_TOP) BLOCK_SPEF="$(LANE_MODEL_SPEF)" \
-	        BLOCK_LIB=$(LANE_VIEW_DIR)/lane_$$corner.lib LIBS="$$libs" SDCS="$$sdcs" TABLE=$$session.tsv \
+	        BLOCK_LIB=$(LANE_VIEW_DIR)/$(LANE_LEVEL)_$$corner.lib LIBS="$$libs" SDCS="$$sdcs" TABLE=$$session.tsv \
 	        timeout $(SESSION_TIME) $(TIMER) -threads $(LANE_MODEL_THREADS) -no_splash -exit \
 	        scripts/lane_model.tcl > $$session.log 2>&1; \
 	        echo $$? > $$session.status; } & \
@@ -241,13 +297,16 @@ $(CELL_MODELS): scripts/cell_models.py
 
 check-scan-lane: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_lane
-	python3 scripts/scan_chains.py bench timc_lane $(CHECKS_DIR)/scan_lane $(BUILD)/lane/final.v
+	python3 scripts/scan_chains.py bench timc_lane $(CHECKS_DIR)/scan_lane $(LANE_DIR)/final.v
 	$(call simulate,$(CHECKS_DIR)/scan_lane,scan_bench,\
-	  $(CELL_MODELS) $(BUILD)/lane/final.v $(CHECKS_DIR)/scan_lane/scan_bench.sv)
+	  $(CELL_MODELS) $(LANE_DIR)/final.v $(CHECKS_DIR)/scan_lane/scan_bench.sv)
 	python3 scripts/scan_chains.py judge $(CHECKS_DIR)/scan_lane $(CHECKS_DIR)/scan_lane/sim.log
 
 # The top's netlist is written from its latest layout, with the lanes' own
-# netlist inside them.
+# netlist inside them. The grade is scanned afresh, so there every register
+# must be on a chain, while release 1.1 lists the ECO's registers off them.
+SCAN_JUDGE_FLAGS = $(if $(filter 1,$(GRADE)),--every-register)
+
 check-scan-timc: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_timc
 	LEFS="$(timc_LAYOUT_LEFS)" DEF=$(timc_LAYOUT) NETLIST=$(CHECKS_DIR)/scan_timc/layout.v \
@@ -255,11 +314,11 @@ check-scan-timc: $(CELL_MODELS)
 	  > $(CHECKS_DIR)/scan_timc/netlist.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/scan_timc/netlist.log; exit 1; }
 	python3 scripts/scan_chains.py bench timc $(CHECKS_DIR)/scan_timc \
-	  $(CHECKS_DIR)/scan_timc/layout.v $(BUILD)/lane/final.v
+	  $(CHECKS_DIR)/scan_timc/layout.v $(LANE_DIR)/final.v
 	$(call simulate,$(CHECKS_DIR)/scan_timc,scan_bench,\
-	  $(CELL_MODELS) $(CHECKS_DIR)/scan_timc/layout.v $(BUILD)/lane/final.v $(MACRO_MODELS) \
+	  $(CELL_MODELS) $(CHECKS_DIR)/scan_timc/layout.v $(LANE_DIR)/final.v $(MACRO_MODELS) \
 	  $(CHECKS_DIR)/scan_timc/scan_bench.sv)
-	python3 scripts/scan_chains.py judge $(CHECKS_DIR)/scan_timc $(CHECKS_DIR)/scan_timc/sim.log
+	python3 scripts/scan_chains.py judge $(SCAN_JUDGE_FLAGS) $(CHECKS_DIR)/scan_timc $(CHECKS_DIR)/scan_timc/sim.log
 
 # -----------------------------------------------------------------------------
 # Four-state reset
@@ -285,7 +344,9 @@ check-reset-timc: $(CELL_MODELS)
 # -----------------------------------------------------------------------------
 # Sign-off's power check is run once for each window, on the level's final
 # layout, and only its figures are read here. A run that fails leaves no
-# passed power check in its report, which the judgement counts as a failure.
+# passed power check in its report, which the judgement counts as a failure,
+# and so does a testbench that ran clk_dac at another period than the
+# product's.
 check-power:
 	@mkdir -p $(CHECKS_DIR)/power
 	@for level in $(POWER_LEVELS); do \
@@ -296,7 +357,18 @@ check-power:
 	      || true; \
 	  done; \
 	done
-	python3 scripts/muted_power.py judge $(CHECKS_DIR)/power $(POWER_LEVELS)
+	python3 scripts/muted_power.py judge --period-ps $(CHECK_PERIOD) $(CHECKS_DIR)/power $(POWER_LEVELS)
+
+# -----------------------------------------------------------------------------
+# Drop-in
+# -----------------------------------------------------------------------------
+# The grade's lane and top against release 1.1's layouts: outline, pins and
+# their order, macros and supply pins.
+DROP_IN_LANE = $(BUILD)/lane/final.def
+DROP_IN_TOP  = $(ECO_DIR)/final.def
+
+check-drop-in:
+	python3 scripts/drop_in.py $(DROP_IN_LANE) $(LANE_DIR)/final.def $(DROP_IN_TOP) $(TOP_LAYOUT)
 
 # -----------------------------------------------------------------------------
 # All checks

@@ -19,6 +19,22 @@ foreach lib $env(LIBS) {
 }
 read_def $env(DEF)
 
+# Each exception that the constraints apply is kept by file and line. One in
+# a branch that they did not take is not probed below, because its variables
+# may not exist. The timer reads every calling command as a list to name the
+# constraint's line in its messages, so the wrapper's call must be one.
+set applied {}
+foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay} {
+    rename ::$command ::applied_$command
+    proc ::$command args [format {
+        set frame [info frame -1]
+        if {[dict exists $frame file]} {
+            dict set ::applied "[file normalize [dict get $frame file]]:[dict get $frame line]" 1
+        }
+        uplevel 1 [linsert $args 0 ::applied_%1$s]
+    } $command]
+}
+
 # The SDC is sourced at global level, so that the variables it sets can be
 # used again below to find the paths of each exception.
 set ::clock_tree_built 1
@@ -214,7 +230,8 @@ foreach sdc $env(SDCS) {
         if {[string index [string trimright $line] end] eq "\\"} {
             continue
         }
-        if {[regexp {^\s*(set_multicycle_path|set_false_path|set_max_delay|set_min_delay)\s} $command -> name]} {
+        if {[regexp {^\s*(set_multicycle_path|set_false_path|set_max_delay|set_min_delay)\s} $command -> name]
+                && [dict exists $applied "[file normalize $sdc]:$start"]} {
             set probe [regsub "^\\s*$name" [string map {"\\\n" " "} $command] exception_paths]
             set found [uplevel #0 $probe]
             if {[dict size $found] == 0} {

@@ -2,7 +2,12 @@
 # =============================================================================
 # clock_report.py  Insertion delay, skew and the cross-ratio report
 # =============================================================================
-"""Usage: clock_report.py TABLE_DIR REPORT"""
+"""Usage: clock_report.py [--extraction-limit PS] [--offset-limit PS] TABLE_DIR REPORT
+
+--extraction-limit judges the top's clk_dac insertion at SS on sign-off's own
+extraction (table timc_slow_signoff.tsv). --offset-limit judges the offsets
+between the synchronous clocks at the lanes' flops, which are otherwise
+given against the plan only."""
 
 import os
 import re
@@ -115,9 +120,18 @@ def fail(name, text):
 # -----------------------------------------------------------------------------
 # Tables
 # -----------------------------------------------------------------------------
-if len(sys.argv) != 3:
+arguments = sys.argv[1:]
+limits = {"--extraction-limit": None, "--offset-limit": None}
+while arguments and arguments[0] in limits:
+    try:
+        limits[arguments[0]] = float(arguments[1])
+    except (IndexError, ValueError):
+        sys.exit(__doc__)
+    arguments = arguments[2:]
+if len(arguments) != 2:
     sys.exit(__doc__)
-table_dir, report_path = sys.argv[1], sys.argv[2]
+table_dir, report_path = arguments
+extraction_limit, offset_limit = limits["--extraction-limit"], limits["--offset-limit"]
 
 tables = {}
 for level in ("lane", "timc"):
@@ -212,9 +226,45 @@ for corner in CORNERS:
     for instance, half_dac, qtr_dac, qtr_half in offsets:
         report.append("  %-7s %14.1f %14.1f %15.1f" % (instance, half_dac, qtr_dac, qtr_half))
         worst = max(abs(half_dac), abs(qtr_dac), abs(qtr_half))
-        results.append(("INFO", "clocks/%s/%s/inter_clock" % (instance, corner),
-                        "largest offset between the synchronous clocks %.1f ps (planned under %.0f ps)"
-                        % (worst, PLANNED_INTER_CLOCK)))
+        name = "clocks/%s/%s/inter_clock" % (instance, corner)
+        if offset_limit is None:
+            results.append(("INFO", name, "largest offset between the synchronous clocks %.1f ps "
+                            "(planned under %.0f ps)" % (worst, PLANNED_INTER_CLOCK)))
+        else:
+            judge(name, worst, offset_limit, "largest offset between the synchronous clocks")
+    if offset_limit is not None and len(offsets) != LANES:
+        fail("clocks/lanes/%s/inter_clock" % corner, "offsets of %d lanes of %d" % (len(offsets), LANES))
+
+# -----------------------------------------------------------------------------
+# Top's clk_dac on sign-off's extraction
+# -----------------------------------------------------------------------------
+if extraction_limit is not None:
+    name = "clocks/timc/slow/clk_dac/insertion_signoff_rc"
+    path = os.path.join(table_dir, "timc_slow_signoff.tsv")
+    try:
+        extracted = read_table(path)
+        annotation = read_annotation(path.replace(".tsv", "_annotation.tsv"))
+    except (OSError, ValueError) as error:
+        extracted = None
+        fail(name, "cannot read: %s" % error)
+    if extracted:
+        report.append("")
+        report.append("timc, slow corner, %s" % extracted["layout"])
+        report.append("  parasitics %s" % extracted["parasitics"])
+        counts = annotation["counts"]
+        if counts == "estimated" or counts[2] > UNANNOTATED_LIMIT or counts[3] > PARTIAL_LIMIT:
+            fail(name, "sign-off's extraction leaves drivers with loads unannotated (%s)" % (counts,))
+        domain = extracted["domain"].get("clk_dac")
+        flow = tables.get(("timc", "slow"), {}).get("domain", {}).get("clk_dac")
+        if domain is None:
+            fail(name, "no flops found on clk_dac")
+        else:
+            report.append("  clk_dac   %6d %9.1f %9.1f %9.1f %9.1f" % (domain["count"], domain["min"], domain["mean"],
+                                                                    domain["max"], domain["max"] - domain["min"]))
+            against = ", %.2f ps on the router's" % flow["max"] if flow else ""
+            results.append(("PASS" if domain["max"] <= extraction_limit else "FAIL", name,
+                            "insertion at the top's flops on sign-off's extraction %.2f ps limit %.0f ps%s"
+                            % (domain["max"], extraction_limit, against)))
 
 # -----------------------------------------------------------------------------
 # Paths and exceptions between the synchronous clocks

@@ -72,6 +72,22 @@ messages parasitics [sta::redirect_string_end]
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
+# Each exception that the constraints apply is kept by file and line. One in
+# a branch that they did not take is not probed below, because its variables
+# may not exist. The timer reads every calling command as a list to name the
+# constraint's line in its messages, so the wrapper's call must be one.
+set applied {}
+foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay} {
+    rename ::$command ::applied_$command
+    proc ::$command args [format {
+        set frame [info frame -1]
+        if {[dict exists $frame file]} {
+            dict set ::applied "[file normalize [dict get $frame file]]:[dict get $frame line]" 1
+        }
+        uplevel 1 [linsert $args 0 ::applied_%1$s]
+    } $command]
+}
+
 # Sourced at global level, so that the exceptions' own variables can be used
 # again below.
 set ::clock_tree_built 1
@@ -192,7 +208,8 @@ foreach sdc $env(SDCS) {
             continue
         }
         set command [string map {"\\\n" " "} $command]
-        if {[regexp {^\s*(set_multicycle_path|set_false_path|set_max_delay|set_min_delay)\s} $command -> name]} {
+        if {[regexp {^\s*(set_multicycle_path|set_false_path|set_max_delay|set_min_delay)\s} $command -> name]
+                && [dict exists $applied "[file normalize $sdc]:$start"]} {
             switch -- $name {
                 set_max_delay { set checks setup }
                 set_min_delay { set checks hold }

@@ -2,13 +2,16 @@
 # handoff.mk  Cross-ratio report and the hand-off folder
 # =============================================================================
 
-RUN          ?=
-CROSS_DIR     = $(CHECKS_DIR)/cross
-CROSS_REPORT  = doc/cross_ratio.rst
-HANDOFF_DIR   = $(BUILD)/handoff
-SIGNOFF_DIR   = $(BUILD)/signoff
+RUN           ?=
+CROSS_DIR      = $(CHECKS_DIR)/cross
+RELEASE_REPORT = doc/cross_ratio.rst
+GRADE_REPORT   = doc/cross_ratio_9gs.rst
+CROSS_REPORT   = $(if $(filter 1,$(GRADE)),$(GRADE_REPORT),$(RELEASE_REPORT))
+REPORT_FLAGS   = $(if $(filter 1,$(GRADE)),--grade)
+HANDOFF_DIR    = $(BUILD)/handoff
+SIGNOFF_DIR    = $(BUILD)/signoff
 
-.PHONY: cross-paths report handoff
+.PHONY: cross-paths report handoff handoff-8gs handoff-9gs
 
 define need_run
 	@test -n "$(RUN)" || { echo "FAIL  $@  name the run that this is for, as RUN=name"; exit 1; }
@@ -28,13 +31,13 @@ define cross_session
 endef
 
 flat_SPEF       = $(TOP_SPEF)
-flat_BLOCK_SPEF = $(call orfs_results,lane)/6_final.spef
+flat_BLOCK_SPEF = $(LANE_ROUTED_SPEF)
 
 cross-paths:
 	@mkdir -p $(CROSS_DIR)
 	@rm -f $(CROSS_DIR)/*.tsv $(CROSS_DIR)/*.log $(CROSS_DIR)/*.status
-	$(call cross_session,lane_slow,$(BUILD)/lane/final.v,$(lane_TOP),$(lane_SPEF),,,$(slow_LIBS),$(lane_SDCS))
-	$(call cross_session,lane_fast,$(BUILD)/lane/final.v,$(lane_TOP),$(lane_SPEF),,,$(fast_LIBS),$(lane_SDCS))
+	$(call cross_session,lane_slow,$(LANE_DIR)/final.v,$(lane_TOP),$(lane_SPEF),,,$(slow_LIBS),$(lane_SDCS))
+	$(call cross_session,lane_fast,$(LANE_DIR)/final.v,$(lane_TOP),$(lane_SPEF),,,$(fast_LIBS),$(lane_SDCS))
 	$(call cross_session,timc_slow,$(TOP_NETLIST),$(timc_TOP),$(timc_SPEF),,,\
 	  $(slow_LIBS) $(timc_slow_LIBS),$(timc_SDCS))
 	$(call cross_session,timc_fast,$(TOP_NETLIST),$(timc_TOP),$(timc_SPEF),,,\
@@ -51,8 +54,8 @@ cross-paths:
 # signoff runs it after the checks.
 report: cross-paths
 	$(need_run)
-	POWER_TOP=$(TOP_LEVEL) python3 scripts/cross_report.py $(RUN) $(CHECKS_DIR)/clocks $(CROSS_DIR) $(CHECKS_DIR)/power \
-	  $(CROSS_REPORT)
+	POWER_LANE=$(LANE_LEVEL) POWER_TOP=$(TOP_LEVEL) python3 scripts/cross_report.py $(REPORT_FLAGS) $(RUN) \
+	  $(CHECKS_DIR)/clocks $(CROSS_DIR) $(CHECKS_DIR)/power $(CROSS_REPORT)
 
 # -----------------------------------------------------------------------------
 # Hand-off
@@ -82,7 +85,7 @@ handoff_views = \
 # Release 1.1 hands off the ECO's top (level timc_eco1, under the name
 # timc) with the unchanged 1.0 lane. The ECO's netlist and DEF are those of
 # its finish step, and its SPEF is the sign-off's own extraction.
-RELEASE_NAME := 1.1
+RELEASE_NAME := release 1.1
 eco1_views = \
   timc|GDS|all|$(ECO_DIR)/final.gds|timc/timc.gds| \
   timc|LEF|all|$(ECO_DIR)/timc.lef|timc/timc.lef| \
@@ -93,19 +96,48 @@ eco1_views = \
   timc|DEF|all|$(ECO_DIR)/final.def|-| \
   timc|signoff|all|$(SIGNOFF_DIR)/timc_eco1/report.json|report/signoff_timc_eco1.txt|
 
-HANDOFF_ENTRIES = \
+# $(call sdc_entries,LEVEL,SIGNED,FOLDER): the top's SDC of each mode, and as
+# the sign-off of level SIGNED timed it in each mode and corner
+sdc_entries = \
+  $(1)|SDC|func|constraints/timc_func_case.sdc|$(3)/timc_func_case.sdc| \
+  $(1)|SDC|func|constraints/timc_func.sdc|$(3)/timc_func.sdc| \
+  $(1)|SDC|shift|constraints/timc_shift.sdc|$(3)/timc_shift.sdc| \
+  $(1)|SDC|views|constraints/timc_views.sdc|$(3)/timc_views.sdc| \
+  $(foreach mode,func shift,$(foreach corner,SS TT FF,\
+    $(1)|SDC-as-timed|$(mode)-$(corner)|$(SIGNOFF_DIR)/$(2)/timing/$(mode)/$(corner)/effective.sdc|$(3)/$(3)_$(mode)_$(corner)_timed.sdc|))
+
+RELEASE_ENTRIES = \
   $(call handoff_views,lane) \
   $(eco1_views) \
-  timc|SDC|func|constraints/timc_func_case.sdc|timc/timc_func_case.sdc| \
-  timc|SDC|func|constraints/timc_func.sdc|timc/timc_func.sdc| \
-  timc|SDC|shift|constraints/timc_shift.sdc|timc/timc_shift.sdc| \
-  timc|SDC|views|constraints/timc_views.sdc|timc/timc_views.sdc| \
-  $(foreach mode,func shift,$(foreach corner,SS TT FF,\
-    timc|SDC-as-timed|$(mode)-$(corner)|$(SIGNOFF_DIR)/timc_eco1/timing/$(mode)/$(corner)/effective.sdc|timc/timc_$(mode)_$(corner)_timed.sdc|)) \
-  design|report|all|$(CROSS_REPORT)|report/cross_ratio.rst| \
-  $(foreach check,$(CHECKS),design|checks|$(check)|$(ECO_CHECKS_DIR)/$(check).log|report/checks.txt|)
+  $(call sdc_entries,timc,timc_eco1,timc) \
+  design|report|all|$(RELEASE_REPORT)|report/cross_ratio.rst| \
+  $(foreach check,$(RELEASE_CHECKS),design|checks|$(check)|$(ECO_CHECKS_DIR)/$(check).log|report/checks.txt|)
 
-handoff:
+# The grade hands off its own lane and top under their level names. Its
+# constraints read clk_dac's period from the environment, which the manifest
+# says.
+GRADE_NAME := release 1.2, 9 GS/s grade
+timc_9gs_RESULTS = $(call orfs_results,timc_9gs)
+lane_9gs_RESULTS = $(call orfs_results,lane_9gs)
+GRADE_NOTE = the SDCs take clk_dac's period in ps from the environment variable CLK_DAC_PERIOD and must be \
+  read with CLK_DAC_PERIOD=$(timc_9gs_PERIOD) for this grade; without it they give release 1.1's 1000 ps. The SDCs as \
+  timed by sign-off have the grade's period written out.
+
+GRADE_ENTRIES = \
+  $(call handoff_views,lane_9gs) \
+  $(call handoff_views,timc_9gs) \
+  $(call sdc_entries,timc_9gs,timc_9gs,timc_9gs) \
+  design|report|all|$(GRADE_REPORT)|report/cross_ratio_9gs.rst| \
+  $(foreach check,$(GRADE_CHECKS),design|checks|$(check)|$(GRADE_CHECKS_DIR)/$(check).log|report/checks.txt|)
+
+handoff: handoff-8gs handoff-9gs
+
+handoff-8gs:
 	$(need_run)
 	HANDOFF_RELEASE="$(RELEASE_NAME), commit $$(git rev-parse --short HEAD)" \
-	python3 scripts/handoff.py $(RUN) $(BUILD) $(HANDOFF_DIR) $(foreach entry,$(HANDOFF_ENTRIES),'$(entry)')
+	python3 scripts/handoff.py $(RUN) $(BUILD) $(HANDOFF_DIR)/8gs $(foreach entry,$(RELEASE_ENTRIES),'$(entry)')
+
+handoff-9gs:
+	$(need_run)
+	HANDOFF_RELEASE="$(GRADE_NAME), commit $$(git rev-parse --short HEAD)" HANDOFF_NOTE="$(strip $(GRADE_NOTE))" \
+	python3 scripts/handoff.py $(RUN) $(BUILD) $(HANDOFF_DIR)/9gs $(foreach entry,$(GRADE_ENTRIES),'$(entry)')

@@ -10,7 +10,8 @@ that must be identical to SOURCE, and may be empty. VIEW signoff writes a
 summary of a sign-off report.json, and VIEW checks adds the verdict lines of a
 check's log to NAME. Every other view is copied. A missing or changed input
 fails the run and leaves no folder. The sign-off reports name their inputs
-under build/, which stands for BUILD."""
+under build/, which stands for BUILD. HANDOFF_RELEASE names the release in
+the manifest, and HANDOFF_NOTE, where set, adds a note to its head."""
 
 import hashlib
 import json
@@ -164,8 +165,10 @@ def collect(run, build, out_dir, entries):
         release = os.environ.get("HANDOFF_RELEASE")
         if not release:
             raise Refused("the release is not named (HANDOFF_RELEASE)")
-        handle.write("# Hand-off of Wollongong-TIMC release %s, run %s. Written by scripts/handoff.py (make handoff).\n"
+        handle.write("# Hand-off of Wollongong-TIMC %s, run %s. Written by scripts/handoff.py (make handoff).\n"
                      % (release, run))
+        if os.environ.get("HANDOFF_NOTE"):
+            notes.insert(0, os.environ["HANDOFF_NOTE"])
         for note in notes:
             handle.write("# %s\n" % note)
         handle.write("file\tlevel\tview\tcorner or mode\tsha256\tsource\trun\n")
@@ -186,6 +189,7 @@ def main(arguments):
     try:
         rows, notes = collect(run, build, out_dir, entries)
     except (Refused, OSError, ValueError) as error:
+        shutil.rmtree(out_dir.rstrip("/") + ".partial", ignore_errors=True)
         print("FAIL  handoff  %s" % error)
         return 1
     for note in notes:

@@ -3,7 +3,9 @@
 # muted_power.py  Muted against full-load standard-cell power
 # =============================================================================
 """Usage: muted_power.py config LEVEL OUT_DIR
-       muted_power.py judge OUT_DIR LEVEL ..."""
+       muted_power.py judge [--period-ps PS] OUT_DIR LANE_LEVEL TOP_LEVEL
+
+--period-ps fails a run whose testbench ran clk_dac at another period."""
 
 import json
 import os
@@ -74,7 +76,12 @@ def cell_power(path):
     if "power_mw" not in figures:
         raise ValueError("%s: no power_mw" % path)
     macros = figures.get("macro_power_mw", 0.0) + figures.get("pad_power_mw", 0.0)
-    return figures["power_mw"] - macros, figures.get("workload_ns"), report.get("inputs", {})
+    period = None
+    for item in check.get("items", []):
+        found = re.search(r"runs clk_dac at ([0-9.]+) ns", item.get("text", ""))
+        if item.get("name") == "period/clk_dac" and found:
+            period = float(found.group(1))
+    return figures["power_mw"] - macros, figures.get("workload_ns"), report.get("inputs", {}), period
 
 
 # The limit binds the whole design. A level's own ratio is given beside it.
@@ -90,18 +97,29 @@ def verdict(name, muted, full, note, judged):
     return 0 if passed or not judged else 1
 
 
-def judge(out_dir, levels):
+def judge(out_dir, lane, top, period_ps):
     failed = 0
     powers = {}
-    for level in levels:
+    for level in (lane, top):
         name = "power/%s" % level
         try:
-            full, full_ns, full_inputs = cell_power(os.path.join(out_dir, "%s_workload" % level, "report.json"))
-            muted, muted_ns, muted_inputs = cell_power(os.path.join(out_dir, "%s_mute" % level, "report.json"))
+            full, full_ns, full_inputs, full_period = cell_power(os.path.join(out_dir, "%s_workload" % level,
+                                                                              "report.json"))
+            muted, muted_ns, muted_inputs, muted_period = cell_power(os.path.join(out_dir, "%s_mute" % level,
+                                                                                  "report.json"))
         except (OSError, ValueError) as error:
             print("FAIL  %s  cannot read: %s" % (name, error))
             failed += 1
             continue
+        if period_ps is not None:
+            wrong = [value for value in (full_period, muted_period)
+                     if value is None or abs(1000.0 * value - period_ps) > 1e-3 * period_ps]
+            if wrong:
+                print("FAIL  %s  the testbench ran clk_dac at %s ns, not at %g ns"
+                      % (name, " and ".join("no stated period" if value is None else "%g" % value
+                                            for value in (full_period, muted_period)), period_ps / 1000.0))
+                failed += 1
+                continue
         changed = sorted(path for path in set(full_inputs) | set(muted_inputs)
                          if full_inputs.get(path) != muted_inputs.get(path))
         if changed or not full_inputs:
@@ -109,21 +127,22 @@ def judge(out_dir, levels):
             failed += 1
             continue
         powers[level] = (muted, full, full_inputs)
-        failed += verdict(name, muted, full, "(windows of %s and %s ns)" % (muted_ns, full_ns), False)
+        failed += verdict(name, muted, full, "(windows of %s and %s ns)"
+                          % (round(muted_ns, 3) if muted_ns else muted_ns, round(full_ns, 3) if full_ns else full_ns),
+                          False)
 
     # The lane's runs give the power of lane 0 alone, which stands for each
     # of the four. The top's runs count the lanes as macros, at their own
     # level's figure, so they are left out of the top's cell power above.
-    top = next((level for level in levels if level != "lane"), None)
-    if "lane" in powers and top in powers:
-        lane_inputs, top_inputs = powers["lane"][2], powers[top][2]
+    if lane in powers and top in powers:
+        lane_inputs, top_inputs = powers[lane][2], powers[top][2]
         changed = sorted(path for path in set(lane_inputs) & set(top_inputs)
                          if lane_inputs[path] != top_inputs[path])
         if changed:
             print("FAIL  power/design  the levels' runs read different files: %s" % " ".join(changed))
             return 1
-        muted = powers[top][0] + LANES * powers["lane"][0]
-        full = powers[top][1] + LANES * powers["lane"][1]
+        muted = powers[top][0] + LANES * powers[lane][0]
+        full = powers[top][1] + LANES * powers[lane][1]
         failed += verdict("power/design", muted, full, "(the top and four times lane 0)", True)
     else:
         print("FAIL  power/design  needs both levels")
@@ -136,7 +155,11 @@ if len(sys.argv) == 4 and sys.argv[1] == "config":
         write_configs(sys.argv[2], sys.argv[3])
     except OSError as error:
         sys.exit("FAIL  %s" % error)
-elif len(sys.argv) >= 4 and sys.argv[1] == "judge":
-    sys.exit(judge(sys.argv[2], sys.argv[3:]))
+elif len(sys.argv) in (5, 7) and sys.argv[1] == "judge" and (len(sys.argv) == 5 or sys.argv[2] == "--period-ps"):
+    try:
+        period = float(sys.argv[3]) if len(sys.argv) == 7 else None
+    except ValueError:
+        sys.exit(__doc__)
+    sys.exit(judge(*sys.argv[-3:], period))
 else:
     sys.exit(__doc__)

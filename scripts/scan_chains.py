@@ -3,7 +3,10 @@
 # scan_chains.py  Scan chains of a netlist and their shift testbench
 # =============================================================================
 """Usage: scan_chains.py bench TOP OUT_DIR NETLIST ...
-       scan_chains.py judge OUT_DIR LOG"""
+       scan_chains.py judge [--every-register] OUT_DIR LOG
+
+--every-register fails on each register of the design that is on no chain;
+without it those registers are only listed."""
 
 import json
 import os
@@ -16,6 +19,10 @@ EXTRA_BITS = 200
 SCAN_PERIOD_NS = 10
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
+# Flops with an asynchronous set or reset have no scan twin in the kit. They
+# are the reset synchronizers, which stay off the chains.
+UNSCANNABLE = re.compile(r"^DFFASR")
 FOLLOWER = re.compile(r"^(BUFx|HB\dx|INVx|CKINVDCx)\S*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -165,6 +172,17 @@ def count_scan_flops(modules, name):
     return total
 
 
+def registers_of(modules, name, prefix=""):
+    """Every register below a module: (hierarchical name, master)."""
+    found = []
+    for cell, instance, pins in modules[name]["instances"]:
+        if cell in modules:
+            found += registers_of(modules, cell, "%s%s/" % (prefix, instance))
+        elif REGISTER.match(cell):
+            found.append(("%s%s" % (prefix, instance), cell))
+    return found
+
+
 # -----------------------------------------------------------------------------
 # Testbench
 # -----------------------------------------------------------------------------
@@ -178,6 +196,7 @@ def write_bench(top, out_dir, netlists):
     memo = {}
     chains = []
     errors = []
+    chained = set()
     for index, output in enumerate(reversed(outputs)):
         try:
             port, flops, inversions, names = trace(modules, drivers, top, output, memo)
@@ -188,13 +207,18 @@ def write_bench(top, out_dir, netlists):
             errors.append("chain %d: scan_out[%d] reaches %s" % (index, index, port))
             continue
         chains.append({"chain": index, "length": flops, "parity": inversions % 2})
+        chained.update(names)
+    registers = registers_of(modules, top)
+    off = [(name.replace("\\", ""), cell) for name, cell in registers if name not in chained]
 
     generator = random.Random(SEED)
     shift = max([chain["length"] for chain in chains] + [0]) + EXTRA_BITS
     for chain in chains:
         chain["pattern"] = "".join(generator.choice("01") for _ in range(shift))
     summary = {"top": top, "netlists": netlists, "chains": chains, "errors": errors, "shift": shift,
-               "outputs": len(outputs), "scan_flops": count_scan_flops(modules, top)}
+               "outputs": len(outputs), "scan_flops": count_scan_flops(modules, top), "registers": len(registers),
+               "off_chains": [[name, cell] for name, cell in off if not UNSCANNABLE.match(cell)],
+               "unscannable": [[name, cell] for name, cell in off if UNSCANNABLE.match(cell)]}
     with open(os.path.join(out_dir, "chains.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
 
@@ -276,7 +300,7 @@ def write_bench(top, out_dir, netlists):
 # -----------------------------------------------------------------------------
 # Judgement of the simulation
 # -----------------------------------------------------------------------------
-def judge(out_dir, log):
+def judge(out_dir, log, every_register):
     with open(os.path.join(out_dir, "chains.json")) as handle:
         summary = json.load(handle)
     with open(log) as handle:
@@ -309,6 +333,22 @@ def judge(out_dir, log):
         failed += 1
     off = summary["scan_flops"] - sum(chain["length"] for chain in summary["chains"])
     print("INFO  scan/%s  %d scan flops, %d off the traced chains" % (summary["top"], summary["scan_flops"], off))
+
+    # Registers of any kind on no chain
+    name = "scan/%s/registers" % summary["top"]
+    unscannable = summary["unscannable"]
+    if unscannable:
+        print("INFO  %s  %d flops with an asynchronous reset, which have no scan twin, on no chain: %s"
+              % (name, len(unscannable), " ".join(register for register, _ in unscannable)))
+    loose = summary["off_chains"]
+    if every_register:
+        print("%s  %s  %d of %d registers on no chain (limit 0)%s"
+              % ("FAIL" if loose else "PASS", name, len(loose), summary["registers"],
+                 ": " + " ".join(register for register, _ in loose) if loose else ""))
+        failed += len(loose) > 0
+    elif loose:
+        print("INFO  %s  %d of %d registers on no chain: %s"
+              % (name, len(loose), summary["registers"], " ".join(register for register, _ in loose)))
     return 1 if failed else 0
 
 
@@ -317,9 +357,9 @@ if len(sys.argv) >= 5 and sys.argv[1] == "bench":
         write_bench(sys.argv[2], sys.argv[3], sys.argv[4:])
     except (OSError, ChainError) as error:
         sys.exit("FAIL  %s" % error)
-elif len(sys.argv) == 4 and sys.argv[1] == "judge":
+elif len(sys.argv) in (4, 5) and sys.argv[1] == "judge" and sys.argv[2:-2] in ([], ["--every-register"]):
     try:
-        sys.exit(judge(sys.argv[2], sys.argv[3]))
+        sys.exit(judge(sys.argv[-2], sys.argv[-1], len(sys.argv) == 5))
     except (OSError, ValueError) as error:
         sys.exit("FAIL  %s" % error)
 else:
