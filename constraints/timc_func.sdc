@@ -90,14 +90,15 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out_data* ring_out_valid}]
 
 # test ports
 # The chain ends and enables carry no function in this mode. They are timed on
-# clk_dac so that the flow buffers scan_en and repairs hold on the chains. The
-# two enables are static in every mode and reach thousands of pins and the
-# test muxes at the clock roots, so they get no input delay of their own.
-set_input_delay  {*}$dac  -max 500  [get_ports scan_in*]
+# clk_dac so that the flow buffers scan_en and repairs hold on the chains, with
+# half the period outside. The two enables are static in every mode and reach
+# thousands of pins and the test muxes at the clock roots, so they get no
+# input delay of their own.
+set_input_delay  {*}$dac  -max [expr {0.5 * $dac_period}] [get_ports scan_in*]
 set_input_delay  {*}$dac  -min 0    [get_ports scan_in*]
 set_input_delay  {*}$dac  -max 0    [get_ports {scan_mode scan_en}]
 set_input_delay  {*}$dac  -min 0    [get_ports {scan_mode scan_en}]
-set_output_delay {*}$dac  -max 500  [get_ports scan_out*]
+set_output_delay {*}$dac  -max [expr {0.5 * $dac_period}] [get_ports scan_out*]
 set_output_delay {*}$dac  -min 0    [get_ports scan_out*]
 
 # -----------------------------------------------------------------------------
@@ -150,24 +151,38 @@ set_multicycle_path -setup 2 -start -from $acc_clock -through $acc_pins -to [get
 set_multicycle_path -hold  1 -start -from $acc_clock -through $acc_pins -to [get_clocks clk_qtr]
 
 # -----------------------------------------------------------------------------
-# Test paths into and out of clk_ring, flow only
+# Test paths into and out of clk_ring
 # -----------------------------------------------------------------------------
-# The flow reads this file without timc_func_case.sdc, so scan_en is free and
-# the enables and chains are timed on the functional clocks. Where clk_ring's
-# 10 ns is no multiple of clk_dac's period, as at the 9 GS/s grade, setup on
-# these paths is judged against edges a few ps apart, which no repair can
-# meet. They carry no data in the functional mode, where scan_en is held at 0,
-# and shift mode times them on scan_clk, setup and hold, so they are not
-# timed here.
-set scan_free [expr {![info exists ::timc_test_held]}]
-if {$scan_free && fmod($ring_period, $dac_period) != 0} {
+# Where clk_ring's 10 ns is no multiple of clk_dac's period, as at the 9 GS/s
+# grade, the chain links between a clk_ring register and one of the other
+# clocks would be timed against edges a few ps apart, which no repair can
+# meet. A link carries data only with scan_en high, which the functional
+# mode holds low, and shift mode times every link on scan_clk, so the links
+# are not timed here. The flow leaves scan_en free, and the same holds for
+# the test enables' paths into clk_ring registers there.
+if {fmod($ring_period, $dac_period) != 0} {
     set ring_clock   [get_clocks clk_ring]
     set other_clocks [get_clocks {clk_dac clk_half clk_qtr clk_obs}]
-    set scan_inputs  [get_pins -hierarchical */SI]
 
-    # test enables into clk_ring registers
-    set_false_path -from [get_ports {scan_en scan_mode}] -to $ring_clock
-    # chain links between clk_ring and the other clocks
-    set_false_path -from $ring_clock -through $scan_inputs -to $other_clocks
-    set_false_path -from $other_clocks -through $scan_inputs -to $ring_clock
+    # Chain inputs of each side's registers, named as endpoints, since a
+    # -through list of every scan input slows the timer down many times.
+    set ring_links  {}
+    set other_links {}
+    foreach register [all_registers -clock clk_ring] {
+        lappend ring_links {*}[get_pins -quiet [get_full_name $register]/SI]
+    }
+    foreach register [all_registers -clock {clk_dac clk_half clk_qtr clk_obs}] {
+        lappend other_links {*}[get_pins -quiet [get_full_name $register]/SI]
+    }
+
+    # chain links between clk_ring and the other clocks, once the chains exist
+    if {[llength $ring_links] && [llength $other_links]} {
+        set_false_path -from $ring_clock -to $other_links
+        set_false_path -from $other_clocks -to $ring_links
+    }
+
+    # test enables into clk_ring registers, where the flow leaves them free
+    if {![info exists ::timc_test_held]} {
+        set_false_path -from [get_ports {scan_en scan_mode}] -to $ring_clock
+    }
 }

@@ -39,16 +39,17 @@ vars = { CLK_DAC_PERIOD = "888" }
 # Port budgets
 # -----------------------------------------------------------------------------
 # The specification's budgets stand in the limits. The chain ports are timed
-# on clk_dac in func, and every port on scan_clk in shift.
+# on clk_dac in func, with half the grade's period outside, and every port on
+# scan_clk in shift.
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
+input_ns  = [0.0, 0.444]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.444]
 
 [[timing.port]]
 name      = ["scan_in*", "in_*", "obs_*", "ring_in_*"]
