@@ -126,14 +126,14 @@ $(eval $(call top_settings,timc_9gs))
 # -----------------------------------------------------------------------------
 .DELETE_ON_ERROR:
 
-.PHONY: all pictures signoff ci ci-flow ci-equivalence early clean \
+.PHONY: all pictures signoff signoff-8gs signoff-9gs ci ci-flow ci-equivalence early clean \
         $(foreach level,lane lane_9gs timc timc_9gs,\
           $(addsuffix -$(level),synth place cts route final abstract))
 
 all: place-lane abstract-lane place-timc pictures
 
 pictures:      runs/lane_placed.png runs/timc_placed.png runs/timc_small.png \
-               runs/lane_final.png runs/timc_final.png
+               runs/lane_final.png runs/timc_final.png runs/lane_9gs_final.png runs/timc_9gs_final.png
 
 early: $(BUILD)/lane/placed.def $(BUILD)/timc/placed.def
 
@@ -148,13 +148,28 @@ SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RELEASE),--release) $(if $(RECORD),--
 
 # Release 1.1: 1.0 is rebuilt and signed off as before, the ECO is applied to
 # its routed top and signed off as the level timc_eco1, and the own checks and
-# the report are run on the ECO's top.
-signoff: final-lane abstract-lane final-timc abstract-timc eco-layout eco-views eco-report signoff/timc_eco1.frozen.toml
-	signoff run signoff/lane.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/timc.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/timc_eco1.toml $(SIGNOFF_FLAGS)
+# the report are run on the ECO's top. The 9 GS/s grade is built beside it,
+# signed off at lane_9gs and timc_9gs against the 1.1 layouts, and checked
+# and reported on its own. The two products build side by side, and a lock
+# lets one sign-off run at a time, since a top's run takes most of the memory.
+SIGNOFF_LOCK = flock $(BUILD)/.signoff.lock
+
+signoff:
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory -j 2 signoff-8gs signoff-9gs
+
+signoff-8gs: final-lane abstract-lane final-timc abstract-timc eco-layout eco-views eco-report signoff/timc_eco1.frozen.toml
+	$(SIGNOFF_LOCK) signoff run signoff/lane.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_LOCK) signoff run signoff/timc.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_LOCK) signoff run signoff/timc_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks ECO=1; status=$$?; \
 	$(MAKE) --no-print-directory report ECO=1 RUN=$(RUN) && exit $$status
+
+signoff-9gs: final-lane_9gs abstract-lane_9gs final-timc_9gs abstract-timc_9gs $(BUILD)/lane/final.def eco-layout
+	$(SIGNOFF_LOCK) signoff run signoff/lane_9gs.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_LOCK) signoff run signoff/timc_9gs.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks GRADE=1; status=$$?; \
+	$(MAKE) --no-print-directory report GRADE=1 RUN=$(RUN) && exit $$status
 
 # Each routed level gets its last hold buffers in sessions of one corner and
 # one mode, and is then timed again in each.
