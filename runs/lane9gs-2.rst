@@ -71,7 +71,8 @@ routing ended with no violation.
 3. What is open
 ---------------
 
-The setup margin that repair aims at is 1.1's 60 ps. With +95 ps at sign-off it could be lowered
-to save area and SLVT, but 60 ps is close to the 66.7 ps by which 1.1's flat timing fell short of
-the lane's own, the margin that the plan asks of each level's boundary paths. No run was made
-with a lower margin.
+The setup margin that repair aims at is 1.1's 60 ps, close to the 66.7 ps by which 1.1's flat
+timing fell short of the lane's own, the margin that the plan asks of each level's boundary paths.
+A trial with an aim of 40 ps (same commit, 4 threads, in a scratch build folder) saved nothing: it
+placed at 58.3 %, came to 59.7 % after hold repair with 498 hold buffers, and left +75.5 ps of setup
+at the check round. The lane keeps the aim of 60 ps.
