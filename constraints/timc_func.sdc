@@ -157,9 +157,10 @@ set_multicycle_path -hold  1 -start -from $acc_clock -through $acc_pins -to [get
 # grade, the chain links between a clk_ring register and one of the other
 # clocks would be timed against edges a few ps apart, which no repair can
 # meet. A link carries data only with scan_en high, which the functional
-# mode holds low, and shift mode times every link on scan_clk, so the links
-# are not timed here. The flow leaves scan_en free, and the same holds for
-# the test enables' paths into clk_ring registers there.
+# mode holds low, and shift mode times every link on scan_clk, so here each
+# link is only bounded by one clk_dac period, as an asynchronous crossing,
+# with no hold check. The flow leaves scan_en free, and the test enables'
+# paths into clk_ring registers are not timed there.
 if {fmod($ring_period, $dac_period) != 0} {
     set ring_clock   [get_clocks clk_ring]
     set other_clocks [get_clocks {clk_dac clk_half clk_qtr clk_obs}]
@@ -177,8 +178,10 @@ if {fmod($ring_period, $dac_period) != 0} {
 
     # chain links between clk_ring and the other clocks, once the chains exist
     if {[llength $ring_links] && [llength $other_links]} {
-        set_false_path -from $ring_clock -to $other_links
-        set_false_path -from $other_clocks -to $ring_links
+        set_max_delay $dac_period -ignore_clock_latency -from $ring_clock -to $other_links
+        set_max_delay $dac_period -ignore_clock_latency -from $other_clocks -to $ring_links
+        set_false_path -hold -from $ring_clock -to $other_links
+        set_false_path -hold -from $other_clocks -to $ring_links
     }
 
     # test enables into clk_ring registers, where the flow leaves them free
