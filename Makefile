@@ -158,18 +158,24 @@ signoff:
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory -j 2 signoff-8gs signoff-9gs
 
+# Each product runs all its sign-offs, checks and its report, and fails at
+# the end if any of them failed.
 signoff-8gs: final-lane abstract-lane final-timc abstract-timc eco-layout eco-views eco-report signoff/timc_eco1.frozen.toml
-	$(SIGNOFF_LOCK) signoff run signoff/lane.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF_LOCK) signoff run signoff/timc.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF_LOCK) signoff run signoff/timc_eco1.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks ECO=1; status=$$?; \
-	$(MAKE) --no-print-directory report ECO=1 RUN=$(RUN) && exit $$status
+	@status=0; \
+	$(SIGNOFF_LOCK) signoff run signoff/lane.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_LOCK) signoff run signoff/timc.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_LOCK) signoff run signoff/timc_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks ECO=1 || status=1; \
+	$(MAKE) --no-print-directory report ECO=1 RUN=$(RUN) || status=1; \
+	exit $$status
 
 signoff-9gs: final-lane_9gs abstract-lane_9gs final-timc_9gs abstract-timc_9gs $(BUILD)/lane/final.def eco-layout
-	$(SIGNOFF_LOCK) signoff run signoff/lane_9gs.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF_LOCK) signoff run signoff/timc_9gs.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks GRADE=1; status=$$?; \
-	$(MAKE) --no-print-directory report GRADE=1 RUN=$(RUN) && exit $$status
+	@status=0; \
+	$(SIGNOFF_LOCK) signoff run signoff/lane_9gs.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_LOCK) signoff run signoff/timc_9gs.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks GRADE=1 || status=1; \
+	$(MAKE) --no-print-directory report GRADE=1 RUN=$(RUN) || status=1; \
+	exit $$status
 
 # Each routed level gets its last hold buffers in sessions of one corner and
 # one mode, and is then timed again in each.
