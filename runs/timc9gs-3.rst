@@ -10,27 +10,9 @@ functional mode (run timc9gs-2). The sign-off command was run on it in full with
 ----------
 
 The hold rounds closed the 86 ``obs_data`` inputs in shift (205 buffers), and the check rounds left
-nothing under the aim. Sign-off's slack check passed all 48 items, with the figures below against
-release 1.1's top (signoff-eco1-1).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode and corner
-     - Setup, 1.1 at 1.0 ns
-     - Setup, grade
-     - Hold, 1.1
-     - Hold, grade
-   * - func SS
-     - +54.0 ps
-     - see section 3
-     - +29.3 ps
-     - see section 3
-   * - func FF
-     - +232.7 ps
-     - see section 3
-     - +10.2 ps
-     - see section 3
+nothing under the aim. Sign-off's slack check passed all 48 items. The run was stopped before its
+DRC, gate-level and record steps, when section 2 had decided a new build, so no figure of it was
+recorded.
 
 The own checks passed all eleven (checks-9gs-2). Flat timing gave setup +17.4 ps at SS and hold
 +9.2 ps at FF in the functional mode, and +16.9 and +9.3 ps of hold in shift. The top's clk_dac
@@ -55,9 +37,3 @@ A path between asynchronous clocks must have a bound, and the chain links betwee
 the other clocks had a false path (run timc9gs-1). They now have a ``set_max_delay`` of one clk_dac
 period with ``-ignore_clock_latency``, as the functional crossings do, and a false path for hold
 only. Run timc9gs-4 was built with it.
-
-3. Figures of this layout
--------------------------
-
-This layout is not the grade's final one, and its sign-off figures are not carried into the
-results. The final figures are those of timc9gs-4 and of the clean rebuild.
