@@ -199,11 +199,11 @@ $(BUILD)/$(1)/clocked.def: $(BUILD)/$(1)/placed.def $$($(1)_FLOW_FILES)
 	$$(call place,$(1),4_cts)
 	$$(call placed_report,$(1),4_cts,$$@,1,1)
 
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/routed.def $$($(1)_FLOW_FILES) $$($(1)_FINAL_FILES)
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/routed.def $$($(1)_FLOW_FILES) $$($(1)_FINAL_FILES)
 	$$(call place,$(1),finish)
 	cp $$(call orfs_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
 	cp $$(call orfs_results,$(1))/6_final.v $(BUILD)/$(1)/final.v
-	cp $$(call orfs_results,$(1))/6_final.def $$@
+	cp $$(call orfs_results,$(1))/6_final.def $(BUILD)/$(1)/final.def
 endef
 
 # $(call lane_targets,LEVEL): synthesis, hold rounds and views of a lane level
@@ -225,6 +225,7 @@ $(BUILD)/$(1)/routed.def: $(BUILD)/$(1)/clocked.def $$($(1)_FLOW_FILES) $$(ECO_F
 
 # Views are written from an SDC without set_driving_cell.
 $(BUILD)/$(1)/abstract.sdc: $$($(1)_SDC)
+	@mkdir -p $(BUILD)/$(1)
 	grep -v '^set_driving_cell' $$< > $$@
 
 $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/abstract.sdc flow/common/abstract.tcl
@@ -262,6 +263,7 @@ $(BUILD)/$(1)/routed.def: $(BUILD)/$(1)/clocked.def $$($(1)_FLOW_FILES) $$(ECO_F
 
 # The top's hand-off views, in the functional mode with the test inputs held.
 $(BUILD)/$(1)/abstract.sdc: constraints/timc_func_case.sdc $$($(1)_SDC)
+	@mkdir -p $(BUILD)/$(1)
 	cat $$^ | grep -v '^set_driving_cell' > $$@
 
 $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/abstract.sdc flow/common/abstract.tcl
@@ -401,3 +403,4 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/eco.mk
 include scripts/clock_stages.mk
+include scripts/grade_first.mk
