@@ -28,7 +28,8 @@ endef
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
-# The stock flow makes, runs laypnr for every stage. Synthesis is done above,
+# The stock flow makes, runs laypnr for every stage, one at a time: its
+# stages share log files, and two of them side by side stopped the flow. Synthesis is done above,
 # so the netlist and SDC are put in place by hand and make is told with -o
 # not to rebuild them. Make then sees no change in them either, so each stage
 # keeps a digest of its own inputs and loses its database when they change;
@@ -36,7 +37,7 @@ endef
 orfs_results = $(abspath $(BUILD)/$(1)/orfs)/results/asap7/$(1)/base
 
 define orfs
-	CLK_DAC_PERIOD=$($(1)_PERIOD) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	CLK_DAC_PERIOD=$($(1)_PERIOD) $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	  WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) FLOW_VARIANT=base \
 	  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
