@@ -257,3 +257,103 @@ results and is recorded in a run.
      - The group is timed by ``make check-swap`` before and after the ECO: +6.76 ps at FF on the
        lanes' shadow-to-active paths, inside the lanes.
      - release-review-1, checks-eco1-1
+
+Release 1.2
+===========
+
+The plan's release 1.2 change, a 9 GS/s speed grade built as a new implementation of release 1.1,
+was reviewed in the same way by one reader who had the requirements and the whole plan and who
+recomputed the grade's budgets against the released figures. The periods, the port allowances, the
+IR drop at the higher frequency, the muted ratio, the testbench's clocks against the constraints
+and scan shift held. Rows G-1 and G-2 are its faults and row G-3 its smaller point. The fixes are
+in the Wollongong-TIMC Specification, section 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 26 21 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G-1
+     - At 1.0 ns flat setup is +27.5 ps against the top's +54.0 ps and the lane's +94.2 ps, because
+       the lanes' flops are clocked at about 331 ps and the top's latest at 344 ps, and clk_qtr
+       reaches the lanes' pins 12 to 13 ps before clk_dac. At 0.888 ns the flat worst path is about
+       -85 ps. Repair that stops at zero in the top's constraints leaves it at -26.5 ps, and in the
+       lane's at -66.7 ps, so both levels pass sign-off and flat timing fails. Hold behaves alike
+       (flat +6.7 ps against +10.2 and +13.6 ps).
+     - high
+     - Each level is repaired against the clock arrivals measured at the top, or with setup and
+       hold margins on its boundary paths no smaller than the gaps measured on release 1.1. Flat
+       timing closes the grade.
+     - the flat timing check on the grade's top in both modes at SS and FF (checks-9gs-3), and run
+       grade-levels-1, which compares each level's slack with flat slack on the same paths
+     - closed: flat +27.3 ps setup (func, SS) and +9.0 ps hold (FF), checks-9gs-3
+   * - G-2
+     - The release 1.1 lane places 2,251 um2 of cells in 3,901.5 um2 (57.7%), about 70 cells under
+       58%, and routes at 58.7%. Synthesis at a period 112 ps shorter, sizing, buffering and more
+       hold repair all add area, and the drop-in outline cannot grow.
+     - high
+     - The lane's time comes first from threshold voltage (same footprint), then from placement and
+       sizing on the paths that still fail. Synthesis is held to release 1.1's cell area and hold
+       repair to release 1.1's, and utilization is reported after hold repair.
+     - the floorplan check on the grade's lane (checks-9gs-3), and runs lane9gs-1 and lane9gs-2 with
+       the cell area of each stage against release 1.1
+     - closed, with the lane at 59.6 % after hold repair and 5 % more hold buffers than 1.1 listed as open
+   * - G-3
+     - The deficits assumed one clk_dac period on every critical check. A clk_half check loses
+       224 ps and a clk_qtr check, the tap-update multicycle included, 448 ps, which the released
+       figures cannot bound.
+     - medium
+     - The routed release 1.1 databases, and the flat design, are timed with the grade's
+       constraints, and the deficit of each path group is recorded before any repair.
+     - run grade-first-1
+     - closed
+
+Release 1.1 review
+==================
+
+A review of release 1.1 read what had landed and found four points. None of them changes release
+1.1's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 24 10
+
+   * - ID
+     - Point
+     - Fix
+     - Covered by
+     - Status
+   * - R11-1
+     - The README had become release notes, with the DRC windows, the cell counts, two releases'
+       changes and a long build section.
+     - The README opens with the design, one small picture and a targets table with a column for
+       each product, then the open points and a short build section. The history, the DRC coverage
+       and the cell counts are in the Wollongong-TIMC Release Notes.
+     - the README and the release notes
+     - closed
+   * - R11-2
+     - The top's clk_dac insertion on release 1.1 is 349.97 ps with sign-off's extraction against
+       350 ps, a margin of 0.03 ps (checks-eco1-1).
+     - The point stays listed for release 1.1. The grade's new top holds its clk_dac insertion at
+       340 ps or less with sign-off's extraction.
+     - the clock check with sign-off's extraction on the grade's top (checks-9gs-3)
+     - closed: 326.05 ps, 14 ps under 340 ps
+   * - R11-3
+     - The 12 registers added by the release 1.1 ECO are on no scan chain, and the stuck-at faults
+       that only they control or observe were neither covered nor counted.
+     - The grade's top is scanned afresh with every register on a chain. For release 1.1 the
+       Wollongong-TIMC Integration Notes, section 12, list the registers and cones that the test
+       program does not reach.
+     - the scan shift check on the grade's top (checks-9gs-3)
+     - closed: every register but the 20 reset synchronizer flops is on a chain
+   * - R11-4
+     - CI took 1,202 s on release 1.1, against the aim of 20 minutes.
+     - The grade adds to CI only its levels' lock and design checks and their early checks. Its
+       testbench is release 1.1's at another period, so its mutants and coverage are not run again.
+     - run ci-5, which gives the time
+     - closed: 914 s

@@ -12,13 +12,18 @@ the Wollongong-TIMC Interface and Register Map, and its function, clocks and flo
 Wollongong-TIMC Specification. This note gives what the chip needs beyond those documents. The
 measured clock figures behind it are in the Wollongong-TIMC Cross-Ratio and Idle Report.
 
+The block comes in two products with the same function, outline and pins: release 1.1 with clk_dac
+at 1.0 ns for an 8 GS/s DAC, and the 9 GS/s grade with clk_dac at 0.888 ns. Sections 2 to 12 describe
+release 1.1, and section 13 gives what differs in the grade.
+
 2. Views
 ========
 
-``make handoff RUN=name`` collects the views of one rebuild into ``build/handoff``, with a manifest
-(``MANIFEST.tsv``) that names the release and its commit and gives each file's level, corner or mode,
-checksum and run. From release 1.1 on, the top's views are those of the top after the release 1.1
-ECO (section 12), and the lane's are release 1.0's. The target fails
+``make handoff RUN=name`` collects the views of one rebuild in one folder for each product,
+``build/handoff/8gs`` for release 1.1 and ``build/handoff/9gs`` for the 9 GS/s grade. Each folder has
+a manifest (``MANIFEST.tsv``) that names the release and its commit and gives each file's level,
+corner or mode, checksum and run. In the release 1.1 folder the top's views are those of the top
+after the release 1.1 ECO (section 12), and the lane's are release 1.0's. The target fails
 when a view is missing, when the netlist is not that of the last finished layout, or when a file
 differs from the one that the level's sign-off run read. The views are listed below.
 
@@ -74,8 +79,8 @@ replaced by the reference register's clock pin before the constraints are read e
 3. Clocks and resets
 ====================
 
-The clocks at the boundary are listed below with the period and setup uncertainty that the block is
-signed off with. Hold uncertainty is 10 ps on every clock.
+The clocks at the boundary are listed below with the period and setup uncertainty that release 1.1
+is signed off with. Hold uncertainty is 10 ps on every clock.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +477,178 @@ Software that writes ``MODE`` with bit 1 set on a 1.0 block sees it read back as
 slot needs ``in_valid`` low for ten clk_dac cycles; a TDD frame whose receive slot is shorter keeps
 a held swap waiting until a longer one, and clearing ``SWAP_IN_MUTE`` releases it at once.
 
-The 12 registers added by the ECO are not on a scan chain, so the stuck-at faults that only they
-control or observe are not covered by the chip's scan patterns; the chains' lengths and order are
-1.0's.
+The chains' lengths and order are 1.0's. The 12 registers added by the ECO are on no chain, so the
+test program does not reach them. They are listed below with their clock and the function that they
+hold. In the routed netlist each instance name carries the suffix that synthesis gives a register
+(for example ``u_engine.swap_wait$_SDFF_PP0_``).
 
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Function
+   * - ``u_distributor.mute_count[3:0]``
+     - clk_dac, free-running
+     - cycles since the input port register last held a valid word, saturating at nine, from which
+       the muted slot is recognized
+   * - ``u_engine.swap_taken``
+     - clk_dac, free-running
+     - a held swap has fired, kept until the engine stops waiting
+   * - ``u_engine.swap_wait``
+     - clk_qtr, free-running
+     - a swap waits for a muted slot (``STATUS`` bit 3)
+   * - ``u_engine.swap_ready``
+     - clk_qtr, free-running
+     - the waiting swap may fire, since no capture, replay, update, commit or further swap is
+       pending or running
+   * - ``u_engine.commit_held``
+     - clk_qtr, free-running
+     - a commit request held behind a waiting swap
+   * - ``u_engine.load_held``
+     - clk_qtr, free-running
+     - a load request held behind a waiting swap
+   * - ``u_engine.swap_clear_toggle``
+     - clk_qtr, free-running
+     - toggles when a held swap takes effect, to clear the sweep
+   * - ``u_capture.swap_clear_seen``
+     - clk_half, free-running
+     - the last value of ``swap_clear_toggle``, from which the capture sees the clear
+   * - ``u_regs.swap_in_mute``
+     - clk_qtr, register gate
+     - ``MODE`` bit 1, ``SWAP_IN_MUTE``
+
+The stuck-at faults that only these registers control or observe are not covered on release 1.1:
+the faults on their own inputs and outputs, on the mute counter's increment, and on the gates of the
+new cones up to the nearest scan flop. These faults were not counted, so the test program's coverage
+of release 1.1 is not known for them (run timc-eco1-1). The 9 GS/s grade has every register on a
+chain (section 13).
+
+
+13. The 9 GS/s grade
+====================
+
+The 9 GS/s grade is the block for a transmitter whose DAC runs at 9 GS/s, with clk_dac at 0.888 ns
+(Wollongong-TIMC Specification, section 10). It has release 1.1's function and register map, so
+``ID`` reads 0x7C02 as on release 1.1, and a layout of its own. It replaces the release 1.1 block one
+for one. The cell is ``timc`` with ``timc_lane`` inside it, as in release 1.1, and the outline
+(154.656 x 322.380 um), every pin's place, layer and edge, the order of the pins, the supply pins,
+the bumps and the SRAM placement are release 1.1's. A chip floorplan built for release 1.1
+therefore takes the grade unchanged, and only the views and the clock periods change.
+
+13.1 Views
+----------
+
+``make handoff`` collects the grade's views in ``build/handoff/9gs``, beside release 1.1's in
+``build/handoff/8gs``, with a manifest of its own that names the release and the commit. Each view
+of release 1.1 has its counterpart of the same kind in the grade's folder, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 (``build/handoff/8gs``)
+     - 9 GS/s grade (``build/handoff/9gs``)
+     - Corners or modes
+   * - GDS
+     - routed top after the ECO, with the 1.0 lanes
+     - routed top of the grade, with the lanes of ``lane_9gs``
+     -
+   * - LEF
+     - abstracts of the top and the lane
+     - abstracts of the top and the lane, with the same outline and pins
+     -
+   * - Liberty
+     - timing models of the top and the lane
+     - timing models of the top and the lane
+     - SS, TT, FF
+   * - netlist
+     - routed top and lane
+     - routed top and lane
+     -
+   * - SPEF
+     - sign-off extraction of the top and the lane
+     - sign-off extraction of the top and the lane
+     - SS, TT, FF
+   * - SDC
+     - ``func`` (case file, then constraints), ``shift``
+     - the same files, read with ``CLK_DAC_PERIOD`` at 888
+     - func, shift
+   * - report
+     - sign-off summaries of ``lane``, ``timc`` and ``timc_eco1``, the Cross-Ratio and Idle
+       Report, the own checks' results
+     - sign-off summaries of ``lane_9gs`` and ``timc_9gs``, the grade's cross-ratio and idle
+       report, the own checks' results
+     -
+
+The views are written as section 2 describes. The grade's top figures rest on the SRAMs'
+typical-only views as release 1.1's do, so they are estimates.
+
+13.2 Constraints
+----------------
+
+The grade's SDC files are those of release 1.1. They read clk_dac's period in ps from the
+environment variable ``CLK_DAC_PERIOD`` and give release 1.1's 1000 ps when it is not set, so the
+chip's timer must set it to 888 before it reads them. The periods of clk_half, clk_qtr and clk_obs,
+the bounds on the reset assertions and the bounds on the asynchronous crossings follow it. The port
+budgets name their reference register as section 2 describes.
+
+13.3 Differences from release 1.1
+---------------------------------
+
+The budgets outside the block stay those of section 4 in ns, and the chip's clocks change as listed
+below. The observation receiver delivers four samples per clk_obs cycle, about 2.25 GS/s at the
+grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.1
+     - 9 GS/s grade
+     - Setup uncertainty
+   * - ``clk_dac``
+     - 1.0 ns
+     - 0.888 ns
+     - 30 ps
+   * - ``clk_obs``
+     - 2.0 ns
+     - 1.776 ns
+     - 60 ps
+   * - ``clk_ring``
+     - 10.0 ns
+     - 10.0 ns
+     - 300 ps
+   * - ``scan_clk``
+     - 10.0 ns
+     - 10.0 ns
+     - 300 ps
+
+The other figures that differ are listed below. The grade's Liberty views carry the port timing of
+its own layout, so the chip's timing of the block's ports must be repeated with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - 9 GS/s grade
+   * - time inside the block for ``in_data``, ``dac_data`` and ``obs_data``, from the mean clock
+       arrival
+     - 520, 420 and 940 ps
+     - 408, 308 and 716 ps
+   * - mean clock arrival at the top's own registers, clk_dac and clk_obs at SS and FF
+     - section 4
+     - 291.9 and 120.3 ps at SS, 190.1 and 70.7 ps at FF (checks-9gs-3)
+   * - clk_dac insertion to the top's flops at SS
+     - 344.0 ps, and 349.97 ps with sign-off's extraction (checks-eco1-1)
+     - 326.1 ps, and 326.05 ps with sign-off's extraction (checks-9gs-3)
+   * - scan chains
+     - section 8, the 12 ECO registers on none
+     - twelve chains at the top's ports, eight of 957 flops through the lanes and four of 1,123 or
+       1,124 flops of the top's own, with every register but the 20 reset synchronizer flops
+       (checks-9gs-3)
+   * - power at full load and static IR drop
+     - section 9
+     - 7.86 mW and 0.163 % a lane (signoff-lane9gs-1), 39.2 mW for the standard cells of the whole
+       design (checks-9gs-3); the top's drop with the lanes' power is not measured

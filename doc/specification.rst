@@ -15,7 +15,8 @@ captures the input and the observation receiver's view of the DAC output, correl
 with the signs of the input, and steps the coefficients in the background. The correction structure
 and the estimator are those of digital reconstruction with reference-assisted adaptive filtering, as
 described in the review of time-interleaved converter mismatch calibration (Scientific Journal of
-Technology, volume 8, issue 10), sections 3.1 and 3.2, applied here ahead of the converter.
+Technology, volume 8, issue 10), sections 3.1 and 3.2, applied here ahead of the converter. A
+second speed grade of the same design runs clk_dac at 0.888 ns for a 9 GS/s DAC (section 10).
 
 The design has two levels. The lane (``timc_lane``) is hardened once and placed four times. Lane
 ``l`` serves sub-DAC phases ``2l`` and ``2l+1``. The top (``timc``) holds everything else, including
@@ -835,3 +836,255 @@ it.
      - at most 12 um
      - 12 um
      - floorplan check in CI
+
+10. The 9 GS/s grade
+====================
+
+The 9 GS/s grade serves a transmitter whose DAC runs at 9 GS/s. It still takes and delivers eight
+samples in every clk_dac cycle, so clk_dac runs at 1.125 GHz, a period of 888.9 ps, which is rounded
+down to 888 ps. The grade has the RTL and testbench of release 1.1 (the 1.0 sources with the patches
+in ``eco/``) and its own synthesis and layout. The RTL is not changed for it. The grade has two
+levels, ``lane_9gs`` (the lane, ``timc_lane``) and ``timc_9gs`` (the top, ``timc``, on the views of
+``lane_9gs``), each signed off in ``func`` and ``shift`` at SS and FF, with TT for power and IR drop.
+
+10.1 Clocks
+-----------
+
+The grade's clocks are listed below. clk_obs scales with the grade, because the observation receiver
+samples at a fixed fraction of the DAC rate, and it stays asynchronous. Hold uncertainty is 10 ps on
+every clock, as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, release 1.1
+     - Period, grade
+     - Setup uncertainty
+   * - clk_dac
+     - 1.0 ns
+     - 0.888 ns
+     - 30 ps
+   * - clk_half
+     - 2.0 ns
+     - 1.776 ns
+     - 60 ps
+   * - clk_qtr
+     - 4.0 ns
+     - 3.552 ns
+     - 120 ps
+   * - clk_obs
+     - 2.0 ns
+     - 1.776 ns
+     - 60 ps
+   * - clk_ring
+     - 10.0 ns
+     - 10.0 ns
+     - 300 ps
+   * - scan_clk
+     - 10.0 ns, shift only
+     - 10.0 ns, shift only
+     - 300 ps
+
+The constraints take clk_dac's period in ps from the variable ``CLK_DAC_PERIOD``, which is 1000 when
+it is not set and 888 for the grade. The flow sets it for each level, and the sign-off configuration
+sets it for each mode. The periods of clk_half, clk_qtr and clk_obs, the bounds on the reset
+assertions and the bounds on the asynchronous crossings of section 6.4 follow it, so one set of
+constraint files serves both products.
+
+10.2 Unchanged targets
+----------------------
+
+Every other target of sections 6 to 9 stands for the grade: the uncertainties, the insertion delays
+of 350 ps and 595 ps for clk_dac and of 420 ps and 714 ps for the divided clocks, the skew of 80 ps
+in the top and 100 ps at lane flops, the offset of under 40 ps between the synchronous clocks, the
+SLVT share of at most 28%, the muted power of at most 15% of full load, the IR drop of 2.5% in the
+top and 0.5% in the lane, channels of at most 12 um, the lane's 1:2 aspect at 58% utilization, and
+the routing layers of section 7. The latency stays at most 11 clk_dac cycles, and the throughput
+stays eight samples per cycle, so the grade moves 9 GS/s. The ports, registers and ordering rules
+are release 1.1's.
+
+10.3 Drop-in replacement
+------------------------
+
+The grade replaces the release 1.1 block in a chip floorplan without change. The properties that
+must equal release 1.1's are listed below, and the grade's layouts are checked against the release
+1.1 databases for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Held equal to release 1.1
+   * - lane outline
+     - 87.048 x 44.820 um (3,901.5 um2)
+   * - top outline
+     - 154.656 x 322.380 um (49,858 um2)
+   * - pins of both levels
+     - the place, layer and edge of every pin, and the order of the pins along each edge
+   * - SRAMs
+     - the eight macros at the same places and orientations
+   * - supply
+     - the supply pins, the grid on M8 and M9 and the bumps of section 8
+   * - cell names
+     - ``timc`` and ``timc_lane``
+
+10.4 Port budgets
+-----------------
+
+The port budgets stay in ns, because they come from the neighbouring registers and the DAC's setup
+time, which do not scale with the period. The time left inside the block is the period less the
+budget outside and the setup uncertainty, counted from the mean clock arrival at the port
+registers. For ``in_data`` at the grade this is 888 - 450 - 30 = 408 ps. The allowances inside the
+block are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Inside, release 1.1
+     - Inside, grade
+   * - ``in_data``, ``in_valid``
+     - clk_dac
+     - 450 ps
+     - 520 ps
+     - 408 ps
+   * - ``dac_data``, ``dac_frame``
+     - clk_dac
+     - 550 ps
+     - 420 ps
+     - 308 ps
+   * - ``obs_data``, ``obs_valid``
+     - clk_obs
+     - 1.0 ns
+     - 940 ps
+     - 716 ps
+
+The ring ports keep 4.5 ns each way on clk_ring, whose period does not change.
+
+10.5 Deficits of the release 1.1 layouts at the grade's period
+--------------------------------------------------------------
+
+A check over one clk_dac period loses 112 ps at the grade, a clk_half check 224 ps and a clk_qtr
+check, the tap-update multicycle included, 448 ps. Release 1.1 leaves +94.2 ps of setup slack in the
+lane, +54.0 ps in the top and +27.5 ps in flat timing (runs signoff-lane-3, signoff-eco1-1 and
+checks-eco1-1). If those worst paths span one clk_dac period, the lane is about 18 ps short at the
+grade, the top about 58 ps and flat timing about 85 ps. The released figures do not bound the other
+groups.
+
+The routed release 1.1 databases of the lane and the top, and the flat design, were therefore timed
+with the grade's constraints and no other change, per path group (clk_dac, clk_half, clk_qtr, the
+tap-update multicycle, the paths between the synchronous clocks, and the input, output,
+observation, ring and chain ports), in ``func`` and ``shift`` at SS and FF (run grade-first-1). At
+1000 ps the same sessions give the release's figures. At 888 ps only setup at SS fails, in the
+groups listed below with their worst slack and failing endpoints. Every other group keeps at least
++78.8 ps at SS and +159.5 ps at FF, hold does not change with the period, and shift fails nowhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Group
+     - Worst setup at SS, 888 ps
+   * - lane
+     - ``rep_*`` inputs into the correlator
+     - -17.8 ps (52 endpoints)
+   * - lane
+     - clk_dac
+     - +8.5 ps
+   * - top on the lanes' views
+     - chain ports (lane 0's chain end to ``scan_out[0]``)
+     - -2.0 ps (1 endpoint)
+   * - top on the lanes' views
+     - clk_dac
+     - +5.8 ps
+   * - flat
+     - chain ports
+     - -28.5 ps (1 endpoint)
+   * - flat
+     - clk_dac (the distributor's input word and one FIR stage in each lane)
+     - -2.2 ps (8 endpoints)
+
+The deficits are far smaller than the estimate above, because release 1.1's worst paths were not
+one-period clk_dac paths. The grade's effort therefore went to the lane's ``rep_*`` and clk_dac
+paths, which close by threshold voltage, and to the top's chain ports and the clk_dac paths that
+cross the boundary.
+
+10.6 Timing across the hierarchy
+--------------------------------
+
+Flat timing closes the grade. In release 1.1 flat timing is worse than either level's own, because
+the clock arrivals differ from those that each level assumes. The lane's flops are clocked about
+331 ps after the top's ``clk_dac`` port and the top's latest flops at 344 ps, and clk_qtr reaches
+the lanes' pins 12 to 13 ps before clk_dac. The gaps are listed below at 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Flat
+     - Top
+     - Lane
+     - Gap to the top
+     - Gap to the lane
+   * - setup, func at SS
+     - +27.5 ps
+     - +54.0 ps
+     - +94.2 ps
+     - 26.5 ps
+     - 66.7 ps
+   * - hold at FF
+     - +6.7 ps
+     - +10.2 ps
+     - +13.6 ps
+     - 3.5 ps
+     - 6.9 ps
+
+The flat figures are from run checks-eco1-1, the top's from signoff-eco1-1 and the lane's from
+signoff-lane-3. Repair that stops at zero slack in each level's own constraints would leave flat
+timing short by these gaps in setup and in hold, while both levels pass their sign-off. Each level
+of the grade is therefore repaired against the clock arrivals measured at the top (the latency at
+each lane clock port and the offsets between clk_dac, clk_half and clk_qtr). Where that is not
+possible, its boundary paths are repaired with setup and hold margins no smaller than the gaps
+above. The grade is closed when flat timing passes in both modes at SS and FF, and a run record
+compares each level's slack with the flat slack on the same paths.
+
+10.7 Clock insertion
+--------------------
+
+The grade's top holds its clk_dac insertion at least 10 ps under the 350 ps limit with sign-off's
+extraction, so at most 340 ps. Release 1.1 has 349.97 ps with sign-off's extraction, a margin of
+0.03 ps, and 344.0 ps with the router's (checks-eco1-1). The two extractions differ by about 6 ps
+on this tree, and the router sees only its own, so the tree is built to about 334 ps in the
+router's extraction. The other
+insertion limits are those of section 6.2. The offsets between the synchronous clocks at each
+lane's flops stay under 40 ps at both corners.
+
+10.8 Lane area
+--------------
+
+The lane cannot grow, because its outline is that of release 1.1. At 58% its 3,901.5 um2 hold
+2,262.9 um2 of cells. Release 1.1 places 2,251 um2 (57.7%), which is about 70 cells under 58%,
+while synthesis at the shorter period, sizing, buffering and a larger hold repair all add area.
+
+The lane's time therefore comes first from threshold voltage, because every threshold voltage of an
+ASAP7 cell has the same footprint, and then from placement and sizing on the paths that still fail.
+Its synthesis is held to release 1.1's cell area and its hold repair to release 1.1's. Utilization
+stays at 58% as the floorplan check measures it, and it is reported after hold repair as well. SLVT
+cells are used only on the paths that need them, because they leak in mute as well. The top has room
+around its own logic, so sizing, buffering and the placement of the distributor and the port
+registers along the data flow serve there.
+
+10.9 Scan, testbench and power
+------------------------------
+
+The grade's top is scanned afresh, so every register is on a chain, including the 12 registers that
+the release 1.1 ECO left off the chains. The scan ports and the twelve chains are those of section
+6.5.
+
+The locked testbench runs the grade with ``+period_ns=0.888``. It runs clk_obs at twice the clk_dac
+period (1.776 ns), so it needs no change. The power check's workload and muted runs also run clk_dac
+at the grade's period, so that the full-load power, the IR drop and the muted power ratio are those
+of the grade, measured on its own layout.

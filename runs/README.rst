@@ -519,3 +519,93 @@ The runs are listed below in the order in which they were made.
      - 0
      - as signoff-eco1-1
      - release-4.rst
+   * - grade-first-1
+     - all three
+     - release 1.1's lane, ECO top and flat design timed at 888 ps per path group, and at 1000 ps as the check
+     - -17.8 ps lane (rep_*), -2.0 ps top, -28.5 ps flat (func, SS)
+     - 52, 1 and 9 failing endpoints
+     - unchanged from 1.1
+     - not judged
+     - not judged
+     - as 1.1
+     - grade-first-1.rst
+   * - lane9gs-1
+     - lane_9gs
+     - grade lane synthesized at 888 ps, stopped after the clock tree
+     - -165.0 ps (clk_qtr, acc_tap to acc_data)
+     - -8,309.3 ps
+     - +16.7 ps (SS, flow)
+     - not run
+     - not run
+     - 2,178.2 (60.1 %)
+     - lane9gs-1.rst
+   * - lane9gs-2
+     - lane_9gs
+     - grade lane with 1.1's netlist, threshold voltage first; sign-off signoff-lane9gs-1 (open only on the bench's sweep run)
+     - 0 (worst slack +95.0, func at SS)
+     - 0
+     - +12.7 ps (FF)
+     - 3 edges, free tracks
+     - 0
+     - 2,161.0 (59.6 %)
+     - lane9gs-2.rst
+   * - timc9gs-1
+     - timc_9gs
+     - grade top; clk_ring's chain links timed against edges a few ps apart; slow exception form; hold rounds lost
+     - 0 (+29.6, func at SS)
+     - 0
+     - -38.1 ps (shift, SS)
+     - not judged
+     - not judged
+     - not judged
+     - timc9gs-1.rst
+   * - timc9gs-2
+     - timc_9gs
+     - grade top with its hold rounds; chain's first link 0.3 ps short after shift hold buffers
+     - -0.3 ps (check round, func at SS)
+     - not judged
+     - +12.6 ps (FF)
+     - not judged
+     - not judged
+     - not judged
+     - timc9gs-2.rst
+   * - timc9gs-3
+     - timc_9gs
+     - chain ports at half the period; sign-off's constrained check failed clk_ring's cut chain links; own checks checks-9gs-2, 11 passed
+     - 0 (slack check passed)
+     - 0
+     - passed
+     - not judged
+     - not judged
+     - not judged
+     - timc9gs-3.rst
+   * - timc9gs-4
+     - timc_9gs
+     - grade top with clk_ring's chain links bounded; sign-off signoff-timc9gs-2 (open only on the sweep run, levels failed on the lane's run), own checks checks-9gs-3, 11 passed
+     - 0 (worst slack +51.2, func at SS)
+     - 0
+     - +12.0 ps (FF)
+     - 2 edges, free tracks
+     - 0
+     - 4,924.4
+     - timc9gs-4.rst
+   * - grade-bench-1
+     - both grade levels
+     - the locked bench's sweep run at 1.0, 0.95, 0.9 and 0.888 ns
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - grade-bench-1.rst
+   * - ci-5
+     - all five
+     - make ci from a clean clone of 1a66525, with the grade's steps, 914 s
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - ci-5.rst

@@ -1,0 +1,284 @@
+=============================
+Wollongong-TIMC Release Notes
+=============================
+
+1. Releases
+===========
+
+Wollongong-TIMC is the mismatch precorrector of one transmitter, placed between the digital
+upconverter and an eight-way time-interleaved DAC and delivered as one hard block in ASAP7. A
+release is a commit from which a clean clone, with an empty build folder, rebuilds every level to
+GDS and views and passes the sign-off command with the release bars and every own check. The
+releases are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Clean rebuild
+     - clk_dac
+     - DAC rate
+     - State
+   * - 1.0
+     - 9042445
+     - release-2
+     - 1.0 ns
+     - 8 GS/s
+     - signed off
+   * - 1.1
+     - 6f161b4
+     - release-4
+     - 1.0 ns
+     - 8 GS/s
+     - signed off
+   * - 1.2
+     - not yet given
+     - not yet run
+     - 1.0 ns (release 1.1) and 0.888 ns (9 GS/s grade)
+     - 8 GS/s and 9 GS/s
+     - in progress
+
+Each release stays buildable from its own commit.
+
+2. Release 1.0
+==============
+
+Release 1.0 is commit 9042445. Its clean rebuild, run release-2, gave SIGNOFF PASS with the release
+bars at both levels (``lane`` and ``timc``) and passed all ten own checks. Its hand-off is described
+in that run's record.
+
+3. Release 1.1
+==============
+
+Release 1.1 is commit 6f161b4. A clean clone of it rebuilt release 1.0 to GDS and views, applied the
+release 1.1 ECO to the routed 1.0 top, and ran the sign-off command with the release bars at all
+three levels (``lane``, ``timc`` and the ECO's top, ``timc_eco1``), the ten own checks on the ECO's
+top and the report, and then collected the hand-off (``make signoff THREADS=8 RELEASE=1
+RUN=release-4`` and ``make handoff RUN=release-4``, run release-4). Every level gave SIGNOFF PASS and
+all ten own checks passed. The earlier clean run of f7e50af (release-3) passed every sign-off and
+check too and stopped at the report, whose fix is 6f161b4.
+
+3.1 Changes
+-----------
+
+The changes from release 1.0 are described below.
+
+The coefficient swap can be held to a muted slot. ``MODE`` bit 1, ``SWAP_IN_MUTE`` (reset 0), holds
+every swap until no capture, replay or update runs and then pulses it in the first clk_dac cycle
+after ten cycles of ``in_valid`` low, so that a TDD burst is corrected with one set throughout. While
+a swap is held, captures are ignored and counted, commits and loads wait behind it without blocking
+stores, and the swap clears the sweep as it takes effect. ``STATUS`` bit 3 shows a swap waiting, and
+``ID`` reads 0x7C02. With the bit clear the block behaves exactly as 1.0. The rules are given in the
+Wollongong-TIMC Specification, section 4.6, and in the Wollongong-TIMC Interface and Register Map,
+sections 7 to 10.
+
+The change is a functional ECO, not a new layout. The RTL and testbench changes are patches in
+``eco/`` on the frozen 1.0 sources. The patched top is synthesized, its changed cones are patched
+into the routed 1.0 netlist, and only the new cells are placed and routed (run timc-eco1-1): 192
+cells added, 96 removed, none moved, 608 nets rerouted. The lanes, SRAMs, outline, pins, power grid
+and clock trees are 1.0's, and the level ``timc_eco1`` checks that against the 1.0 database.
+
+For integration the boundary is unchanged and the register map changed, as the Wollongong-TIMC
+Integration Notes, section 12, describe.
+
+3.2 Sources
+-----------
+
+The 1.0 RTL (``rtl/``, with the SRAM models in ``macros/``) was frozen in run rtl-freeze-1 and is
+locked. Release 1.1 changes it only through the patches in ``eco/``. One change was made to it
+before 1.0, with a report as its reason: clock gates on the capture's control and on the register
+file, which the muted-power breakdown of run timc-mute-1 found clocked in mute for no functional
+reason.
+
+3.3 Closed and open
+-------------------
+
+Release 1.1 closed the held swap and its review findings (ECO-1 to ECO-7 of the Wollongong-TIMC
+Design Review) and the release 1.0 review's points RR-1 to RR-5: DRC coverage stated, cell counts
+defined, unannotated drivers failing the clock check, the insertion rise traced, and the swap group
+timed before and after the ECO.
+
+The points left open on release 1.1 are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Figure
+     - Run
+   * - top's clk_dac insertion at SS
+     - 344.0 ps with the flow's extraction and 349.97 ps with sign-off's, against 350 ps. The lanes'
+       views account for it, and recovery needs a new layout.
+     - checks-eco1-1, timc-insertion-1
+   * - flat hold inside the lanes at the coefficient swap
+     - +6.7 ps at FF, on the lanes' shadow-to-active paths, where the top brings clk_qtr to the
+       lanes' pins 12 to 13 ps before clk_dac
+     - checks-eco1-1
+   * - lane's global route
+     - two edges over the adjusted capacity
+     - signoff-lane-3
+   * - size of the netlist patch
+     - 192 cells against the plan's estimate of under a hundred, because the read-data mux is
+       copied rather than corrected
+     - timc-eco1-1
+   * - scan of the ECO's registers
+     - the 12 new registers are on no chain, and the stuck-at faults that only they control or
+       observe are neither covered nor counted
+     - checks-eco1-1
+
+The narrowest margins of release 1.1 are the top's clk_dac insertion at SS, hold at FF at the top
+(+10.2 ps, on a scan input of the register file) and hold inside the lanes in flat timing (+6.7 ps
+at FF). The ECO changed none of them (checks-eco1-1). The registers that the test program does not
+reach are listed in the Wollongong-TIMC Integration Notes, section 12.
+
+4. Release 1.2
+==============
+
+Release 1.2 adds a second product, a 9 GS/s speed grade of the same block, for a transmitter whose
+DAC runs at 9 GS/s. clk_dac runs at 0.888 ns and each cycle still carries eight samples. The grade
+is a new implementation of release 1.1's RTL and testbench (the 1.0 sources with the patches in
+``eco/``), with its own synthesis and layout, and its constraints are those of release 1.1 at the
+grade's period. It is a drop-in replacement for the release 1.1 block: the lane and the top keep the
+1.0 outlines, the pins in the same places and order, the SRAM placement and the power grid. Release
+1.1 stays as it is and is still built and signed off. The grade is defined in the Wollongong-TIMC
+Specification, section 10, and its views in the Wollongong-TIMC Integration Notes, section 13.
+
+The grade is signed off at two levels of its own, listed below with their build and hand-off
+folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Design
+     - Build folder
+     - Hand-off folder
+   * - ``lane_9gs``
+     - ``timc_lane`` at the grade's period
+     - ``build/lane_9gs``
+     - ``build/handoff/9gs``
+   * - ``timc_9gs``
+     - ``timc`` with the release 1.1 function, on the views of ``lane_9gs``
+     - ``build/timc_9gs``
+     - ``build/handoff/9gs``
+
+Release 1.1's views are collected in ``build/handoff/8gs``. Each hand-off folder has its own
+manifest naming the release and the commit.
+
+4.1 Results
+-----------
+
+The figures of the grade's layouts are listed below against release 1.1. The grade's lane is run
+lane9gs-2 and its top run timc9gs-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - 9 GS/s grade
+     - Run
+   * - setup and hold of the lane
+     - +94.2 ps setup (func, SS), +13.6 ps hold (FF)
+     - +95.0 ps setup (func, SS), +12.7 ps hold (FF)
+     - signoff-lane-3, signoff-lane9gs-1
+   * - setup and hold of the top on the lanes' views
+     - +54.0 ps setup (func, SS), +10.2 ps hold (FF)
+     - +51.2 ps setup (func, SS), +12.0 ps hold (FF)
+     - signoff-eco1-1, signoff-timc9gs-2
+   * - flat setup and hold, both modes at SS and FF
+     - +27.5 ps setup (func, SS), +6.7 ps hold (FF)
+     - +27.3 ps setup (func, SS), +9.0 ps hold (FF)
+     - checks-eco1-1, checks-9gs-3
+   * - worst deficit of the release 1.1 layouts at 0.888 ns
+     -
+     - lane -17.8 ps (``rep_*``), top -2.0 ps (chain port), flat -28.5 ps (chain port)
+     - grade-first-1
+   * - top's clk_dac insertion, flow's and sign-off's extraction
+     - 344.0 ps, 349.97 ps
+     - 326.1 ps, 326.05 ps
+     - checks-eco1-1, checks-9gs-3
+   * - lane utilization, placed and after hold repair
+     - 57.7 %, 58.7 %
+     - 58.0 %, 59.6 %
+     - checks-3, signoff-lane-3, checks-9gs-3
+   * - SLVT share of cells
+     - 3.86 % of the whole design
+     - 13.32 % of the whole design (lane 16.73 %, top 8.22 %)
+     - checks-eco1-1, checks-9gs-3
+   * - muted standard-cell power
+     - 4.0 % of the whole design
+     - 4.6 % of the whole design (top's own 19.4 %)
+     - checks-eco1-1, checks-9gs-3
+   * - power at full load (TT)
+     - 68.9 mW with lanes and SRAMs
+     - lane 7.86 mW, standard cells of the whole design 39.2 mW
+     - signoff-eco1-1, signoff-lane9gs-1, checks-9gs-3
+   * - static IR drop, lane and top
+     - 0.132 %, 1.46 %
+     - 0.163 %, the top's not measured with the lanes' power (section 4.3)
+     - signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1
+   * - drop-in against release 1.1 (outline, pins and their order, SRAM placement, supply pins)
+     -
+     - equal at both levels
+     - checks-9gs-3, signoff-lane9gs-1, signoff-timc9gs-2
+   * - registers on the scan chains
+     - every register but the 12 of the ECO and the 20 reset synchronizer flops
+     - every register but the 20 reset synchronizer flops, which have no scan twin
+     - checks-eco1-1, checks-9gs-3
+   * - CI time
+     - 1,202 s
+     - 914 s with the grade's steps
+     - ci-5
+
+4.3 Open items of the grade
+---------------------------
+
+The grade is not signed off. The locked testbench's sweep test expects ``LAST_RESULT`` to read
+0x0000 after its second block, an accepted block at lag 0, and at 0.888 ns it reads 0x00e0, an
+accepted block at lag -2, which the bench's own block check allows. The lag follows the phase of
+the clock dividers at the bench's reset release, which is timed on clk_ring, and the same bench
+passes at 1.0 and 0.9 ns and fails at 0.888 and 0.95 ns (grade-bench-1). The bench and the RTL are
+locked, so the run is listed in ``signoff/pending`` at both grade levels, with the gate-level runs
+of the same test and the coverage and mutant checks, which need every run to pass and give no
+figure at the grade.
+
+Because the lane's own sign-off does not pass, the top's sign-off counts each lane only by its
+Liberty view. Its power and IR drop checks pass but leave the lanes' own power out (43.9 mW and
+1.54 % for the top), and its check of hardened levels fails.
+
+4.2 Release 1.1 review
+----------------------
+
+The review of release 1.1 found four points (R11-1 to R11-4 of the Wollongong-TIMC Design Review).
+Their outcome is given there.
+
+5. DRC coverage
+===============
+
+DRC was run on part of each die. The sign-off command checks a die of more than 36 windows of about
+10 um on a share of them that its seed draws. In signoff-lane-3 the lane's deck ran on 36 of its 45
+windows (80 % of its area, leaving out nine windows on its north and south edges), and in
+signoff-timc-5 the top's on 106 of its 528 (20 %), which cover 32 % of the area of the top's own
+cells, 4 % of the placed lanes and 8 % of the SRAMs, of which only the pins are drawn. With the top's
+windows over the four lanes, 85 % of the lane's layout was checked in at least one copy. No marker
+lies outside the rules that stock blocks break, and markers in those rules are not judged
+(release-review-1). On release 1.1's top the deck found 107,282 markers in those rules, against
+107,166 on 1.0, and no other violation (timc-eco1-1).
+
+6. Cell counts
+==============
+
+The plan expected about 26,000 cells a lane (Wollongong-TIMC Specification, section 1). Synthesis
+gave 10,447 cells at six taps and 11,893 at seven (run lane-taps-1), so ``TAPS`` is 7, the nearest
+within the accepted 4 to 7, and the lane is less than half the planned size. The specification's
+planned size for sign-off is 24,000 cells a lane and 30,000 for the top's own logic. The lane
+synthesizes to 11,790 cells and the top's own logic to 22,647 (signoff-lane-3, signoff-timc-5).
+
+Sign-off's count for all levels, 69,789 cells, is that of the synthesized netlists less buffers and
+ties, 22,641 of the top's own and 11,787 in each of the four lanes, and holds no cell that the layout
+adds. Placed, a lane holds 13,534 cells and the top 36,190 of its own, so the whole design holds
+90,326 placed cells with its clock trees and its hold and repair buffers, and 235,983 with the fill,
+decap and tap cells as well, against the requirements' figure of about 119,000 placed cells
+(release-review-1).
