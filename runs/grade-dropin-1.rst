@@ -33,5 +33,5 @@ Sign-off's frozen check was run on the same copy, through a copy of ``signoff/la
 
 On the grade's own layouts the frozen check passed 3 of 3 items at both levels (signoff-lane9gs-1,
 signoff-timc9gs-2), and the drop-in check passed at both levels (checks-9gs-3): the lane's 329 pins
-and the top's 344, their order, the top's eight SRAMs and four lanes at the same places and
-orientations, and the supply pins. The copies were made in the build folder and are not kept.
+and the top's 342, their order, the top's eight SRAMs and four lanes at the same places and
+orientations, the supply pins and the grid's 1,638 wires and vias on M8 and M9. The copies were made in the build folder and are not kept.
