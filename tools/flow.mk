@@ -13,10 +13,14 @@ TIMER    ?= $(LAYPNR)
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
+# $(call period_env,PS): the clk_dac period for the constraints, where the
+# level sets one; an empty value would leave the SDC without a clock.
+period_env = $(if $(strip $(1)),CLK_DAC_PERIOD=$(strip $(1)))
+
 # $(call synthesize,LEVEL): tools/synth.tcl on the level's RTL, SDC and boxes
 define synthesize
 	@mkdir -p $(BUILD)/$(1)
-	@CLK_DAC_PERIOD=$(or $($(1)_SYNTH_PERIOD),$($(1)_PERIOD)) SYNTH_TOP="$($(1)_TOP)" SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC="$($(1)_SDC)" \
+	@$(call period_env,$(or $($(1)_SYNTH_PERIOD),$($(1)_PERIOD))) SYNTH_TOP="$($(1)_TOP)" SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC="$($(1)_SDC)" \
 	SYNTH_LIBS="$(SYNTH_LIBS) $($(1)_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_BLACKBOXES="$($(1)_BOXES)" SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) \
 	$(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
@@ -37,7 +41,7 @@ endef
 orfs_results = $(abspath $(BUILD)/$(1)/orfs)/results/asap7/$(1)/base
 
 define orfs
-	CLK_DAC_PERIOD=$($(1)_PERIOD) $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+	$(call period_env,$($(1)_PERIOD)) $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	  WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) FLOW_VARIANT=base \
 	  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
@@ -71,7 +75,7 @@ endef
 
 # $(call placed_report,LEVEL,STAGE,DEF,LEGAL,CLOCKED): timing, checks and DEF of a stage
 define placed_report
-	@cd $(BUILD)/$(1) && CLK_DAC_PERIOD=$($(1)_PERIOD) \
+	@cd $(BUILD)/$(1) && $(call period_env,$($(1)_PERIOD)) \
 	LEVEL=$(1) DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DESIGN_SDC=$(abspath $($(1)_SDC)) \
 	LIBS="$(abspath $(SLOW_LIBS) $($(1)_MACRO_LIBS))" \
 	REPORT=$(abspath $(BUILD)/$(1)/$(2).rpt) DEF_OUT=$(abspath $(3)) LEGAL=$(4) CLOCKED=$(or $(5),0) \
@@ -97,7 +101,7 @@ define hold_eco
 	DEF=$(3).def SPEF=$(3).spef \
 	openroad -no_splash -threads $(THREADS) -exit $(abspath scripts/routed_extract.tcl) > $(3)_extract.log 2>&1 \
 	  || { tail -20 $(3)_extract.log; exit 1; }
-	@cd $(BUILD)/$(1) && CLK_DAC_PERIOD=$($(1)_PERIOD) \
+	@cd $(BUILD)/$(1) && $(call period_env,$($(1)_PERIOD)) \
 	DESIGN_DB=$(call orfs_results,$(1))/$(2).odb SPEF=$(abspath $(BUILD)/$(1)/eco/$(3).spef) \
 	ECO_SDCS="$(abspath $($(1)_ECO_$(7)_SDCS))" LIBS="$(abspath $(5))" \
 	ECO_HOLD_MARGIN=10 ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_BUFFER_PS=$(ECO_BUFFER_PS_$(4)) \
@@ -130,7 +134,7 @@ timc_9gs_ECO_shift_SDCS = $(timc_ECO_shift_SDCS)
 
 # $(call abstract,LEVEL,STAGE,CORNER,LIBS,LEF): one corner's view per session
 define abstract
-	@cd $(BUILD)/$(1) && CLK_DAC_PERIOD=$($(1)_PERIOD) \
+	@cd $(BUILD)/$(1) && $(call period_env,$($(1)_PERIOD)) \
 	DESIGN_DB=$(call orfs_results,$(1))/$(2).odb DESIGN_SDC=$(abspath $(BUILD)/$(1)/abstract.sdc) \
 	LIBS="$(4)" CORNER=$(3) LIB_OUT=$(abspath $(BUILD)/$(1)/$(1)_$(3).lib) LEF_OUT=$(5) \
 	$(LAYPNR) -threads $(THREADS) -exit $(abspath flow/common/abstract.tcl) \
