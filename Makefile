@@ -42,6 +42,7 @@ lane_PERIOD     := 1000
 timc_PERIOD     := 1000
 lane_9gs_PERIOD := 888
 timc_9gs_PERIOD := 888
+eco_PERIOD      := 1000
 
 # The grade's lane has no room to grow in its outline, so its synthesis is
 # held to release 1.1's netlist and the layout closes the shorter period.
