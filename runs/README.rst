@@ -599,6 +599,16 @@ The runs are listed below in the order in which they were made.
      - not judged
      - not judged
      - grade-bench-1.rst
+   * - grade-dropin-1
+     - both grade levels
+     - sign-off's frozen check and the own drop-in check on a copy of the grade lane's DEF with win_data[0] moved one track: both failed, and both passed on the real layouts
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - grade-dropin-1.rst
    * - ci-5
      - all five
      - make ci from a clean clone of 1a66525, with the grade's steps, 914 s

@@ -176,9 +176,207 @@ def print_table(header, rows):
     print()
 
 
+# -----------------------------------------------------------------------------
+# Levels against flat
+# -----------------------------------------------------------------------------
+LEVEL_CHECKS = (("func", "slow", "setup", "SS setup"), ("func", "fast", "hold", "FF hold"),
+                ("shift", "slow", "setup", "SS setup"), ("shift", "fast", "hold", "FF hold"))
+LANE_PREFIX = re.compile(r"^(u_lane\d+)/(.+)$")
+LISTED = 20
+
+
+def read_endpoints(stem):
+    """Slack of each endpoint, boundary path and block pin of one session."""
+    path = stem.with_suffix(".endpoints")
+    if not path.is_file():
+        return None, [f"{path}: missing"]
+    rows = [line.split("\t") for line in path.read_text().splitlines()]
+    if not rows or rows[-1] != ["end"]:
+        return None, [f"{path}: no end line"]
+    tables = {check: {"endpoint": {}, "boundary": {}, "pin": {}} for check in ("setup", "hold")}
+    for row in rows[:-1]:
+        kind, check, name = row[0], row[1], row[2].replace("\\", "")
+        if kind == "endpoint" and len(row) == 6:
+            tables[check]["endpoint"][name] = (float(row[3]), row[4], row[5].replace("\\", ""))
+        elif kind == "boundary" and len(row) == 5:
+            tables[check]["boundary"][name] = (float(row[3]), row[4].replace("\\", ""))
+        elif kind == "pin" and len(row) == 4:
+            tables[check]["pin"][name] = float(row[3])
+        else:
+            return None, [f"{path}: unread row {row}"]
+    return tables, []
+
+
+def flat_of_lane(flat, lanes, name):
+    """Worst flat slack over the lanes at a lane endpoint, with its lane.
+
+    A register pin is an endpoint in each lane, and a port is the lane's pin,
+    whose slack covers every path through it. None where no lane has the
+    name, inf where the flat design times no path there.
+    """
+    found = []
+    for lane in lanes:
+        full = f"{lane}/{name}"
+        if "/" in name and full in flat["endpoint"]:
+            found.append((flat["endpoint"][full][0], lane))
+        elif "/" not in name and full in flat["pin"]:
+            found.append((flat["pin"][full], lane))
+    if not found:
+        return None
+    return min(found)
+
+
+def flat_of_top(flat, name):
+    """Flat slack at a top endpoint: a lane's pin on the views, else the same endpoint."""
+    match = LANE_PREFIX.match(name)
+    if match and "/" not in match.group(2):
+        slack = flat["pin"].get(name)
+        return None if slack is None else (slack, match.group(1))
+    if name in flat["endpoint"]:
+        return (flat["endpoint"][name][0], "")
+    return None
+
+
+def gap_text(level, flat):
+    if flat is None or flat == float("inf"):
+        return "-"
+    return f"{flat - level:+.1f}"
+
+
+def slack_text(slack):
+    if slack is None:
+        return "not found"
+    if slack == float("inf"):
+        return "untimed"
+    return f"{slack:+.1f}"
+
+
+def compare_levels(folder, lane_design, top_design, flat_design):
+    periods = sorted((path.name for path in folder.iterdir() if path.is_dir() and path.name.isdigit()), key=int)
+    if not periods:
+        sys.exit(f"FAULT  {folder}: no sessions")
+    period = periods[0]
+    faults = []
+    sessions = {}
+    for design in (lane_design, top_design, flat_design):
+        for mode in MODES:
+            for corner, _ in CORNERS:
+                tables, found = read_endpoints(folder / period / design / f"{mode}_{corner}")
+                faults += found
+                sessions[(design, mode, corner)] = tables
+    if faults:
+        for fault in faults:
+            print(f"FAULT  {fault}")
+        sys.exit(1)
+
+    print(f"Levels against flat at clk_dac {period} ps: {lane_design} alone, {top_design} on the lane's views,")
+    print(f"{flat_design}. Slack in ps, gap = flat - level (negative where flat is worse). A lane endpoint")
+    print("takes the worst of the lanes in the flat design, a lane port the slack through the lane's pin.")
+    print()
+
+    matched_total = 0
+    for mode, corner, check, title in LEVEL_CHECKS:
+        flat = sessions[(flat_design, mode, corner)][check]
+        lanes = sorted({LANE_PREFIX.match(name).group(1) for name in flat["pin"]})
+        if not lanes:
+            faults.append(f"{flat_design} {mode}_{corner}: no lane pins")
+            continue
+        level_tables = {"lane": sessions[(lane_design, mode, corner)][check],
+                        "top": sessions[(top_design, mode, corner)][check]}
+        lookup = {"lane": lambda name: flat_of_lane(flat, lanes, name),
+                  "top": lambda name: flat_of_top(flat, name)}
+
+        # Worst endpoints of each level
+        for level in ("lane", "top"):
+            endpoints = level_tables[level]["endpoint"]
+            ranked = sorted(endpoints.items(), key=lambda item: item[1][0])
+            compared = {}
+            missing = 0
+            for name, (slack, group, start) in ranked:
+                found = lookup[level](name)
+                if found is None:
+                    missing += 1
+                    continue
+                compared[name] = (slack, group, found[0], found[1])
+            matched_total += len(compared)
+            print(f"{mode}, {title}, {level}: {len(endpoints)} endpoints, {len(compared)} found flat, "
+                  f"{missing} not found")
+            print()
+            if mode == "func":
+                rows = []
+                for name, (slack, group, start) in ranked[:LISTED]:
+                    found = lookup[level](name)
+                    flat_slack = None if found is None else found[0]
+                    rows.append([name, group, f"{slack:+.1f}", slack_text(flat_slack),
+                                 "" if found is None else found[1], gap_text(slack, flat_slack)])
+                print_table(["endpoint", "group", level, "flat", "lane", "gap"], rows)
+
+            groups = {}
+            for name, (slack, group, flat_slack, lane) in compared.items():
+                entry = groups.setdefault(group, {"count": 0, "level": None, "flat": None, "gap": None})
+                entry["count"] += 1
+                if entry["level"] is None or slack < entry["level"]:
+                    entry["level"] = slack
+                if flat_slack != float("inf"):
+                    if entry["flat"] is None or flat_slack < entry["flat"]:
+                        entry["flat"] = flat_slack
+                    gap = flat_slack - slack
+                    if entry["gap"] is None or gap < entry["gap"][0]:
+                        entry["gap"] = (gap, name, slack, flat_slack)
+            rows = []
+            for group in sorted(groups, key=group_key):
+                entry = groups[group]
+                gap = entry["gap"]
+                rows.append([group, entry["count"], f"{entry['level']:+.1f}", slack_text(entry["flat"]),
+                             "-" if gap is None else f"{gap[0]:+.1f}",
+                             "-" if gap is None else f"{gap[1]} ({gap[2]:+.1f} to {gap[3]:+.1f})"])
+            print(f"{mode}, {title}, {level} by group: worst slack alone, worst flat slack at the same")
+            print("endpoints, and the largest gap with its endpoint")
+            print()
+            print_table(["group", "endpoints", level, "flat", "largest gap", "at"], rows)
+
+        # Worst endpoints of the flat design
+        if mode == "func":
+            rows = []
+            for name, (slack, group, start) in sorted(flat["endpoint"].items(), key=lambda item: item[1][0])[:LISTED]:
+                match = LANE_PREFIX.match(name)
+                if match:
+                    level, own = "lane", match.group(2)
+                else:
+                    level, own = "top", name
+                figures = level_tables[level]["endpoint"].get(own)
+                level_slack = None if figures is None else figures[0]
+                rows.append([name, group, f"{slack:+.1f}", level, slack_text(level_slack),
+                             "-" if level_slack is None else f"{slack - level_slack:+.1f}"])
+            print(f"{mode}, {title}, worst endpoints of the flat design and their slack in their level alone")
+            print()
+            print_table(["endpoint", "group", "flat", "level", "alone", "gap"], rows)
+
+        # Boundary paths
+        lane_ports = [slack for slack, group, _ in level_tables["lane"]["endpoint"].values()
+                      if group.startswith(("input", "output", "scan ports"))]
+        boundary = level_tables["top"]["boundary"]
+        flat_pins = [slack for slack in flat["pin"].values() if slack != float("inf")]
+        rows = [["lane, paths from or to its ports", f"{min(lane_ports):+.1f}" if lane_ports else "none"],
+                ["top, paths launched, passing or captured at a view",
+                 f"{min(value[0] for value in boundary.values()):+.1f}" if boundary else "none"],
+                ["flat, paths through a lane's pin", f"{min(flat_pins):+.1f}" if flat_pins else "none"]]
+        print(f"{mode}, {title}, worst slack of the paths across the lane's boundary")
+        print()
+        print_table(["design", "slack"], rows)
+
+    if faults or matched_total == 0:
+        for fault in faults or ["no endpoint of a level found in the flat design"]:
+            print(f"FAULT  {fault}")
+        sys.exit(1)
+
+
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: group_slack.py DIR DESIGN...")
+    if len(sys.argv) == 6 and sys.argv[1] == "--levels":
+        compare_levels(Path(sys.argv[2]), *sys.argv[3:])
+        return
+    if len(sys.argv) < 3 or sys.argv[1].startswith("-"):
+        sys.exit("usage: group_slack.py DIR DESIGN... | group_slack.py --levels DIR LANE TOP FLAT")
     folder = Path(sys.argv[1])
     designs = sys.argv[2:]
     periods = sorted((path.name for path in folder.iterdir() if path.is_dir() and path.name.isdigit()),

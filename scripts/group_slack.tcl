@@ -434,12 +434,13 @@ foreach {check delay} {setup max hold min} {
     set worst_at {}
     dict for {group ends} [dict get $found $delay] {
         dict for {end figures} $ends {
-            set slack [lindex $figures 0]
+            lassign $figures slack start
             if {![dict exists $worst_at $end] || $slack < [lindex [dict get $worst_at $end] 0]} {
-                dict set worst_at $end [list $slack $group]
+                dict set worst_at $end [list $slack $group $start]
             }
         }
     }
+    set worst_by_check($check) $worst_at
     set owned {}
     set overall {}
     dict for {end figures} $worst_at {
@@ -478,6 +479,46 @@ foreach {check delay} {setup max hold min} {
         set ends [dict get $found $delay $group]
         set worst_group_end($check,$group) [lindex [lsort -real -index 1 [lmap {end figures} $ends \
             {list $end [lindex $figures 0]}]] 0 0]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Boundary paths
+# -----------------------------------------------------------------------------
+# On a level with the blocks as timing views, the worst path at each endpoint
+# among those launched at a view, passing through one or captured at one. In a
+# level with linked blocks, the worst slack through each pin of a block.
+set boundary {}
+if {$env(VIEWS) ne ""} {
+    set views [get_cells -quiet -filter "ref_name == $env(VIEWS)" *]
+    if {[llength $views] == 0} {
+        fault "no instance of the view $env(VIEWS)"
+    }
+    set view_outputs [get_pins -of_objects $views -filter "direction == output"]
+    foreach delay {max min} {
+        foreach query [list [list -through $view_outputs] [list -to $views]] {
+            foreach path [find_timing_paths {*}$query -path_delay $delay -group_path_count 100000000 \
+                    -endpoint_path_count 1] {
+                set slack [get_property $path slack]
+                set end [get_full_name [get_property $path endpoint]]
+                if {![dict exists $boundary $delay $end] || $slack < [lindex [dict get $boundary $delay $end] 0]} {
+                    dict set boundary $delay $end [list $slack [get_full_name [get_property $path startpoint]]]
+                }
+            }
+        }
+    }
+}
+
+set block_pins {}
+foreach block $blocks {
+    foreach pin [get_pins $block/*] {
+        foreach delay {max min} {
+            set slack [get_property $pin slack_$delay]
+            if {![string is double -strict $slack] || abs($slack) > 1e9} {
+                set slack inf
+            }
+            lappend block_pins [list $delay [get_full_name $pin] $slack]
+        }
     }
 }
 
@@ -553,6 +594,29 @@ if {$idle > 0} {
 # -----------------------------------------------------------------------------
 set file [open $env(PATHS) w]
 puts -nonewline $file $text
+close $file
+
+# Slack of every endpoint, boundary path and block pin, for the comparison of
+# a level with the flat design
+set file [open $env(ENDPOINTS) w]
+foreach {check delay} {setup max hold min} {
+    dict for {end figures} $worst_by_check($check) {
+        lassign $figures slack group start
+        puts $file [join [list endpoint $check $end [format %.2f $slack] $group $start] \t]
+    }
+    if {[dict exists $boundary $delay]} {
+        dict for {end figures} [dict get $boundary $delay] {
+            lassign $figures slack start
+            puts $file [join [list boundary $check $end [format %.2f $slack] $start] \t]
+        }
+    }
+}
+foreach row $block_pins {
+    lassign $row delay pin slack
+    set check [dict get {max setup min hold} $delay]
+    puts $file [join [list pin $check $pin [expr {$slack eq "inf" ? $slack : [format %.2f $slack]}]] \t]
+}
+puts $file end
 close $file
 
 set file [open $env(TABLE) w]

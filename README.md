@@ -112,8 +112,9 @@ and reports into `build/handoff/8gs` and `build/handoff/9gs`, each with a manife
 the Wollongong-TIMC Integration Notes, sections 2 and 13, describe.
 
 Other targets are `make final-LEVEL` and `make abstract-LEVEL` for `lane`, `timc`, `lane_9gs` and
-`timc_9gs`, `make grade-first` (release 1.1 timed at the grade's period), `make checks`, `make
-report RUN=name` and `make pictures`. `python3 model/self_test.py` runs the reference model's
+`timc_9gs`, `make grade-first` (release 1.1 timed at the grade's period), `make grade-levels` (each
+grade level against the flat design on the same endpoints, on the built grade layouts), `make
+checks`, `make report RUN=name` and `make pictures`. `python3 model/self_test.py` runs the reference model's
 self-test, and `python3 model/make_vectors.py` regenerates the test vectors in `tests/cases`.
 
 The project needs the sign-off command `signoff`, the synthesis, place-and-route, simulation and
