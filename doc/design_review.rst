@@ -291,7 +291,10 @@ in the Wollongong-TIMC Specification, section 10.
        timing closes the grade.
      - the flat timing check on the grade's top in both modes at SS and FF (checks-9gs-3), and run
        grade-levels-1, which compares each level's slack with flat slack on the same paths
-     - closed: flat +27.3 ps setup (func, SS) and +9.0 ps hold (FF), checks-9gs-3
+     - closed: flat +27.3 ps setup (func, SS) and +9.0 ps hold (FF), checks-9gs-3; the levels
+       read at most 19.9 ps (setup) and 14.9 ps (hold) kinder than flat inside the lanes, and
+       41.7 ps (setup) at the top's scan-out ports on the lanes' views as sign-off reads them
+       (grade-levels-1)
    * - G-2
      - The release 1.1 lane places 2,251 um2 of cells in 3,901.5 um2 (57.7%), about 70 cells under
        58%, and routes at 58.7%. Synthesis at a period 112 ps shorter, sizing, buffering and more

@@ -191,6 +191,10 @@ lane9gs-2 and its top run timc9gs-4.
      - +27.5 ps setup (func, SS), +6.7 ps hold (FF)
      - +27.3 ps setup (func, SS), +9.0 ps hold (FF)
      - checks-eco1-1, checks-9gs-3
+   * - a level's slack over flat slack at the same endpoints, largest
+     - not measured endpoint by endpoint
+     - lane 19.9 ps setup and 14.9 ps hold; top 41.7 ps setup at the scan-out ports
+     - grade-levels-1
    * - worst deficit of the release 1.1 layouts at 0.888 ns
      -
      - lane -17.8 ps (``rep_*``), top -2.0 ps (chain port), flat -28.5 ps (chain port)
@@ -217,7 +221,7 @@ lane9gs-2 and its top run timc9gs-4.
      - signoff-eco1-1, signoff-lane9gs-1, checks-9gs-3
    * - static IR drop, lane and top
      - 0.132 %, 1.46 %
-     - 0.163 %, the top's not measured with the lanes' power (section 4.3)
+     - 0.163 %, the top's not measured with the lanes' power (section 4.2)
      - signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1
    * - drop-in against release 1.1 (outline, pins and their order, SRAM placement, supply pins)
      -
@@ -232,7 +236,7 @@ lane9gs-2 and its top run timc9gs-4.
      - 914 s with the grade's steps
      - ci-5
 
-4.3 Open items of the grade
+4.2 Open items of the grade
 ---------------------------
 
 The grade is not signed off. The locked testbench's sweep test expects ``LAST_RESULT`` to read
@@ -248,7 +252,12 @@ Because the lane's own sign-off does not pass, the top's sign-off counts each la
 Liberty view. Its power and IR drop checks pass but leave the lanes' own power out (43.9 mW and
 1.54 % for the top), and its check of hardened levels fails.
 
-4.2 Release 1.1 review
+Sign-off reads the top's scan-out ports on the lanes' views up to 41.7 ps kinder than flat timing,
+because the timers place the port budget's reference apart there; flat timing closes them at
++27.3 ps. Inside the lanes, the lane alone reads at most 19.9 ps (setup) and 14.9 ps (hold) kinder
+than flat timing (grade-levels-1).
+
+4.3 Release 1.1 review
 ----------------------
 
 The review of release 1.1 found four points (R11-1 to R11-4 of the Wollongong-TIMC Design Review).

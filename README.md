@@ -83,6 +83,10 @@ other check of both grade levels passes.
 - Sign-off counts a hardened block's power at the top only from a passing run of the block, so the
   grade top's power and IR drop leave the lanes' own power out. The standard cells of the whole
   design draw 39.2 mW at full load by the own power check (checks-9gs-3).
+- Sign-off's top figure reads the scan-out ports up to 41.7 ps kinder than flat timing, because
+  the timers place the port budget's reference apart on the lanes' views. Flat timing closes them
+  at +27.3 ps, and inside the lanes the levels read at most 19.9 ps (setup) and 14.9 ps (hold)
+  kinder than flat (grade-levels-1).
 - The lane's global route leaves 3 edges over the adjusted capacity and the top's 2, all with free
   tracks, and detailed routing ends with no violation at either level.
 - The lane stands at 59.6 % after hold repair, 0.9 points over release 1.1, with 449 hold buffers
