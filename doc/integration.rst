@@ -650,5 +650,5 @@ its own layout, so the chip's timing of the block's ports must be repeated with 
        (checks-9gs-3)
    * - power at full load and static IR drop
      - section 9
-     - 7.86 mW and 0.163 % a lane (signoff-lane9gs-1), 39.2 mW for the standard cells of the whole
-       design (checks-9gs-3); the top's drop with the lanes' power is not measured
+     - 7.86 mW and 0.163 % a lane (signoff-lane9gs-1), 75.4 mW and 1.54 % for the top with the
+       lanes and SRAMs (release-6), 39.2 mW for the standard cells of the whole design (checks-9gs-3)

@@ -88,7 +88,7 @@ timc_9gs,hold_slack_ns,0.012039
 timc_9gs,max_delays_ns,16.216
 timc_9gs,multicycles,3
 timc_9gs,period_ns,0.888
-timc_9gs,power_mw,43.9185
+timc_9gs,power_mw,75.356
 timc_9gs,setup_slack_ns,0.051231
 timc_9gs,synth_cells,22667
 timc_9gs,timed_endpoints,21622

@@ -39,8 +39,8 @@ lane's timing views and on typical-only SRAM views, so they are estimates.
 | clock slew at TT | 60 ps | 28.8 ps | 33.4 ps | 29.0 ps | 30.5 ps | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, signoff-timc9gs-2 |
 | SLVT share of cells | <= 28 % | 3.65 % | 4.18 % (3.86 % of the whole design) | 16.73 % | 8.22 % (13.32 % of the whole design) | checks-eco1-1, checks-9gs-3 |
 | muted standard-cell power | <= 15 % of full load | 0.6 % | 18.1 % of its own (4.0 % of the whole design) | 0.9 % | 19.4 % of its own (4.6 % of the whole design) | checks-eco1-1, checks-9gs-3 |
-| power at full load (TT, sustained window) |  | 6.78 mW | 68.9 mW with lanes and SRAMs | 7.86 mW | 39.2 mW of standard cells with the lanes; sign-off's figure leaves the lanes out (see Open) | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, checks-9gs-3 |
-| static IR drop at full load | 0.5 % lane, 2.5 % top | 0.132 % | 1.46 % | 0.163 % | see Open | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1 |
+| power at full load (TT, sustained window) |  | 6.78 mW | 68.9 mW with lanes and SRAMs | 7.86 mW | 75.4 mW with lanes and SRAMs (standard cells of the whole design 39.2 mW) | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, release-6, checks-9gs-3 |
+| static IR drop at full load | 0.5 % lane, 2.5 % top | 0.132 % | 1.46 % | 0.163 % | 1.54 % with the lanes' power | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, release-6 |
 | DRC | no violation beyond the rules that stock blocks break | 0 on 36 of 45 windows, 13,843 markers in 7 stock rules | 0; 107,282 markers in stock rules (107,166 on 1.0, on 106 of 528 windows) | 0, 13,724 markers in stock rules | 0, 107,702 markers in stock rules | signoff-lane-3, signoff-eco1-1, release-review-1, signoff-lane9gs-1, signoff-timc9gs-2 |
 | LVS as sign-off runs it: GDS against the database, shorts and opens, with no device extraction | clean | clean | clean | clean | clean | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, signoff-timc9gs-2 |
 | global route overflow for detailed routing | 0 | 2 edges over the adjusted capacity (free tracks) | 1 edge (1.0's route; the ECO's incremental route left no violation) | 3 edges over the adjusted capacity (free tracks) | 2 edges over the adjusted capacity (free tracks) | signoff-lane-3, signoff-timc-5, timc-eco1-1, lane9gs-2, timc9gs-4 |
@@ -80,9 +80,6 @@ other check of both grade levels passes.
 
 - Coverage and mutant scores have no figure at the grade. The grade's RTL and bench are release
   1.1's, whose scores were measured at 1.0 ns.
-- Sign-off counts a hardened block's power at the top only from a passing run of the block, so the
-  grade top's power and IR drop leave the lanes' own power out. The standard cells of the whole
-  design draw 39.2 mW at full load by the own power check (checks-9gs-3).
 - Sign-off's top figure reads the scan-out ports up to 41.7 ps kinder than flat timing, because
   the timers place the port budget's reference apart on the lanes' views. Flat timing closes them
   at +27.3 ps, and inside the lanes the levels read at most 19.9 ps (setup) and 14.9 ps (hold)
