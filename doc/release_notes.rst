@@ -33,11 +33,11 @@ releases are listed below.
      - 8 GS/s
      - signed off
    * - 1.2
-     - not yet given
-     - not yet run
+     - 39968e7
+     - release-6
      - 1.0 ns (release 1.1) and 0.888 ns (9 GS/s grade)
      - 8 GS/s and 9 GS/s
-     - in progress
+     - release 1.1 signed off again; the 9 GS/s grade not signed off (section 4.2)
 
 Each release stays buildable from its own commit.
 
@@ -166,6 +166,13 @@ folders.
 Release 1.1's views are collected in ``build/handoff/8gs``. Each hand-off folder has its own
 manifest naming the release and the commit.
 
+Release 1.2 is commit 39968e7. A clean clone of it ran ``make signoff THREADS=8 RELEASE=1
+RUN=release-6`` and ``make handoff RUN=release-6`` (run release-6, 159 minutes). ``lane``, ``timc``
+and ``timc_eco1`` gave SIGNOFF PASS with the release bars, and the ten own checks passed on release
+1.1's top. ``lane_9gs`` and ``timc_9gs`` gave SIGNOFF FAIL, on the items of section 4.2, and the
+eleven own checks passed on the grade's top. Both reports were written and both hand-off folders
+collected. The grade is therefore not signed off, and release 1.1 stays the signed-off product.
+
 4.1 Results
 -----------
 
@@ -251,7 +258,8 @@ figure at the grade.
 Because the lane's own sign-off does not pass, the top's check of hardened levels fails. The top's
 power and IR drop checks count each lane with the 7.86 mW of the lane's own run and pass: 75.4 mW
 and 1.54 % (release-6). The top's run in timc9gs-4 had counted the lanes only by their Liberty
-views, 43.9 mW, and the recorded figure was renewed from release-6's build.
+views, 43.9 mW, and that was the recorded figure at commit 39968e7, so release-6's record check at
+the top failed on it. Commit b57df16 renews it from release-6's build.
 
 Sign-off reads the top's scan-out ports on the lanes' views up to 41.7 ps kinder than flat timing,
 because the timers place the port budget's reference apart there; flat timing closes them at

@@ -14,9 +14,12 @@ at 0.888 ns (1.125 GHz) on a layout of its own, as a drop-in replacement for rel
 
 ![Placed top, lanes in one column](runs/timc_small.png)
 
-**Status.** Release 1.1 is signed off (commit 6f161b4, run release-4). Release 1.2 (the 9 GS/s
-grade) is in progress. The history of the releases, the DRC coverage and the cell counts are given
-in the Wollongong-TIMC Release Notes.
+**Status.** Release 1.1 is signed off (commit 6f161b4, run release-4) and is the signed-off
+product. Release 1.2 is commit 39968e7: its clean rebuild (run release-6) signs off release 1.1 again
+at all three of its levels, but the 9 GS/s grade is **not signed off**. Both grade levels fail
+sign-off on the locked testbench's sweep test at the grade's period and on what depends on it (see
+Open), while every other sign-off check and all eleven own checks on the grade pass. The history of
+the releases, the DRC coverage and the cell counts are given in the Wollongong-TIMC Release Notes.
 
 ## Targets and results
 
@@ -75,8 +78,10 @@ and at 0.888 ns it reads 0x00e0, an accepted block at lag -2, which the bench's 
 allows. The lag follows the phase of the clock dividers at the bench's reset release, which is
 timed on clk_ring, and the same bench passes at 1.0 and 0.9 ns and fails at 0.888 and 0.95 ns
 (grade-bench-1). The bench and the RTL are locked, so the run stays in ``signoff/pending`` at both
-grade levels, with the gate-level runs and the coverage and mutant checks that need it. Every
-other check of both grade levels passes.
+grade levels, with the gate-level runs and the coverage and mutant checks that need it. The top's
+check of hardened levels fails with the lane's run. In the clean rebuild release-6 the top's record
+check failed too, on a power figure recorded before the lanes' power was counted; commit b57df16
+renews it from that run's build (75.4 mW). Every other check of both grade levels passes.
 
 - Coverage and mutant scores have no figure at the grade. The grade's RTL and bench are release
   1.1's, whose scores were measured at 1.0 ns.
