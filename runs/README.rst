@@ -619,3 +619,43 @@ The runs are listed below in the order in which they were made.
      - not judged
      - not judged
      - ci-5.rst
+   * - release-5
+     - all five
+     - make signoff RELEASE=1 from a clean clone of f6aab04: cut off when its machine stopped, no result
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - none
+   * - release-6
+     - all five
+     - make signoff RELEASE=1 and make handoff from a clean clone of 39968e7, 159 minutes: SIGNOFF PASS at lane, timc and timc_eco1, own checks 10 passed on the ECO's top; SIGNOFF FAIL at lane_9gs and timc_9gs (sweep run and what needs it, the top's levels and power record), own checks 11 passed on the grade's top; both reports and hand-offs (32 files each)
+     - +94.2 lane, +54.0 timc_eco1, +95.0 lane_9gs, +51.2 timc_9gs (func, SS)
+     - 0
+     - +13.6, +10.2, +12.7, +12.0 (FF)
+     - as lane9gs-2 and timc9gs-4
+     - 0
+     - as signoff-lane-3, timc-eco1-1, lane9gs-2, timc9gs-4
+     - release-6.rst
+   * - so-timc9gs-record
+     - timc_9gs
+     - sign-off's power check with --record on release-6's build: 75.356 mW with each lane at its own run's 7.859 mW, written to runs/signoff.csv
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - release-6.rst
+   * - grade-levels-1
+     - both grade levels and flat
+     - make grade-levels on release-6's layouts: each level against flat timing on the same endpoints, both modes at SS and FF
+     - +95.0 lane, +51.2 top, +27.3 flat (func, SS)
+     - 0
+     - +12.7 lane, +12.0 top, +9.0 flat (FF)
+     - not judged
+     - not judged
+     - as release-6
+     - grade-levels-1.rst

@@ -1,5 +1,5 @@
 release-6: clean rebuild of both products at commit 39968e7
-==========================================================
+===========================================================
 
 A fresh clone of commit 39968e7, with ``build/`` linked to an empty folder, ran
 
