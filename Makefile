@@ -338,9 +338,11 @@ $(BUILD)/ci_timc_9gs/synth.v: $(ci_timc_9gs_RTL) $(ci_timc_9gs_SDC) $(BUILD)/lan
 # Continuous integration
 # -----------------------------------------------------------------------------
 # One line a step, then the count. A step that can't run fails. The sign-off
-# command's design checks take one stream and the flow the other, side by
-# side, each step in its stream's order; the lines come in the list's order.
-CI_CORES   := 8
+# command's design checks take two streams, the 1.0 top's and the ECO top's
+# in different ones, and the flow a third; the three run side by side, each
+# step in its stream's order, with 6, 6 and 4 threads on a 15-core machine.
+# The lines come in the list's order.
+CI_CORES   := 6
 CI_THREADS := 4
 
 CI_FIRST := \
@@ -349,8 +351,10 @@ CI_FIRST := \
 CI_DESIGN := \
   "design-lane|signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-lane" \
   "design-timc|signoff run signoff/timc.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-timc" \
+  "design-lane_9gs|signoff run signoff/lane_9gs.toml --only lock,design -j $(CI_CORES) --out $(BUILD)/ci/signoff-lane_9gs"
+
+CI_DESIGN_ECO := \
   "design-timc_eco1|signoff run signoff/timc_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-timc_eco1" \
-  "design-lane_9gs|signoff run signoff/lane_9gs.toml --only lock,design -j $(CI_CORES) --out $(BUILD)/ci/signoff-lane_9gs" \
   "design-timc_9gs|signoff run signoff/timc_9gs.toml --only lock,design -j $(CI_CORES) --out $(BUILD)/ci/signoff-timc_9gs"
 
 CI_FLOW := \
@@ -380,9 +384,10 @@ endef
 ci:
 	@rm -rf $(BUILD)/ci; mkdir -p $(BUILD)/ci
 	@$(call ci_stream,$(CI_FIRST))
-	@{ $(call ci_stream,$(CI_DESIGN)); } & { $(call ci_stream,$(CI_FLOW)); } & wait
+	@{ $(call ci_stream,$(CI_DESIGN)); } & { $(call ci_stream,$(CI_DESIGN_ECO)); } & \
+	  { $(call ci_stream,$(CI_FLOW)); } & wait
 	@passed=0; failed=0; \
-	for step in $(CI_FIRST) $(CI_DESIGN) $(CI_FLOW); do \
+	for step in $(CI_FIRST) $(CI_DESIGN) $(CI_DESIGN_ECO) $(CI_FLOW); do \
 	  name=$${step%%|*}; \
 	  read result seconds < $(BUILD)/ci/$$name.result 2>/dev/null || result=FAIL; \
 	  if [ "$$result" = PASS ]; then \
