@@ -250,7 +250,10 @@ The grade is not signed off. The locked testbench's sweep test expects ``LAST_RE
 0x0000 after its second block, an accepted block at lag 0, and at 0.888 ns it reads 0x00e0, an
 accepted block at lag -2, which the bench's own block check allows. The lag follows the phase of
 the clock dividers at the bench's reset release, which is timed on clk_ring, and the same bench
-passes at 1.0 and 0.9 ns and fails at 0.888 and 0.95 ns (grade-bench-1). The bench and the RTL are
+passes at 1.0 and 0.9 ns and fails at 0.888 and 0.95 ns (grade-bench-1). A probe above the bench
+traced it to the number of clk_dac edges before the bench releases ``rst_dac_n``, which sets whether
+clk_half rises in the high or the low phase of clk_obs (grade-bench-2). The change that would close
+the item is in the bench, not the RTL. The bench and the RTL are
 locked, so the run is listed in ``signoff/pending`` at both grade levels, with the gate-level runs
 of the same test and the coverage and mutant checks, which need every run to pass and give no
 figure at the grade.

@@ -659,3 +659,13 @@ The runs are listed below in the order in which they were made.
      - not judged
      - as release-6
      - grade-levels-1.rst
+   * - grade-bench-2
+     - timc_9gs's bench
+     - a probe above the locked bench, the sweep test at 1.0, 0.95, 0.9 and 0.888 ns: clk_half rises in clk_obs's high phase where it passes and its low phase where it fails
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - grade-bench-2.rst

@@ -77,7 +77,10 @@ After its second block the test expects ``LAST_RESULT`` to read 0x0000, an accep
 and at 0.888 ns it reads 0x00e0, an accepted block at lag -2, which the bench's own block check
 allows. The lag follows the phase of the clock dividers at the bench's reset release, which is
 timed on clk_ring, and the same bench passes at 1.0 and 0.9 ns and fails at 0.888 and 0.95 ns
-(grade-bench-1). The bench and the RTL are locked, so the run stays in ``signoff/pending`` at both
+(grade-bench-1). A probe traced it: the number of clk_dac edges before the bench releases
+``rst_dac_n`` sets whether clk_half rises in the high or the low phase of the bench's clk_obs
+(grade-bench-2). The change that would close it is in the bench, not the RTL. The bench and the RTL
+are locked, so the run stays in ``signoff/pending`` at both
 grade levels, with the gate-level runs and the coverage and mutant checks that need it. The top's
 check of hardened levels fails with the lane's run. In the clean rebuild release-6 the top's record
 check failed too, on a power figure recorded before the lanes' power was counted; commit b57df16
