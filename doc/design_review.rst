@@ -358,5 +358,5 @@ A review of release 1.1 read what had landed and found four points. None of them
      - CI took 1,202 s on release 1.1, against the aim of 20 minutes.
      - The grade adds to CI only its levels' lock and design checks and their early checks. Its
        testbench is release 1.1's at another period, so its mutants and coverage are not run again.
-     - run ci-5, which gives the time
-     - closed: 914 s
+     - runs ci-5 and ci-8, which give the time
+     - closed: 964 s in ci-8, with the sign-off design checks in two streams beside the flow

@@ -240,8 +240,8 @@ lane9gs-2 and its top run timc9gs-4.
      - checks-eco1-1, checks-9gs-3
    * - CI time
      - 1,202 s
-     - 914 s with the grade's steps
-     - ci-5
+     - 964 s with the grade's steps, in three streams
+     - ci-8
 
 4.2 Open items of the grade
 ---------------------------

@@ -669,3 +669,33 @@ The runs are listed below in the order in which they were made.
      - not judged
      - not judged
      - grade-bench-2.rst
+   * - ci-6
+     - all five
+     - make ci from a clean clone of fa94ebd, one stream of sign-off design checks beside the flow: 18 passed, 1,355 s, partly beside release-6
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - ci-8.rst
+   * - ci-7
+     - all five
+     - the same run alone: 18 passed, 1,385 s, all in the design stream
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - ci-8.rst
+   * - ci-8
+     - all five
+     - make ci from a clean clone of acac69a, the design checks in two streams beside the flow: 18 passed, 0 failed, 964 s
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - ci-8.rst
