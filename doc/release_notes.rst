@@ -144,7 +144,7 @@ grade's period. It is a drop-in replacement for the release 1.1 block: the lane 
 1.1 stays as it is and is still built and signed off. The grade is defined in the Wollongong-TIMC
 Specification, section 10, and its views in the Wollongong-TIMC Integration Notes, section 13.
 
-The grade is signed off at two levels of its own, listed below with their build and hand-off
+The grade is judged by sign-off at two levels of its own, listed below with their build and hand-off
 folders.
 
 .. list-table::
