@@ -17,8 +17,9 @@ at 0.888 ns (1.125 GHz) on a layout of its own, as a drop-in replacement for rel
 **Status.** Release 1.1 is signed off (commit 6f161b4, run release-4) and is the signed-off
 product. Release 1.2 is commit 39968e7: its clean rebuild (run release-6) signs off release 1.1 again
 at all three of its levels, but the 9 GS/s grade is **not signed off**. Both grade levels fail
-sign-off on the locked testbench's sweep test at the grade's period and on what depends on it (see
-Open), while every other sign-off check and all eleven own checks on the grade pass. The history of
+sign-off on the locked testbench's sweep test at the grade's period and on what depends on it, and
+release-6's top also on a stale power record, since renewed (see Open). Every other sign-off check
+and all eleven own checks on the grade pass. The history of
 the releases, the DRC coverage and the cell counts are given in the Wollongong-TIMC Release Notes.
 
 ## Targets and results
@@ -80,8 +81,8 @@ timed on clk_ring, and the same bench passes at 1.0 and 0.9 ns and fails at 0.88
 (grade-bench-1). A probe traced it: the number of clk_dac edges before the bench releases
 ``rst_dac_n`` sets whether clk_half rises in the high or the low phase of the bench's clk_obs
 (grade-bench-2). The change that would close it is in the bench, not the RTL. The bench and the RTL
-are locked, so the run stays in ``signoff/pending`` at both
-grade levels, with the gate-level runs and the coverage and mutant checks that need it. The top's
+are locked, so the run stays in ``signoff/pending`` at both grade levels, with the gate-level runs
+and the coverage and mutant checks that need it. The top's
 check of hardened levels fails with the lane's run. In the clean rebuild release-6 the top's record
 check failed too, on a power figure recorded before the lanes' power was counted; commit b57df16
 renews it from that run's build (75.4 mW). Every other check of both grade levels passes.
