@@ -641,7 +641,7 @@ The runs are listed below in the order in which they were made.
      - release-6.rst
    * - so-timc9gs-record
      - timc_9gs
-     - sign-off's power check with --record on release-6's build: 75.356 mW with each lane at its own run's 7.859 mW, written to runs/signoff.csv
+     - sign-off's power check with --record on release-6's build: 75.356 mW with each lane at its own run's 7.859 mW, written to runs/signoff.csv; so-timc9gs-record2, --only power,record with the renewed file: record 2 of 2 passed
      - not judged
      - not judged
      - not judged

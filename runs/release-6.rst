@@ -49,7 +49,9 @@ The top's record check failed on its power. This run counted each lane with the 
 lane's own run, 75.356 mW in all, against the 43.919 mW recorded from timc9gs-4, where the lanes had
 counted by their Liberty views alone. The figure was renewed on this run's build with ``signoff run
 signoff/timc_9gs.toml --only power --record`` (run so-timc9gs-record, 75.356 mW), in commit b57df16.
-No other figure moved: the remaining 25 record items passed.
+No other figure moved: the remaining 25 record items passed. With the renewed file, ``--only
+power,record`` on the same build (run so-timc9gs-record2, from the work tree of 2bd02a4) gave
+``PASS  record  2 of 2 items passed``. No clean rebuild of a commit after 39968e7 was made.
 
 The lock check had nothing to compare in the clone, as in the earlier clean runs.
 
