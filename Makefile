@@ -161,7 +161,7 @@ signoff:
 
 # Each product runs all its sign-offs, checks and its report, and fails at
 # the end if any of them failed.
-signoff-8gs: final-lane abstract-lane final-timc abstract-timc eco-layout eco-views eco-report signoff/timc_eco1.frozen.toml
+signoff-8gs: final-lane abstract-lane final-timc abstract-timc eco-layout eco-views eco-report signoff/timc_eco1.frozen.toml bench-src
 	@status=0; \
 	$(SIGNOFF_LOCK) signoff run signoff/lane.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_LOCK) signoff run signoff/timc.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -170,7 +170,7 @@ signoff-8gs: final-lane abstract-lane final-timc abstract-timc eco-layout eco-vi
 	$(MAKE) --no-print-directory report ECO=1 RUN=$(RUN) || status=1; \
 	exit $$status
 
-signoff-9gs: final-lane_9gs abstract-lane_9gs final-timc_9gs abstract-timc_9gs $(BUILD)/lane/final.def eco-layout
+signoff-9gs: final-lane_9gs abstract-lane_9gs final-timc_9gs abstract-timc_9gs $(BUILD)/lane/final.def eco-layout bench-src
 	@status=0; \
 	$(SIGNOFF_LOCK) signoff run signoff/lane_9gs.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_LOCK) signoff run signoff/timc_9gs.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -346,7 +346,8 @@ CI_CORES   := 6
 CI_THREADS := 4
 
 CI_FIRST := \
-  "eco-sources|$(MAKE) --no-print-directory eco-src"
+  "eco-sources|$(MAKE) --no-print-directory eco-src" \
+  "bench-sources|$(MAKE) --no-print-directory bench-src"
 
 CI_DESIGN := \
   "design-lane|signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/signoff-lane" \

@@ -52,12 +52,12 @@
       "build/eco/src/macros/fakeram_256x128.v",
       "build/eco/src/macros/fakeregfile_128x64.v",
       "build/eco/src/macros/fakeram_256x64.v",
-      "build/eco/src/tb/timc_tb_pkg.sv",
-      "build/eco/src/tb/*.sv"
+      "build/bench/src/tb/timc_tb_pkg.sv",
+      "build/bench/src/tb/*.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases"
+      "build/bench/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

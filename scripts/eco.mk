@@ -24,6 +24,29 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(shell find $(ECO_TREES) -type f 2>/dev/nul
 	sha256sum /dev/null $(ECO_PATCHES) > $@
 
 # -----------------------------------------------------------------------------
+# Release 1.3: the corrected bench
+# -----------------------------------------------------------------------------
+# The bench patches of patches/ apply, in name order, with -p1 to a copy of
+# release 1.1's patched tb/ and tests/ under build/bench/src. timc_eco1,
+# lane_9gs and timc_9gs build that bench; the RTL stays release 1.1's, and
+# release 1.0's levels keep the bench of tb/.
+BENCH_SRC     = $(BUILD)/bench/src
+BENCH_PATCHES = $(sort $(wildcard patches/*.patch))
+
+.PHONY: bench-src
+
+bench-src: $(BENCH_SRC)/.applied
+
+$(BENCH_SRC)/.applied: $(ECO_SRC)/.applied $(BENCH_PATCHES)
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -r $(ECO_SRC)/tb $(ECO_SRC)/tests $(BENCH_SRC)/
+	set -e; for p in $(abspath $(BENCH_PATCHES)); do \
+	  patch -d $(BENCH_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$p; \
+	done
+	sha256sum /dev/null $(BENCH_PATCHES) > $@
+
+# -----------------------------------------------------------------------------
 # Synthesis of the patched top, the reference of the ECO's equivalence
 # -----------------------------------------------------------------------------
 eco_TOP        := timc
