@@ -106,6 +106,16 @@ files    = ["tb/lane/timc_lane_tb.sv"]
 plusargs = ["+test=gate"]
 
 # -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+# A bench that expects the lag of the other divider phase must fail the sweep
+# run (Wollongong-TIMC Specification, section 4.1).
+[[fault]]
+patch = "patches/faults/other-phase-lag.patch"
+build = "make bench-src"
+fails = "bench:run/test=sweep"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]

@@ -155,6 +155,16 @@ modes  = ["shift"]
 reason = "every domain runs on scan_clk in shift, and the resets are held high"
 
 # -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+# A bench that expects the lag of the other divider phase must fail the sweep
+# run (Wollongong-TIMC Specification, section 4.1).
+[[fault]]
+patch = "patches/faults/other-phase-lag.patch"
+build = "make bench-src"
+fails = "bench:run/test=sweep"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
