@@ -266,9 +266,11 @@ The observation receiver must deliver its samples at 2 GS/s, four per clk_obs cy
 the scale of a DAC code, and must keep ``obs_valid`` high from the first word of a block to the last.
 The search of a block's lag covers -6 to 6 steps of four DAC samples. ``DELAY`` must be set once per
 transmitter so that the reported lag lies near the centre of the search. The lag moves by four steps
-for each step of ``DELAY``, and may differ by four steps between blocks, because the start of an
-observed block is known only to within one clk_obs cycle. The lag of every block is reported in
-``LAST_RESULT``.
+for each step of ``DELAY``. It may differ by two or four steps between blocks: the start of an
+observed block is known only to within one clk_obs cycle, and the phase of the divided clocks
+against clk_obs, taken at each release of ``rst_dac_n``, moves it by two. For a given observation
+path the lags span four steps, and the Wollongong-TIMC Specification, section 4.1, gives them and
+the ``DELAY`` that centres them. The lag of every block is reported in ``LAST_RESULT``.
 
 7. Register ring
 ================

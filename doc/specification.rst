@@ -194,14 +194,38 @@ reference word ``w`` the word of cycle ``s - 3 + w``. Its corrected form is at `
 The observation receiver delivers four 16-bit samples per clk_obs cycle at four times the DAC code
 scale (2 GS/s), each of DAC sample ``4i + PHI`` counted from the block's alignment point. The
 observed words are written on clk_obs to the two register files, even words to the first and odd
-words to the second, and read on clk_half. The trigger reaches clk_obs through a two-flop
-synchronizer, so the start of the observed block is known only to within one clk_obs cycle, which is
-16 DAC samples or 4 lag steps. ``DELAY`` moves the block in steps of one clk_half cycle, which is
-also 4 lag steps. A block's lag therefore takes one of two values 4 apart, whose residue modulo 4 is
-set by the delay of the observation path and not by ``DELAY``. The search covers ``k`` from -6 to 6,
-and both values lie off its edges whenever the lower one is between -5 and 1. One ``DELAY`` setting
-meets this for every residue, so no trim of the receiver is needed. The lag of each block is
-reported in ``LAST_RESULT``.
+words to the second, and read on clk_half. The trigger toggles on the clk_half edge ``DELAY``
+clk_half cycles after the start edge, which ends clk_dac cycle ``s + 2 DELAY``, and reaches clk_obs
+through a two-flop synchronizer. Let ``x`` be the time from that edge to the next rising edge of
+clk_obs, in clk_dac periods (0 < x < 2). Observed word 0 is the word registered on the fourth rising
+clk_obs edge counted from that one: two synchronizer edges, one that arms the port and one that
+opens its register. Let ``tau`` be the observation path's delay in clk_dac periods, from the clk_dac
+edge that puts a word at ``dac_data`` to the clk_obs edge that registers the observed word made of
+its samples. Observed word 0 then holds the samples of the word at ``dac_data`` in cycle
+``s + 7 + 2 DELAY + floor(x - tau)``, whose reference word is ``2 DELAY + floor(x - tau)``, and a
+clk_dac cycle is 8 DAC samples or 2 lag steps, so a block's lag is
+
+``k = 4 DELAY + 2 floor(x - tau)``.
+
+``DELAY`` moves the lag in steps of 4. The residue of ``k`` modulo 4 is set by the delay of the
+observation path and by the phase of the divided clocks against clk_obs, which the divider takes at
+the release of ``rst_dac_n``: one clk_dac cycle of that phase moves ``x`` by 1 and the lag by 2.
+With clk_obs asynchronous, ``x`` takes any value from 0 to 2, and for a given path delay the lag of a
+block takes one of the values ``k0``, ``k0 + 2`` and ``k0 + 4``, where ``k0 = 4 DELAY + 2 floor(-tau)``
+(two of them when ``tau`` is a whole number of periods). Values 4 apart come from the two sides of
+the synchronizer's sampling edge, and the value between them from the other divider phase. The
+search covers ``k`` from -6 to 6, and all three values lie off its edges whenever ``k0`` is between
+-5 and 1. ``k0`` is even for a delay of whole clk_dac cycles and moves by 4 for each step of
+``DELAY``, so for every residue one ``DELAY`` setting puts ``k0`` at -4, -2 or 0 (and any ``k0``
+steps of 4 apart meet an interval 6 wide), and no trim of the receiver is needed. The lag of each
+block is reported in ``LAST_RESULT``.
+
+Release 1.2 gave the residue as set by the observation path's delay alone, which misses the divider
+phase. The testbench's plant delivers each word 10 clk_dac cycles after the later of its two DAC
+words, from the word three cycles before the clk_obs falling edge, so its ``tau`` is
+``x + 4 + 10 - floor(x + 1/2)``; with ``DELAY`` at 6 its lags are -4 (``x`` below 1/2), -2 and 0
+(``x`` above 3/2). The testbench sets ``x`` through the divider parity and clk_obs's offset, and its
+sweep runs at four values of ``x`` found every lag of the formula (run record bench-phase-1).
 
 4.2 First pass and judgement
 ----------------------------
