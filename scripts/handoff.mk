@@ -85,7 +85,7 @@ handoff_views = \
 # Release 1.1 hands off the ECO's top (level timc_eco1, under the name
 # timc) with the unchanged 1.0 lane. The ECO's netlist and DEF are those of
 # its finish step, and its SPEF is the sign-off's own extraction.
-RELEASE_NAME := release 1.1
+RELEASE_NAME := release 1.3, 8 GS/s product (the layouts of release 1.1)
 eco1_views = \
   timc|GDS|all|$(ECO_DIR)/final.gds|timc/timc.gds| \
   timc|LEF|all|$(ECO_DIR)/timc.lef|timc/timc.lef| \
@@ -116,7 +116,7 @@ RELEASE_ENTRIES = \
 # The grade hands off its own lane and top under their level names. Its
 # constraints read clk_dac's period from the environment, which the manifest
 # says.
-GRADE_NAME := release 1.2, 9 GS/s grade
+GRADE_NAME := release 1.3, 9 GS/s grade (the layouts of release 1.2)
 timc_9gs_RESULTS = $(call orfs_results,timc_9gs)
 lane_9gs_RESULTS = $(call orfs_results,lane_9gs)
 GRADE_NOTE = the SDCs take clk_dac's period in ps from the environment variable CLK_DAC_PERIOD and must be \
