@@ -360,3 +360,47 @@ A review of release 1.1 read what had landed and found four points. None of them
        testbench is release 1.1's at another period, so its mutants and coverage are not run again.
      - runs ci-5 and ci-8, which give the time
      - closed: 964 s in ci-8, with the sign-off design checks in two streams beside the flow
+
+Release 1.2 review
+==================
+
+A review of release 1.2 read what had landed, with no flow run for it, and found the points below.
+R12-3 is noted for a later release and changes nothing here. Weakness G-1 stays listed as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 24 10
+
+   * - ID
+     - Point
+     - Fix
+     - Covered by
+     - Status
+   * - R12-1
+     - The testbench released ``rst_dac_n`` after a fixed number of clk_ring cycles, so the phase
+       of clk_half against clk_obs changed with the period. Its sweep test then checked
+       ``LAST_RESULT`` against 0x0000 (lag 0), while its block checks took any lag from -2 to 2.
+       Release 1.1's bench ran clk_obs at one phase only, and the Wollongong-TIMC Specification,
+       section 4.1, missed the divider phase in the lag's residue.
+     - Bench patch ``patches/30-tb-phase-exact-lag.patch``. It releases ``rst_dac_n`` after a
+       fixed number of clk_dac cycles, sets the divider parity and clk_obs's offset by plusargs,
+       and checks every lag exactly against a value derived from the plant, ``DELAY`` and the
+       phase. The sweep runs at four phases. A fault that expects the other phase's lag must fail
+       it. Section 4.1 derives the lag from the path delay and the divider phase.
+     - run bench-phase-1 (lags per phase for both products, old and exact checks, fault runs,
+       coverage and mutants), and the clean rebuild release-7
+     - closed: lags 0, -2, -4 and -2 at the four phases at both periods, and SIGNOFF PASS at
+       all five levels with the corrected bench
+   * - R12-2
+     - Release-6's top record check for the grade failed on a power figure recorded before the
+       lanes' power was counted. It was renewed in b57df16, but no clean run of that commit was
+       made.
+     - Release 1.3's clean rebuild runs the record check against the records of its own commit.
+     - the clean rebuild release-7
+     - closed: the record check passed at all five levels on the records of commit 735888e
+   * - R12-3
+     - The grade lane's SLVT share rose from 3.65 % to 16.73 % with +95.0 ps of setup slack,
+       against the repair aim of 60 ps.
+     - Noted for a later release; release 1.3 changes no layout.
+     - (none in this release)
+     - open

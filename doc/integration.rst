@@ -538,12 +538,12 @@ for one. The cell is ``timc`` with ``timc_lane`` inside it, as in release 1.1, a
 the bumps and the SRAM placement are release 1.1's. A chip floorplan built for release 1.1
 therefore takes the grade unchanged, and only the views and the clock periods change.
 
-The grade is not signed off in release 1.2 (commit 39968e7, run release-6). Its sign-off fails at
-both levels on the locked testbench's sweep test at 0.888 ns, whose expected lag holds for only one
-phase of the divided clocks against the bench's clk_obs, and at the top also on the check of
-hardened levels, which follows the lane's run. Every other sign-off check and all own checks pass.
-The Wollongong-TIMC Release Notes, section 4.2, give the details. Its views are handed off so that
-integration can be prepared; release 1.1 stays the signed-off block.
+The grade is signed off in release 1.3 (commit 735888e, run release-7) on release 1.2's layouts,
+with the corrected testbench that the Wollongong-TIMC Release Notes, section 5, describe. Release 1.2
+(commit 39968e7, run release-6) had not signed it off: the locked testbench's sweep test expected a
+lag that holds at only one phase of the divided clocks against the bench's clk_obs (Release Notes,
+section 4.2). No RTL or layout changed between the two releases, so the views of release 1.2 and
+release 1.3 are built from the same files.
 
 13.1 Views
 ----------
