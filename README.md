@@ -9,23 +9,30 @@ in ASAP7 and is closed at the slow corner (SS, 0.63 V, 100 C). It has two levels
 (`timc_lane`, two phases), hardened once and placed four times, and the top (`timc`), which holds the
 distributor, the output stage, the capture and replay unit, the tap-update engine, the register-ring
 bridge, clock and reset generation and all eight SRAMs. It comes as two products with the same RTL,
-outline and pins. Release 1.1 runs clk_dac at 1.0 GHz for an 8 GS/s DAC, and the 9 GS/s grade runs it
-at 0.888 ns (1.125 GHz) on a layout of its own, as a drop-in replacement for release 1.1.
+outline and pins: the 8 GS/s product runs clk_dac at 1.0 ns on release 1.1's layouts, and the 9 GS/s
+grade runs it at 0.888 ns (1.125 GHz) on release 1.2's layouts, as a drop-in replacement for it.
 
 ![Placed top, lanes in one column](runs/timc_small.png)
 
-**Status.** Release 1.1 is signed off (commit 6f161b4, run release-4) and is the signed-off
-product. Release 1.2 is commit 39968e7: its clean rebuild (run release-6) signs off release 1.1 again
-at all three of its levels, but the 9 GS/s grade is **not signed off**. Both grade levels fail
-sign-off on the locked testbench's sweep test at the grade's period and on what depends on it, and
-release-6's top also on a stale power record, since renewed (see Open). Every other sign-off check
-and all eleven own checks on the grade pass. The history of
-the releases, the DRC coverage and the cell counts are given in the Wollongong-TIMC Release Notes.
+**Status.** Both products are signed off. Release 1.3 is commit 735888e. A clean clone of it rebuilt
+every layout and ran sign-off with the release bars (run release-7). It gave SIGNOFF PASS at
+`lane`, `timc`, `timc_eco1`, `lane_9gs` and `timc_9gs`, every own check passed on both tops, and
+the record check passed on the commit's own records.
+
+Release 1.3 changes no RTL and no layout. It corrects release 1.1's testbench with a bench patch
+of its own (`patches/`): the divider phase is set, every lag check is exact, and the sweep test runs
+at four phases of the observation clock. It also corrects the Wollongong-TIMC Specification,
+section 4.1, and the grade now passes the checks that the old bench failed at its period (run
+bench-phase-1). The releases, the DRC coverage and the cell counts are given in the Wollongong-TIMC
+Release Notes.
 
 ## Targets and results
 
 The specification's targets are compared below with the latest measured figures of each product.
-Each figure names the run that gave it, and the run records are in `runs/`. The top's figures of
+Each figure names the run that gave it, and the run records are in `runs/`. The clean rebuild of
+release 1.3 (release-7) rebuilt every layout. It gave the same slack, area, DRC, LVS, IR-drop, clock
+and own-check figures as the runs named, apart from the power figures of its record (run
+record release-7). The top's figures of
 release 1.1 are those of the ECO's top, unless a 1.0 run is named. Figures of the top rest on the
 lane's timing views and on typical-only SRAM views, so they are estimates.
 
@@ -43,7 +50,7 @@ lane's timing views and on typical-only SRAM views, so they are estimates.
 | clock slew at TT | 60 ps | 28.8 ps | 33.4 ps | 29.0 ps | 30.5 ps | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, signoff-timc9gs-2 |
 | SLVT share of cells | <= 28 % | 3.65 % | 4.18 % (3.86 % of the whole design) | 16.73 % | 8.22 % (13.32 % of the whole design) | checks-eco1-1, checks-9gs-3 |
 | muted standard-cell power | <= 15 % of full load | 0.6 % | 18.1 % of its own (4.0 % of the whole design) | 0.9 % | 19.4 % of its own (4.6 % of the whole design) | checks-eco1-1, checks-9gs-3 |
-| power at full load (TT, sustained window) |  | 6.78 mW | 68.9 mW with lanes and SRAMs | 7.86 mW | 75.4 mW with lanes and SRAMs (standard cells of the whole design 39.2 mW) | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, release-6, checks-9gs-3 |
+| power at full load (TT, sustained window) |  | 6.78 mW | 68.9 mW with lanes and SRAMs | 7.89 mW | 75.5 mW with lanes and SRAMs (standard cells of the whole design 39.4 mW) | signoff-lane-3, signoff-eco1-1, release-7 |
 | static IR drop at full load | 0.5 % lane, 2.5 % top | 0.132 % | 1.46 % | 0.163 % | 1.54 % with the lanes' power | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, release-6 |
 | DRC | no violation beyond the rules that stock blocks break | 0 on 36 of 45 windows, 13,843 markers in 7 stock rules | 0; 107,282 markers in stock rules (107,166 on 1.0, on 106 of 528 windows) | 0, 13,724 markers in stock rules | 0, 107,702 markers in stock rules | signoff-lane-3, signoff-eco1-1, release-review-1, signoff-lane9gs-1, signoff-timc9gs-2 |
 | LVS as sign-off runs it: GDS against the database, shorts and opens, with no device extraction | clean | clean | clean | clean | clean | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, signoff-timc9gs-2 |
@@ -54,15 +61,15 @@ lane's timing views and on typical-only SRAM views, so they are estimates.
 | throughput | 8 samples per cycle |  | 8 | | 8 (testbench at 0.888 ns) | testbench, `test=workload` |
 | latency, input port to DAC port | <= 11 cycles |  | 10 | | 10 | testbench, every run |
 | scan shift through every chain | every chain | 2 chains | 12 chains (the 12 registers of the ECO on none) | 2 chains | 12 chains, every register but the 20 reset synchronizer flops on one | checks-eco1-1, checks-9gs-3 |
-| coverage, lines and branches | 90 % | 100 %, 95.5 % | 98.5 %, 98.1 % (patched RTL, 1.1 bench) | no figure (see Open) | no figure (see Open) | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, signoff-timc9gs-2 |
-| mutants, all and control (own bench alone) | 85 %, 70 % | 93.3 %, 80 % (100 %, 95 % with the lane's bench) | 93.3 %, 95 % | no figure (see Open) | no figure (see Open) | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, signoff-timc9gs-2 |
+| coverage, lines and branches | 90 % | 100 %, 95.5 % (release 1.0's bench) | 98.5 %, 98.1 % (release 1.3's bench; 98.5 %, 98.1 % with 1.1's) | 100 %, 95.5 % | 98.5 %, 98.1 % | release-7 (1.1's bench: signoff-eco1-1) |
+| mutants, all and control (own bench alone) | 85 %, 70 % | 93.3 %, 80 % (release 1.0's bench) | 93.3 %, 95 % (release 1.3's bench) | 93.3 %, 80 % (100 %, 95 % with the lane's bench) | 93.3 %, 95 % | release-7, cm3-lane_9gs (bench-phase-1) |
 | ECO: cells added, removed, resized, moved; nets rerouted | at most 220, 100, 0, 0; 650 (the ECO level's goals) |  | 192, 96, 0, 0; 608 |  |  | signoff-eco1-1 |
 | drop-in: outline, pin places and order, SRAM placement and supply pins equal to release 1.1's | equal | | | equal | equal | checks-9gs-3, signoff-lane9gs-1, signoff-timc9gs-2 |
 
 ## Open
 
-Release 1.1 keeps the open points below. The Wollongong-TIMC Release Notes, section 3.3, give their
-causes.
+The 8 GS/s product keeps release 1.1's open points below. The Wollongong-TIMC Release Notes, section
+3.3, give their causes.
 
 - The top's clk_dac insertion is 344.0 ps with the flow's extraction and 349.97 ps with sign-off's,
   against 350 ps (checks-eco1-1).
@@ -73,22 +80,8 @@ causes.
   or observe are neither covered nor counted. The Wollongong-TIMC Integration Notes, section 12,
   list them.
 
-The 9 GS/s grade is not signed off, because the locked testbench's sweep test fails at its period.
-After its second block the test expects ``LAST_RESULT`` to read 0x0000, an accepted block at lag 0,
-and at 0.888 ns it reads 0x00e0, an accepted block at lag -2, which the bench's own block check
-allows. The lag follows the phase of the clock dividers at the bench's reset release, which is
-timed on clk_ring, and the same bench passes at 1.0 and 0.9 ns and fails at 0.888 and 0.95 ns
-(grade-bench-1). A probe traced it: the number of clk_dac edges before the bench releases
-``rst_dac_n`` sets whether clk_half rises in the high or the low phase of the bench's clk_obs
-(grade-bench-2). The change that would close it is in the bench, not the RTL. The bench and the RTL
-are locked, so the run stays in ``signoff/pending`` at both grade levels, with the gate-level runs
-and the coverage and mutant checks that need it. The top's
-check of hardened levels fails with the lane's run. In the clean rebuild release-6 the top's record
-check failed too, on a power figure recorded before the lanes' power was counted; commit b57df16
-renews it from that run's build (75.4 mW). Every other check of both grade levels passes.
+The 9 GS/s grade keeps the points below (Release Notes, sections 4.2 and 5.3).
 
-- Coverage and mutant scores have no figure at the grade. The grade's RTL and bench are release
-  1.1's, whose scores were measured at 1.0 ns.
 - Sign-off's top figure reads the scan-out ports up to 41.7 ps kinder than flat timing, because
   the timers place the port budget's reference apart on the lanes' views. Flat timing closes them
   at +27.3 ps, and inside the lanes the levels read at most 19.9 ps (setup) and 14.9 ps (hold)
@@ -97,22 +90,38 @@ renews it from that run's build (75.4 mW). Every other check of both grade level
   tracks, and detailed routing ends with no violation at either level.
 - The lane stands at 59.6 % after hold repair, 0.9 points over release 1.1, with 449 hold buffers
   against 426 (lane9gs-2).
+- The lane's SLVT share is 16.73 % against release 1.1's 3.65 %, with +95.0 ps of setup slack
+  against the repair aim of 60 ps. This is noted for a later release (review point R12-3).
+
+Both products share the testbench's open points:
+
+- The bench's twelve runs take 58 to 66 s together, against sign-off's guidance of 40 s, since the
+  sweep run covers four phases (bench-phase-1).
+- Mutants that the testbench's notes trace as unable to change an output survive. At the tops these
+  are the `qtr_enable` reset value, the unreset first stage of a ring synchronizer and the `DECIDE`
+  match for `window_offset`. At the lane, the top bench alone (which binds at a release) leaves six,
+  as it did on release 1.1's lane: the clock-gate enables of the FIR and the shadow write, which
+  the lane's own bench catches, and the shadow write without `coef_write`, which no port shows
+  (bench-phase-1, release-7).
 
 ## Building and testing
 
 `make ci` is the test command that CI runs through `.ci/run`. It runs the reference model's
 self-test, the sign-off command's lock, design, bench, coverage and mutant checks on `lane`, `timc`
-and the ECO's top `timc_eco1`, and its lock and design checks on `lane_9gs` and `timc_9gs`. It runs
+and the ECO's top `timc_eco1` (the last with release 1.3's corrected bench, whose sweep run covers
+four phases), and its lock and design checks on `lane_9gs` and `timc_9gs`. It runs
 the lane flow of both products through global placement with its checks for unconstrained
 endpoints, unmatched constraints, illegal macros and open supplies, the equivalence proof of the
 1.1 lane's netlist against the RTL, the floorplan and scan checker, and the sign-off command's early
 checks on all four levels. The grade's top is checked early on a netlist synthesized against the 1.1
 lane's view, since CI builds no layout of the grade's lane. The sign-off checks run in two streams
-beside the flow, and the run ends with a line `N passed, N failed` (964 s in ci-8).
+beside the flow, and the run ends with a line `N passed, N failed` (1,149 s in ci-9).
 
 `make signoff THREADS=8 RELEASE=1 RUN=name` builds both products side by side, each in folders of
 its own under `build/`. Release 1.1 rebuilds release 1.0 to GDS and applies the ECO to the routed
-top. The grade builds `lane_9gs` and `timc_9gs` from release 1.1's sources with clk_dac at 888 ps.
+top. `make bench-src` applies the bench patches of `patches/` to release 1.1's patched bench, in
+`build/bench/src`, which `timc_eco1`, `lane_9gs` and `timc_9gs` build; `lane` and `timc` keep the
+bench of `tb/`. The grade builds `lane_9gs` and `timc_9gs` from release 1.1's sources with clk_dac at 888 ps.
 The sign-off command then runs on `lane`, `timc`, `timc_eco1`, `lane_9gs` and `timc_9gs`, one run at
 a time, with the release bars, and the own checks and the cross-ratio and idle report run on each
 product's top (`make checks ECO=1`, `make checks GRADE=1`, `make report`, into `build/checks-eco1`,
@@ -138,8 +147,9 @@ with NumPy. Make `build/` a link to a folder with room for the layouts before th
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.0, locked: `timc_pkg`, the lane in `rtl/lane`, the top's units in `rtl/top`, wrappers in `rtl/common` |
 | `eco/` | release 1.1: the patches on the RTL and the testbench, applied in name order, from which the 9 GS/s grade is built as well |
+| `patches/` | release 1.3: the bench patch applied after those of `eco/`, and the deliberate test bug of the sign-off levels' fault |
 | `macros/` | behavioural models of the kit's SRAM macros |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench of release 1.0, locked |
 | `model/` | the bit-exact reference model, its self-test, and the vector generator |
 | `tests/cases/` | vectors generated by the model |
 | `constraints/` | SDC by level and mode (`func`, `shift`), with clk_dac's period taken from `CLK_DAC_PERIOD` |
