@@ -38,6 +38,12 @@ releases are listed below.
      - 1.0 ns (release 1.1) and 0.888 ns (9 GS/s grade)
      - 8 GS/s and 9 GS/s
      - release 1.1 signed off again; the 9 GS/s grade not signed off (section 4.2)
+   * - 1.3
+     - 735888e
+     - release-7
+     - 1.0 ns (8 GS/s product) and 0.888 ns (9 GS/s grade)
+     - 8 GS/s and 9 GS/s
+     - both products signed off; release 1.1's generated report fails (section 5.3)
 
 Each release stays buildable from its own commit.
 
@@ -246,7 +252,10 @@ lane9gs-2 and its top run timc9gs-4.
 4.2 Open items of the grade
 ---------------------------
 
-The grade is not signed off. The locked testbench's sweep test expects ``LAST_RESULT`` to read
+This section describes release 1.2 as it was. Release 1.3 closes its sweep items and the record
+item with a corrected bench and a clean rebuild (section 5).
+
+In release 1.2 the grade is not signed off. The locked testbench's sweep test expects ``LAST_RESULT`` to read
 0x0000 after its second block, an accepted block at lag 0, and at 0.888 ns it reads 0x00e0, an
 accepted block at lag -2, which the bench's own block check allows. The lag follows the phase of
 the clock dividers at the bench's reset release, which is timed on clk_ring, and the same bench
@@ -275,7 +284,146 @@ than flat timing (grade-levels-1).
 The review of release 1.1 found four points (R11-1 to R11-4 of the Wollongong-TIMC Design Review).
 Their outcome is given there.
 
-5. DRC coverage
+5. Release 1.3
+==============
+
+Release 1.3 corrects release 1.1's testbench in one place and the Wollongong-TIMC Specification,
+section 4.1, in one place. It signs off both products with the corrected bench and changes no RTL
+and no layout. The layouts are release 1.2's, rebuilt from the same committed files.
+
+5.1 The bench correction
+------------------------
+
+Release 1.1's bench released ``rst_dac_n`` after a fixed number of clk_ring cycles. clk_ring does
+not scale with ``+period_ns``, so the parity of the clk_dac edges before the release changed with
+the period. That parity sets the phase of clk_half against the bench's free-running clk_obs.
+
+The sweep test checked ``LAST_RESULT`` against 0x0000 (accepted at lag 0) after its second block.
+That holds at one phase only: at 0.888 ns the design reported lag -2, which is right for the
+grade's phase (runs grade-bench-1 and grade-bench-2). Every other lag check in the bench accepted
+any lag from -2 to 2, so a lag wrong by one or two steps would have passed. Release 1.1's bench also
+ran clk_obs at one phase against clk_dac only, so the capture crossing and its trigger synchronizer
+were tried at one phase of an asynchronous clock.
+
+Section 4.1 gave the residue of the lag modulo 4 as set by the observation path's delay alone. It
+missed the divider phase.
+
+The locked files stay as they are: ``tb/``, ``tests/cases/`` and the two patches of ``eco/``. The
+correction is the bench patch ``patches/30-tb-phase-exact-lag.patch``, applied after release 1.1's
+(``patches/README.rst``). Its changes:
+
+- ``rst_dac_n`` rises after a fixed number of clk_dac cycles. ``+divider_parity`` and
+  ``+obs_offset`` set the divider phase and clk_obs's offset; their defaults give release 1.1's
+  phase at 1.0 ns. An offset within 10 % of a period of a clk_dac edge fails the run.
+- Every lag check is exact. The bench derives each block's lag from its plant's delay, ``DELAY``
+  and the phase it set, never from the design's answer.
+- The sweep test runs at four phases, 0.5 clk_dac periods apart over one clk_half period, in one
+  run, since the bench already has sign-off's limit of twelve runs.
+- Three blocks were added to answer mutants that release 1.1's runs had caught at 1.0 ns only by
+  chance of data:
+  - a silent block;
+  - a shorter tone in the sweep test;
+  - a clean sweep at ``MU`` 0 in the resets test.
+- A fault patch (``patches/faults/other-phase-lag.patch``) makes the bench expect the other
+  phase's lag. It is a ``[[fault]]`` of the three levels, and the sweep run fails on it.
+
+Section 4.1 now derives a block's lag as ``k = 4 DELAY + 2 floor(x - tau)``:
+
+- ``x`` is the time from the trigger's clk_half edge to the next rising edge of clk_obs;
+- ``tau`` is the observation path's delay.
+
+For a given path the lag takes one of three values two steps apart, and one ``DELAY`` setting
+keeps them off the search's edges for every residue.
+
+The sweep found every lag of the formula at both periods: 0, -2, -4 and -2 at the four phases
+(bench-phase-1). The old constant check fails at three of the four phases, and the exact check
+passes at all four. No phase showed a fault of the design, so no item was raised against the RTL.
+
+``timc_eco1``, ``lane_9gs`` and ``timc_9gs`` build the corrected bench. Release 1.0's levels
+``lane`` and ``timc`` keep their released bench in ``tb/``, so their sign-off is that of release 1.0.
+
+5.2 Sign-off and release
+------------------------
+
+Release 1.3 is commit 735888e. A clean clone of it, with an empty build folder, ran ``make signoff
+THREADS=8 RELEASE=1 RUN=release-7`` and ``make handoff RUN=release-7`` (run release-7). The sign-off
+command gave SIGNOFF PASS with the release bars at ``lane``, ``timc``, ``timc_eco1``, ``lane_9gs``
+and ``timc_9gs``, the faults check caught the other-phase fault at the three levels that build the
+corrected bench, the own checks passed on both tops (10 and 11), the record checks passed on the
+commit's own records, and both hand-off folders were collected. ``make signoff`` nevertheless
+exited 2: release 1.1's cross-ratio and idle report failed its comparison of the power windows,
+because the top runs the corrected bench and the lane release 1.0's, whose windows start 21 ns
+apart (run record release-7, section 4). That item stays open. The slack, area, DRC, LVS, IR-drop
+and clock figures equal release-6's at all five levels; the bench's time marks and the power
+figures moved by under 0.5 %. CI took 1,149 s (ci-9).
+
+``signoff/pending`` has no rows. Coverage and mutants were measured for both products with the
+corrected bench and are listed below beside release 1.1's (release-7, and release-4 for release
+1.1's bench).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines, branches
+     - Mutants, all and control
+     - Run
+   * - ``lane`` (8 GS/s product)
+     - release 1.0's
+     - 100 %, 95.5 %
+     - 93.3 %, 80.0 %
+     - release-7
+   * - ``timc_eco1`` (8 GS/s product)
+     - release 1.1's
+     - 98.5 %, 98.1 %
+     - 93.3 %, 95.0 %
+     - signoff-eco1-1
+   * - ``timc_eco1`` (8 GS/s product)
+     - release 1.3's
+     - 98.5 %, 98.1 %
+     - 93.3 %, 95.0 %
+     - release-7
+   * - ``lane_9gs`` (9 GS/s grade)
+     - release 1.3's
+     - 100 %, 95.5 %
+     - 93.3 %, 80.0 % by the top bench alone, which binds at a release (100 %, 95.0 % with the
+       lane's bench, cm3-lane_9gs)
+     - release-7
+   * - ``timc_9gs`` (9 GS/s grade)
+     - release 1.3's
+     - 98.5 %, 98.1 %
+     - 93.3 %, 95.0 %
+     - release-7
+
+Release 1.2 gave no coverage or mutant figure for the grade. The survivors are the mutants that the
+testbench's notes trace as unable to change an output. At the lanes there are also the clock-gate
+enables that only the lane's own bench shows, as on release 1.1's lane. Three mutants that release
+1.1's runs had caught at 1.0 ns only by the data were answered with the new blocks of section 5.1
+(bench-phase-1).
+
+5.3 Open items
+--------------
+
+Release 1.3 closes the grade's open items of release 1.2 (section 4.2) and review points R12-1 and
+R12-2 of the Wollongong-TIMC Design Review. The points below stay open.
+
+- Release 1.1's cross-ratio and idle report fails on power windows that start 21 ns apart between
+  the top (corrected bench) and the lane (release 1.0's bench), so ``make signoff`` exits 2
+  (release-7).
+
+- The grade's lane has an SLVT share of 16.73 % with +95.0 ps of setup slack, against the repair
+  aim of 60 ps (R12-3). This is noted for a later release, since release 1.3 changes no layout.
+- Weakness G-1 stays as it is: sign-off's top figure reads the scan-out ports up to 41.7 ps kinder
+  than flat timing, and flat timing closes at +27.3 ps (grade-levels-1).
+- The bench's twelve runs take 58 to 66 s together, against sign-off's guidance of 40 s
+  (bench-phase-1).
+- Four mutants survive that the testbench's notes trace as unable to change an output
+  (bench-phase-1).
+- Release 1.1's open points of section 3.3 stay with the 8 GS/s product, and the grade's layout
+  points of section 4.2 stay with the grade.
+
+6. DRC coverage
 ===============
 
 DRC was run on part of each die. The sign-off command checks a die of more than 36 windows of about
@@ -288,7 +436,7 @@ lies outside the rules that stock blocks break, and markers in those rules are n
 (release-review-1). On release 1.1's top the deck found 107,282 markers in those rules, against
 107,166 on 1.0, and no other violation (timc-eco1-1).
 
-6. Cell counts
+7. Cell counts
 ==============
 
 The plan expected about 26,000 cells a lane (Wollongong-TIMC Specification, section 1). Synthesis

@@ -699,3 +699,33 @@ The runs are listed below in the order in which they were made.
      - not judged
      - not judged
      - ci-8.rst
+   * - bench-phase-1
+     - timc_eco1, lane_9gs, timc_9gs
+     - sign-off's bench, coverage, mutant, gate-level and fault checks of the corrected bench (three versions) on release-6's build: lags 0, -2, -4, -2 at the four phases at 1.0 and 0.888 ns; fault caught at all three levels; mutants 26, 100 and 3 answered with new blocks
+     - as release-6
+     - as release-6
+     - as release-6
+     - not judged
+     - not judged
+     - not judged
+     - bench-phase-1.rst
+   * - release-7
+     - all five
+     - clean rebuild of 735888e with the release bars: SIGNOFF PASS at lane, timc, timc_eco1, lane_9gs and timc_9gs; own checks 10 and 11 passed; grade report passed, release 1.1 report failed (power windows 21 ns apart), make signoff exit 2; hand-off 32 and 32 files
+     - +54.0 (timc_eco1), +51.2 (timc_9gs)
+     - 0
+     - +10.2 (timc_eco1, FF), +12.0 (timc_9gs, FF)
+     - as release-6
+     - 0
+     - as release-6
+     - release-7.rst
+   * - ci-9
+     - all five
+     - make ci from a clean clone of 735888e, the corrected bench on timc_eco1: 19 passed, 0 failed, 1,149 s, partly beside release-7's last checks
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - ci-9.rst

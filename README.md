@@ -14,10 +14,14 @@ grade runs it at 0.888 ns (1.125 GHz) on release 1.2's layouts, as a drop-in rep
 
 ![Placed top, lanes in one column](runs/timc_small.png)
 
-**Status.** Both products are signed off. Release 1.3 is commit 735888e. A clean clone of it rebuilt
-every layout and ran sign-off with the release bars (run release-7). It gave SIGNOFF PASS at
-`lane`, `timc`, `timc_eco1`, `lane_9gs` and `timc_9gs`, every own check passed on both tops, and
-the record check passed on the commit's own records.
+**Status.** Both products are signed off. Release 1.3 is commit 735888e. A clean clone of it
+rebuilt every layout and ran sign-off with the release bars (run release-7). It gave SIGNOFF PASS at
+`lane`, `timc`, `timc_eco1`, `lane_9gs` and `timc_9gs`. All own checks passed on both tops (10
+and 11), and the record check passed on the commit's own records.
+
+**One miss stays open: `make signoff` exited 2.** Release 1.1's generated cross-ratio and idle
+report failed its comparison of the power windows. The top now runs the corrected bench and the
+lane keeps release 1.0's, so their windows start 21 ns apart (see Open).
 
 Release 1.3 changes no RTL and no layout. It corrects release 1.1's testbench with a bench patch
 of its own (`patches/`): the divider phase is set, every lag check is exact, and the sweep test runs
@@ -67,6 +71,13 @@ lane's timing views and on typical-only SRAM views, so they are estimates.
 | drop-in: outline, pin places and order, SRAM placement and supply pins equal to release 1.1's | equal | | | equal | equal | checks-9gs-3, signoff-lane9gs-1, signoff-timc9gs-2 |
 
 ## Open
+
+Release 1.1's report (`doc/cross_ratio.rst`) fails in release-7. Its idle ratio adds the top's
+power to four times the lane's, and requires both from the same bench windows. `timc_eco1` runs the
+corrected bench and `lane` release 1.0's, so the windows are equally long but start 21 ns apart.
+The own power check, which makes the same sum, passes at 4.0 %. The fix is to take the lane's
+power from a run of the corrected bench, or to compare windows by test and length. It has not been
+made (release-7).
 
 The 8 GS/s product keeps release 1.1's open points below. The Wollongong-TIMC Release Notes, section
 3.3, give their causes.
