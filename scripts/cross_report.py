@@ -6,8 +6,9 @@
 
 Writes REPORT (doc/cross_ratio.rst, or with --grade the 9 GS/s grade's
 doc/cross_ratio_9gs.rst) from the tables of clock_arrivals.tcl,
-cross_paths.tcl and the muted power runs. Exits 1 when a figure misses its limit, and 2 without
-writing when a table is missing, incomplete or unparsed."""
+cross_paths.tcl and the muted power runs. Exits 1 when a figure misses its limit or the top's power
+windows differ from the lane's in test, marks or length, and 2 without writing when a table is
+missing, incomplete or unparsed."""
 
 import json
 import os
@@ -36,6 +37,7 @@ SKEW = {"lane": 100.0, "timc": 80.0}
 POWER_RUNS = {"lane": os.environ.get("POWER_LANE", "lane"), "timc": os.environ.get("POWER_TOP", "timc")}
 PLANNED_OFFSET = 40.0
 MUTED_LIMIT_PCT = 15.0
+WINDOW_TOLERANCE_NS = 1.0
 
 # The products: clk_dac's period, and for the grade its own target on the
 # top's clk_dac insertion with sign-off's extraction (section 10.7) and the
@@ -185,14 +187,20 @@ def power_run(directory, name):
     if not corner:
         raise Unreadable("%s: no run, mode and corner in the power check" % path)
 
-    # The window's marks are named in the run's configuration and printed by
-    # the testbench in its log.
+    # The window's test and marks are named in the run's configuration, and
+    # the marks are printed by the testbench in its log.
     config = os.path.join(directory, name + ".toml")
     try:
         with open(config) as handle:
             text = handle.read()
     except OSError as error:
         raise Unreadable("%s: %s" % (config, error.strerror))
+    test = re.search(r'^\s*workload\s*=\s*"([^"]+)"', text, re.M)
+    if not test:
+        raise Unreadable("%s: no workload" % config)
+    test = test.group(1)
+    if test != corner[0]:
+        raise Unreadable("%s: the power check ran %s, the configuration names %s" % (path, corner[0], test))
     marks = [re.search(r'^\s*%s\s*=\s*"(\w+)"' % key, text, re.M) for key in ("from_ns", "to_ns")]
     if not all(marks):
         raise Unreadable("%s: no from_ns and to_ns" % config)
@@ -210,8 +218,9 @@ def power_run(directory, name):
     if any(mark not in values for mark in marks):
         raise Unreadable("%s: FIGURE %s not printed" % (log, " or ".join(marks)))
     cells = figures["power_mw"] - figures.get("macro_power_mw", 0.0) - figures.get("pad_power_mw", 0.0)
-    return {"cells": cells, "run": corner[0], "mode": corner[1], "corner": corner[2],
-            "marks": [(mark, values[mark]) for mark in marks], "inputs": report.get("inputs", {})}
+    return {"cells": cells, "run": test, "mode": corner[1], "corner": corner[2],
+            "marks": [(mark, values[mark]) for mark in marks], "start": values[marks[0]],
+            "length": values[marks[1]] - values[marks[0]], "inputs": report.get("inputs", {})}
 
 
 # -----------------------------------------------------------------------------
@@ -580,18 +589,50 @@ def main(arguments):
          "power analysis of the routed layouts at the %s corner in mode %s. Macro power is left out, which at "
          "the top means the SRAMs and the four lanes. The lane's runs give lane 0 alone, which stands for each of the four, and "
          "the whole design is the top with four times lane 0." % (workload["corner"], workload["mode"]))
-    para("The windows are the spans between the figures that the testbench prints, listed below.")
+    para("The windows are the spans between the figures that the testbench prints, listed below. Each of the "
+         "top's windows must come from the same test as the lane's, lie between the same figures and have the "
+         "same length within %.0f ns. Their start times are not compared." % WINDOW_TOLERANCE_NS)
     rows = []
     for window in ("workload", "mute"):
-        figures = power[("lane", window)]
-        (start, start_ns), (end, end_ns) = figures["marks"]
-        rows.append([figures["run"], "FIGURE %s to FIGURE %s" % (start, end), "%.0f to %.0f" % (start_ns, end_ns),
-                     "%.0f" % (end_ns - start_ns)])
-    table(["Run", "Window", "Time (ns)", "Length (ns)"], rows)
-    for level in ("lane", "timc"):
-        for window in ("workload", "mute"):
-            if power[(level, window)]["marks"] != power[("lane", window)]["marks"]:
-                misses.append("the %s %s window differs from the lane's" % (level, window))
+        for level in ("lane", "timc"):
+            figures = power[(level, window)]
+            (start, start_ns), (end, end_ns) = figures["marks"]
+            rows.append([POWER_RUNS[level], figures["run"], "FIGURE %s to FIGURE %s" % (start, end),
+                         "%.1f to %.1f" % (start_ns, end_ns), "%.1f" % figures["length"]])
+    table(["Level", "Run", "Window", "Time (ns)", "Length (ns)"], rows)
+
+    matched = True
+    offsets = []
+    for window in ("workload", "mute"):
+        lane, top = power[("lane", window)], power[("timc", window)]
+        if top["run"] != lane["run"]:
+            misses.append("the top's %s window is of %s, the lane's of %s" % (window, top["run"], lane["run"]))
+            matched = False
+        names, lane_names = [mark for mark, _ in top["marks"]], [mark for mark, _ in lane["marks"]]
+        if names != lane_names:
+            misses.append("the top's %s window runs from FIGURE %s to FIGURE %s, the lane's from FIGURE %s to "
+                          "FIGURE %s" % tuple([window] + names + lane_names))
+            matched = False
+        if abs(top["length"] - lane["length"]) > WINDOW_TOLERANCE_NS:
+            misses.append("the top's %s window is %.1f ns long, the lane's %.1f ns, more than %.0f ns apart"
+                          % (window, top["length"], lane["length"], WINDOW_TOLERANCE_NS))
+            matched = False
+        offsets.append((window, top["start"] - lane["start"]))
+
+    if all(abs(offset) < 0.05 for _, offset in offsets):
+        para("The top's windows start at the same times as the lane's.")
+    else:
+        shifts = ["%.1f ns (%g clk_dac cycles) %s the lane's" % (abs(offset), round(abs(offset) * 1000.0 / period, 1),
+                                                                 "after" if offset > 0 else "before")
+                  for _, offset in offsets]
+        para("The top's workload window starts %s, and its mute window %s." % tuple(shifts))
+        if matched:
+            para("Both testbenches drive the same stimulus in each test, but the top's releases rst_dac_n after a "
+                 "fixed count of clk_dac edges, so the same traffic is shifted by that offset. The power is "
+                 "averaged over windows of equal length that cover the same phase of the test, so the offset "
+                 "does not change the ratio.")
+    if not matched:
+        para("The windows do not match, so the ratios below do not add the two levels' power over one workload.")
 
     para("The ratios are listed below. The limit binds the whole design.")
     full = {level: power[(level, "workload")]["cells"] for level in ("lane", "timc")}
