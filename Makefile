@@ -150,8 +150,9 @@ SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RELEASE),--release) $(if $(RECORD),--
 # Release 1.1: 1.0 is rebuilt and signed off as before, the ECO is applied to
 # its routed top and signed off as the level timc_eco1, and the own checks and
 # the report are run on the ECO's top. The 9 GS/s grade is built beside it,
-# signed off at lane_9gs and timc_9gs against the 1.1 layouts, and checked
-# and reported on its own. The two products build side by side, and a lock
+# its leakage is recovered on the routed lane and top, and the recovered
+# layouts are signed off at lane_9gs and timc_9gs and checked and reported on
+# their own. The two products build side by side, and a lock
 # lets one sign-off run at a time, since a top's run takes most of the memory.
 SIGNOFF_LOCK = flock $(BUILD)/.signoff.lock
 
@@ -170,7 +171,8 @@ signoff-8gs: final-lane abstract-lane final-timc abstract-timc eco-layout eco-vi
 	$(MAKE) --no-print-directory report ECO=1 RUN=$(RUN) || status=1; \
 	exit $$status
 
-signoff-9gs: final-lane_9gs abstract-lane_9gs final-timc_9gs abstract-timc_9gs $(BUILD)/lane/final.def eco-layout bench-src
+signoff-9gs: final-lane_9gs abstract-lane_9gs final-timc_9gs abstract-timc_9gs recovery $(BUILD)/lane/final.def eco-layout \
+             bench-src
 	@status=0; \
 	$(SIGNOFF_LOCK) signoff run signoff/lane_9gs.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_LOCK) signoff run signoff/timc_9gs.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -411,3 +413,5 @@ include scripts/handoff.mk
 include scripts/eco.mk
 include scripts/clock_stages.mk
 include scripts/grade_first.mk
+include tools/recovery.mk
+include scripts/figures.mk

@@ -7,7 +7,8 @@ include tools/simulate.mk
 # The product that the checks take: 1.0's top, with ECO=1 release 1.1 (the
 # top after the ECO, with the patched RTL and the router's extraction of its
 # layout, and 1.0's lane), or with GRADE=1 the 9 GS/s grade (lane_9gs and
-# timc_9gs, built from release 1.1's RTL). Each product is checked into a
+# timc_9gs, built from release 1.1's RTL, after their leakage recovery, with
+# the router's extraction of the recovered layouts). Each product is checked into a
 # folder of its own, with the lane's files named after its level.
 ECO   ?=
 GRADE ?=
@@ -18,10 +19,10 @@ CHECKS_DIR   = $(GRADE_CHECKS_DIR)
 LANE_LEVEL   = lane_9gs
 TOP_LEVEL    = timc_9gs
 TOP_FLOW     = timc_9gs
-TOP_DIR      = $(BUILD)/timc_9gs
+TOP_DIR      = $(REC_TOP_DIR)
 TOP_LAYOUT   = $(TOP_DIR)/final.def
-TOP_PLACED   = $(TOP_DIR)/placed.def
-TOP_SPEF     = $(call orfs_results,timc_9gs)/6_final.spef
+TOP_PLACED   = $(BUILD)/timc_9gs/placed.def
+TOP_SPEF     = $(REC_TOP_DIR)/final.spef
 TOP_RTL      = $(timc_9gs_RTL)
 CHECK_PERIOD = $(timc_9gs_PERIOD)
 else ifeq ($(ECO),1)
@@ -48,8 +49,14 @@ TOP_RTL      = $(timc_RTL)
 CHECK_PERIOD = $(timc_PERIOD)
 endif
 TOP_NETLIST      = $(TOP_DIR)/final.v
+LANE_PLACED      = $(BUILD)/$(LANE_LEVEL)/placed.def
+ifeq ($(GRADE),1)
+LANE_DIR         = $(REC_LANE_DIR)
+LANE_ROUTED_SPEF = $(REC_LANE_DIR)/final.spef
+else
 LANE_DIR         = $(BUILD)/$(LANE_LEVEL)
 LANE_ROUTED_SPEF = $(call orfs_results,$(LANE_LEVEL))/6_final.spef
+endif
 CHECK_LEVELS     = lane timc
 POWER_LEVELS     = $(LANE_LEVEL) $(TOP_LEVEL)
 
@@ -98,7 +105,7 @@ checks $(addprefix check-,$(GRADE_CHECKS)) check-swap cross-paths report: export
 # lane after global placement. The lane's utilization is given after hold
 # repair as well, from its final layout.
 check-floorplan:
-	python3 scripts/check_floorplan.py lane $(LANE_DIR)/placed.def flow/$(LANE_LEVEL)/config.mk \
+	python3 scripts/check_floorplan.py lane $(LANE_PLACED) flow/$(LANE_LEVEL)/config.mk \
 	  --final $(LANE_DIR)/final.def
 	python3 scripts/check_floorplan.py timc $(TOP_PLACED) flow/$(TOP_FLOW)/config.mk $(LANE_DIR)/$(LANE_LEVEL).lef
 

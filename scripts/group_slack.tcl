@@ -254,6 +254,11 @@ foreach name [lsort [info globals]] {
     lappend table [list reference $clock [get_full_name $pin]]
 }
 
+# The recovery stage sources this script for the timed design alone
+if {[info exists ::design_only]} {
+    return
+}
+
 # -----------------------------------------------------------------------------
 # Path groups
 # -----------------------------------------------------------------------------

@@ -85,7 +85,7 @@ handoff_views = \
 # Release 1.1 hands off the ECO's top (level timc_eco1, under the name
 # timc) with the unchanged 1.0 lane. The ECO's netlist and DEF are those of
 # its finish step, and its SPEF is the sign-off's own extraction.
-RELEASE_NAME := release 1.3, 8 GS/s product (the layouts of release 1.1)
+RELEASE_NAME := release 1.4, 8 GS/s product (the layouts of release 1.1)
 eco1_views = \
   timc|GDS|all|$(ECO_DIR)/final.gds|timc/timc.gds| \
   timc|LEF|all|$(ECO_DIR)/timc.lef|timc/timc.lef| \
@@ -116,16 +116,30 @@ RELEASE_ENTRIES = \
 # The grade hands off its own lane and top under their level names. Its
 # constraints read clk_dac's period from the environment, which the manifest
 # says.
-GRADE_NAME := release 1.3, 9 GS/s grade (the layouts of release 1.2)
+GRADE_NAME := release 1.4, 9 GS/s grade (the layouts of release 1.2 after leakage recovery)
 timc_9gs_RESULTS = $(call orfs_results,timc_9gs)
 lane_9gs_RESULTS = $(call orfs_results,lane_9gs)
 GRADE_NOTE = the SDCs take clk_dac's period in ps from the environment variable CLK_DAC_PERIOD and must be \
   read with CLK_DAC_PERIOD=$(timc_9gs_PERIOD) for this grade; without it they give release 1.1's 1000 ps. The SDCs as \
   timed by sign-off have the grade's period written out.
 
+# The grade's levels are handed off as the leakage recovery wrote them. Its
+# netlist and DEF are those of the recovery's swap step.
+recovered_views = \
+  $(1)|GDS|all|$(2)/final.gds|$(1)/$(1).gds| \
+  $(1)|LEF|all|$(2)/$(1).lef|$(1)/$(1).lef| \
+  $(foreach pair,$(CORNER_NAMES),\
+    $(1)|Liberty|$(lastword $(subst :, ,$(pair)))|$(2)/$(1)_$(firstword $(subst :, ,$(pair))).lib|$(1)/$(1)_$(firstword $(subst :, ,$(pair))).lib| \
+    $(1)|SPEF|$(lastword $(subst :, ,$(pair)))|$(SIGNOFF_DIR)/$(1)/parasitics/$(lastword $(subst :, ,$(pair))).spef|$(1)/$(1)_$(lastword $(subst :, ,$(pair))).spef|) \
+  $(1)|netlist|all|$(2)/final.v|$(1)/$(1).v| \
+  $(1)|DEF|all|$(2)/final.def|-| \
+  $(1)|signoff|all|$(SIGNOFF_DIR)/$(1)/report.json|report/signoff_$(1).txt|
+
 GRADE_ENTRIES = \
-  $(call handoff_views,lane_9gs) \
-  $(call handoff_views,timc_9gs) \
+  $(call recovered_views,lane_9gs,$(REC_LANE_DIR)) \
+  $(call recovered_views,timc_9gs,$(REC_TOP_DIR)) \
+  lane_9gs|recovery|all|$(REC_LANE_DIR)/check.txt|report/recovery_lane_9gs.txt| \
+  timc_9gs|recovery|all|$(REC_TOP_DIR)/check.txt|report/recovery_timc_9gs.txt| \
   $(call sdc_entries,timc_9gs,timc_9gs,timc_9gs) \
   design|report|all|$(GRADE_REPORT)|report/cross_ratio_9gs.rst| \
   $(foreach check,$(GRADE_CHECKS),design|checks|$(check)|$(GRADE_CHECKS_DIR)/$(check).log|report/checks.txt|)

@@ -11,16 +11,36 @@ related_clocks = [["clk_dac", "clk_half", "clk_qtr"]]
 
 [files]
 synth = "build/timc_9gs/synth.v"
-def   = "build/timc_9gs/final.def"
-gds   = "build/timc_9gs/final.gds"
+def   = "build/timc_9gs/recovered/final.def"
+gds   = "build/timc_9gs/recovered/final.gds"
 
 # -----------------------------------------------------------------------------
-# Drop-in
+# Leakage recovery
 # -----------------------------------------------------------------------------
+# The recovery changes cell masters only, between thresholds, on release
+# 1.3's routed top. The drop-in against release 1.1 is the project's own
+# check (make checks GRADE=1).
 [frozen]
-start  = "build/eco/final.def"
-keep   = ["outline", "pins", "pin_order"]
-reason = "the grade is a drop-in for the release 1.1 top: same outline, pins in the same places and order"
+start  = "build/timc_9gs/final.def"
+keep   = ["outline", "pins", "pin_order", "placement", "clock_tree", "logic"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "the leakage recovery swaps thresholds on the routed database and moves no cell or wire"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -78,9 +98,9 @@ model = ["macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "timc_lane"
-lef  = "build/lane_9gs/lane_9gs.lef"
-gds  = "build/lane_9gs/final.gds"
-lib  = { slow = "build/lane_9gs/lane_9gs_slow.lib", typical = "build/lane_9gs/lane_9gs_typical.lib", fast = "build/lane_9gs/lane_9gs_fast.lib" }
+lef  = "build/lane_9gs/recovered/lane_9gs.lef"
+gds  = "build/lane_9gs/recovered/final.gds"
+lib  = { slow = "build/lane_9gs/recovered/lane_9gs_slow.lib", typical = "build/lane_9gs/recovered/lane_9gs_typical.lib", fast = "build/lane_9gs/recovered/lane_9gs_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Crossings
