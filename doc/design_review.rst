@@ -404,3 +404,96 @@ R12-3 is noted for a later release and changes nothing here. Weakness G-1 stays 
      - Noted for a later release; release 1.3 changes no layout.
      - (none in this release)
      - open
+
+A review of release 1.3 rebuilt commit b4b090b from a fresh clone and read the bench patch in full
+(rows R13-1 to R13-4). The plan of release 1.4, the leakage recovery of the grade in the
+Wollongong-TIMC Specification, section 10.10, was then reviewed as the first plan was (rows L-1 to
+L-6). Weakness G-1 stays listed as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 24 10
+
+   * - ID
+     - Point
+     - Fix
+     - Covered by
+     - Status
+   * - R13-1
+     - ``make signoff`` exits 2 on release 1.1's cross-ratio and idle report, whose top and lane
+       power windows start 21 ns apart, because the top runs the corrected bench and the lane
+       release 1.0's.
+     - The report compares the windows by test, figure names and length (within 1 ns), states the
+       offset and why it leaves the ratio unchanged, and still fails on another test or length.
+     - run report-window-1 (passes on release-7's tables, fails on a window of another length and
+       on one of another test), and the clean rebuild release-8
+     - closed
+   * - R13-2
+     - The bench patch's README gives the lag as -8 + 2 floor(x + 1/2), the bench and section 4.1
+       -4 + 2 floor(x + 1/2).
+     - Bench patch ``patches/31-tb-readme-lag.patch``, after patch 30, touches ``tb/README.rst``
+       only.
+     - ``make bench-src`` applies both patches with no offset or fuzz (report-window-1)
+     - closed
+   * - R13-3
+     - The bench's runs take 58 to 66 s against sign-off's guidance of 40 s.
+     - None in this release: the bench is locked.
+     - (listed weakness)
+     - open
+   * - R13-4
+     - The record was not renewed for the small moves of release-7.
+     - The grade's levels are recorded again on the recovered layouts (``--record``), and the
+       rest where a figure moves.
+     - the record check of the clean rebuild release-8
+     - closed
+   * - L-1
+     - The plan excluded tree buffers, gates, dividers and muxes, but not the delay chains that the
+       flow adds after the tree builder (the lane's chains behind clk_half and clk_qtr, the top's
+       chain after the ring mux) or the SRAM clock buffers. They carry no data path, so a swap
+       costs no data slack and ranks first, while an RVT BUFx2 would shift clk_half by about 37 ps
+       at SS and 15 ps at FF.
+     - No cell with a pin on a clock network, other than a register's clock pin, is swapped, as
+       the timer traces the networks from every root in both modes. The synchronizer flops keep
+       their threshold. The stage lists the excluded cells by group.
+     - the stage's ``excluded.tsv`` (recovery-1: 70 lane cells with both chains, 284 top cells with
+       the ring chain, the four SRAM clock buffers and the three clock muxes, and 45 synchronizer
+       flops), and the clock check of the own checks on the recovered layouts (release-8)
+     - closed
+   * - L-2
+     - A swap was kept on setup alone, while a capture flop's own hold requirement rises with its
+       threshold (an SDFHx2's SI by 3.6 ps at FF as RVT), and the lane has no room for hold buffers.
+     - Hold at FF in both modes is a guard of every pass, in the lane and in flat timing, and a
+       register is taken only with room for its own rise in hold requirement.
+     - the stage's check of every guard, and sign-off at FF in both modes (release-8)
+     - closed
+   * - L-3
+     - The guards were set against sign-off's figures while the stage runs in the router's timer,
+       which reads the release 1.3 top 26 ps lower, so a +30 ps top guard is broken before the first
+       swap.
+     - Each guard is a margin in the router's timer, the smaller of the figure and the endpoint's
+       release 1.3 slack there, and the stage fails if one is broken before the first swap.
+       Sign-off's figures are reported beside them.
+     - the run record's slack by level in both timers, before and after
+     - closed
+   * - L-4
+     - The top's stages read the lane's LEF, Liberty and final DEF, so a lane stage that wrote
+       them again would make the next ``make`` lay the top out anew.
+     - The recovered files are written into ``recovered`` beside each level's flow results. Sign-off,
+       the own checks, the top's recovery and the hand-off read them there.
+     - the log of release-8, in which the top's flow stages run once, and the frozen tables below
+     - closed
+   * - L-5
+     - If the stage called detailed placement or the router, cells and wires would move and every
+       check would still pass, since the grade's frozen table compared only outline and pins with
+       release 1.1.
+     - Each grade level's frozen table starts at its release 1.3 database and keeps outline, pins,
+       pin order, placement, clock tree, logic and every metal and via layer, with no cell added,
+       removed or moved and no net rerouted. The drop-in against release 1.1 is the own check.
+     - sign-off's frozen check at both grade levels (release-8)
+     - closed
+   * - L-6
+     - The SRAMs are timed on typical views with a 10% derate, so swaps could bring an SRAM read
+       path to +20 ps, inside the error of that view.
+     - Paths that start or end at an SRAM pin keep their release 1.3 slack or at least +60 ps.
+     - the stage's SRAM guards and the run record's SRAM path slack before and after
+     - closed

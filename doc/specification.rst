@@ -1112,3 +1112,77 @@ The locked testbench runs the grade with ``+period_ns=0.888``. It runs clk_obs a
 period (1.776 ns), so it needs no change. The power check's workload and muted runs also run clk_dac
 at the grade's period, so that the full-load power, the IR drop and the muted power ratio are those
 of the grade, measured on its own layout.
+
+10.10 Leakage recovery
+----------------------
+
+Release 1.4 recovers the grade's standard-cell leakage on its routed lane and top, without changing
+function, outline, pins, placement, routing or the clock network. The grade was closed mainly by
+lowering threshold voltage, and an SLVT cell leaks about six times an LVT one at SS (an INVx2
+averaged over its states leaks 1.41, 9.66 and 61.4 nW as RVT, LVT and SLVT at SS and 100 C). A
+muted block still leaks, and the thermal budget is spent at the hot end, so leakage is the part of
+the muted power that can be removed. SS at 0.63 V is the kit's only hot Liberty, so its leakage is a
+lower bound of hot leakage.
+
+Every threshold of an ASAP7 cell has the same size, pins and metal obstructions and differs only in
+its threshold implant layers (LVTN, LVTP and the like), whose shapes end at the cell boundary. A swap
+to a higher threshold therefore moves no cell and no wire. The recovery is a scripted stage on each
+level's final routed database, after the last hold buffers. It changes masters only, from SLVT to LVT
+and from LVT to RVT, and refuses a pair of masters whose LEF differs in anything but those layers.
+The recovered database, netlist, extraction, GDS and views are written into a folder of their own
+(``recovered``), and release 1.3's files stay where the flow reads them, so the top is not laid out
+again on the recovered lane.
+
+These cells keep their threshold:
+
+* every cell with a pin on a clock network, other than a register's clock pin, as the timer traces
+  the networks from each clock root in both modes (tree buffers and inverters, clock gates, muxes,
+  the lane's delay chains behind clk_half and clk_qtr, the top's chain after the ring mux and the
+  SRAM clock buffers), so insertion delay, skew and the offsets between the synchronous clocks stay
+  as they are;
+* the flops of every synchronizer, whose resolution time is not measured.
+
+A swap is kept only while every guard below holds. Each guard is judged in the router's timer on
+the router's extraction, setup at SS and hold at FF, in both modes, one corner and mode a session. It
+is the smaller of the figure given and the endpoint's own slack in release 1.3 in that timer, so an
+endpoint that is already under the figure loses nothing. The lane goes first, and each lane cell is
+judged in the lane's own timing and in flat timing at all four instances. The top follows, on the
+recovered lane's views and in flat timing with the recovered lane.
+
+.. list-table:: Guards of the recovery (router's timer)
+   :header-rows: 1
+
+   * - Timing
+     - Setup (ps)
+     - Hold (ps)
+   * - lane_9gs alone (lane constraints, clocks at zero)
+     - 60
+     - 20
+   * - timc_9gs on the lane's views
+     - 20
+     - 20
+   * - Flat, every endpoint
+     - 20
+     - 20
+   * - Flat, paths through a lane pin
+     - 45
+     - 20
+   * - Paths that start or end at an SRAM pin
+     - 60
+     - 20
+
+The lane's 60 ps is the grade's repair aim. The 20 ps in flat timing, on top of the setup
+uncertainty, covers the difference between the router's extraction and sign-off's and leaves room
+for a later metal ECO. Lane-pin paths keep the largest error of the lane's views in release 1.3
+(24.3 ps) on top of that, so the lane-model check still holds. The SRAMs are timed on typical views
+with a 10% derate, and their read delay at SS may be about 50 ps longer, so their paths keep more.
+Hold is a guard because a register's own hold requirement rises with its threshold.
+
+Cells are taken in passes, in order of leakage saved at SS per picosecond of setup slack used, each
+within a share of its path's margin. Each pass is timed again in every session, and a path that
+falls under its guard gives back the pass's swaps on it (or, where the timer's slew merging puts the
+cause off the path, in the endpoint's fan-in cone) until no guard is broken. The stage stops when a
+pass keeps no swap, or after six passes. It then times the written database and its extraction once
+more against every guard and fails if one is broken. Each recovered level is signed off with a
+frozen table that keeps outline, pins, pin order, placement, clock tree, logic and every metal and
+via layer of its release 1.3 database, with no cell added, removed or moved and no net rerouted.
