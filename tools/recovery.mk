@@ -58,7 +58,8 @@ $(REC_LANE_DIR)/start.spef: $(BUILD)/lane_9gs/final.def scripts/routed_extract.t
 $(REC_LANE_DIR)/final.spef: $(REC_LANE_DIR)/final.def scripts/routed_extract.tcl
 	$(call rec_extract,$<,$@,$(REC_LANE_LEFS),$(SLOW_LIBS))
 
-$(REC_TOP_DIR)/start.spef: $(BUILD)/timc_9gs/final.def scripts/routed_extract.tcl
+$(REC_TOP_DIR)/start.spef: $(BUILD)/timc_9gs/final.def $(BUILD)/lane_9gs/lane_9gs.lef $(BUILD)/lane_9gs/lane_9gs_slow.lib \
+                           scripts/routed_extract.tcl
 	$(call rec_extract,$<,$@,$(REC_TOP_LEFS),$(SLOW_LIBS) $(BUILD)/lane_9gs/lane_9gs_slow.lib $(REC_SRAM_LIBS))
 
 $(REC_TOP_DIR)/final.spef: $(REC_TOP_DIR)/final.def $(REC_LANE_DIR)/lane_9gs.lef scripts/routed_extract.tcl
@@ -174,17 +175,23 @@ define rec_view
 	  || { tail -20 $(2)/abstract_$(3).log; exit 1; }
 endef
 
-$(REC_LANE_DIR)/lane_9gs_slow.lib $(REC_LANE_DIR)/lane_9gs.lef &: $(REC_LANE_DIR)/final.odb $(BUILD)/lane_9gs/abstract.sdc \
-                                                                   flow/common/abstract.tcl
+# The views follow the level's own extraction, so that the lane-model check,
+# which refuses views older than the lane's netlist and SPEF, reads them in
+# order.
+REC_LANE_VIEW_INPUTS = $(REC_LANE_DIR)/final.odb $(REC_LANE_DIR)/final.spef $(BUILD)/lane_9gs/abstract.sdc \
+                       flow/common/abstract.tcl
+
+$(REC_LANE_DIR)/lane_9gs_slow.lib $(REC_LANE_DIR)/lane_9gs.lef &: $(REC_LANE_VIEW_INPUTS)
 	$(call rec_view,lane_9gs,$(REC_LANE_DIR),slow,$(SLOW_LIBS),$(abspath $(REC_LANE_DIR))/lane_9gs.lef)
 
-$(REC_LANE_DIR)/lane_9gs_fast.lib: $(REC_LANE_DIR)/final.odb $(BUILD)/lane_9gs/abstract.sdc flow/common/abstract.tcl
+$(REC_LANE_DIR)/lane_9gs_fast.lib: $(REC_LANE_VIEW_INPUTS)
 	$(call rec_view,lane_9gs,$(REC_LANE_DIR),fast,$(FAST_LIBS),)
 
-$(REC_LANE_DIR)/lane_9gs_typical.lib: $(REC_LANE_DIR)/final.odb $(BUILD)/lane_9gs/abstract.sdc flow/common/abstract.tcl
+$(REC_LANE_DIR)/lane_9gs_typical.lib: $(REC_LANE_VIEW_INPUTS)
 	$(call rec_view,lane_9gs,$(REC_LANE_DIR),typical,$(TYPICAL_LIBS),)
 
-REC_TOP_VIEW_INPUTS = $(REC_TOP_DIR)/final.odb $(BUILD)/timc_9gs/abstract.sdc flow/common/abstract.tcl
+REC_TOP_VIEW_INPUTS = $(REC_TOP_DIR)/final.odb $(REC_TOP_DIR)/final.spef $(BUILD)/timc_9gs/abstract.sdc \
+                      flow/common/abstract.tcl
 
 $(REC_TOP_DIR)/timc_9gs_slow.lib $(REC_TOP_DIR)/timc_9gs.lef &: $(REC_TOP_VIEW_INPUTS) $(REC_LANE_DIR)/lane_9gs_slow.lib
 	$(call rec_view,timc_9gs,$(REC_TOP_DIR),slow,$(SLOW_LIBS) $(REC_LANE_DIR)/lane_9gs_slow.lib $(REC_SRAM_LIBS),\
