@@ -729,3 +729,23 @@ The runs are listed below in the order in which they were made.
      - not judged
      - not judged
      - ci-9.rst
+   * - report-window-1
+     - timc_eco1 and lane (report)
+     - the cross-ratio and idle report's window comparison by test, figure names and length, on release-7's tables and on copies with a window of another length and another test: passes, fails, fails
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - report-window-1.rst
+   * - recovery-1
+     - lane_9gs, timc_9gs
+     - leakage recovery on release-7's layouts: 4,293 lane and 4,462 top swaps, every guard held (141,038 and 176,696), probe failed as it must; lane_9gs SIGNOFF PASS, top's slack, power, bench and frozen passed; records renewed; grade SS leakage 1,809 to 709 uW
+     - +64.5 (lane_9gs), +51.1 (timc_9gs)
+     - 0
+     - +12.7 (lane_9gs, FF), +12.0 (timc_9gs, FF)
+     - as release-6
+     - 0 (lane_9gs)
+     - as release-6
+     - recovery-1.rst

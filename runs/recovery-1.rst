@@ -1,0 +1,286 @@
+recovery-1: leakage recovery of the grade on release-7's layouts
+=================================================================
+
+The recovery stage (Wollongong-TIMC Specification, section 10.10) ran with ``make recovery
+THREADS=8`` in the clone of release 1.3 that built release-7, on release-7's routed lane and top,
+with the recovery's files of commit f52319f. The grade's sign-off, own checks and record were then
+run on the recovered layouts. Release 1.3's databases and views were not written: the recovered
+files went into ``build/lane_9gs/recovered`` and ``build/timc_9gs/recovered``.
+
+Passes
+------
+
+Each pass is listed with the swaps it took, gave back and kept, its rounds of timing and its time.
+The saving is the stage's own estimate from the kit's Liberty at SS. The top's estimates were
+written by an earlier form of the script that counted each leakage state once for each supply pin,
+at half the state average used now, so they are given here doubled. The lane was run again with the
+final script and gave the same swaps, pass for pass, and the same layout (the DEF's SHA-256 equals
+the one that sign-off read).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pass
+     - Candidates
+     - Taken
+     - Given back
+     - Kept
+     - Rounds
+     - Saving at SS (uW)
+     - Time (s)
+   * - lane_9gs
+     - 1
+     - 5,285
+     - 4,765
+     - 933
+     - 3,832
+     - 6
+     - 155.4
+     - 160
+   * - lane_9gs
+     - 2
+     - 2,846
+     - 1,969
+     - 816
+     - 1,153
+     - 5
+     - 21.4
+     - 128
+   * - lane_9gs
+     - 3
+     - 1,074
+     - 424
+     - 181
+     - 243
+     - 5
+     - 4.9
+     - 119
+   * - lane_9gs
+     - 4
+     - 474
+     - 42
+     - 9
+     - 33
+     - 3
+     - 0.7
+     - 76
+   * - lane_9gs
+     - 5
+     - 386
+     - 4
+     - 0
+     - 4
+     - 1
+     - 0.2
+     - 24
+   * - lane_9gs
+     - 6
+     - 368
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 24
+   * - timc_9gs
+     - 1
+     - 4,998
+     - 4,747
+     - 337
+     - 4,410
+     - 5
+     - 329.6
+     - 168
+   * - timc_9gs
+     - 2
+     - 2,966
+     - 2,262
+     - 596
+     - 1,666
+     - 10
+     - 40.5
+     - 421
+   * - timc_9gs
+     - 3
+     - 1,014
+     - 491
+     - 491
+     - 0
+     - 10
+     - 0
+     - 489
+
+The lane's stage took 589 s (683 s in the first run, beside other work) and kept 4,293 swaps in six
+passes. The top's took 1,133 s and kept 4,462 in three. Its third pass still left lane-pin paths of
+the tap update under their guard after the tenth round, so it was given back whole and the stage
+stopped. Most of the top's rounds go to those paths, from the lanes' ``acc_data`` into
+``u_engine.master``, which keep 45 ps.
+
+Cells kept at their threshold
+-----------------------------
+
+The timer traced the clock networks from every root in both modes. The stage left these cells as
+they were (``excluded.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Lane
+     - Top
+   * - tree buffers and inverters
+     - 59
+     - 244
+   * - clock gates
+     - 4
+     - 10
+   * - delay chains (clk_half and clk_qtr behind the lane's ports, clk_ring after the ring mux)
+     - 7
+     - 8
+   * - SRAM clock buffers
+     - 0
+     - 4
+   * - clock muxes
+     - 0
+     - 3
+   * - port and repair buffers on a clock net
+     - 0
+     - 15
+   * - synchronizer flops
+     - 0
+     - 45
+
+Every pair of masters of the kit's three LEFs differs only in the implant layers, so no swap was
+refused. A probe moved one rectangle of pin A of ``INVx2_ASAP7_75t_L`` by one grid step in a copy of
+the LVT LEF; the stage's LEF comparison then refused both pairs that involve that master (``LEF
+differs from INVx2_ASAP7_75t_R beyond the implant layers``) and allowed the other 422.
+
+Check of every guard
+--------------------
+
+The stage's final check timed the written databases with their new extraction::
+
+    PASS  141038 guards in 8 sessions, 0 broken        (lane: lane alone and flat, SS and FF, both modes)
+    PASS  176696 guards in 8 sessions, 0 broken        (top: on the lane's views and flat)
+
+``make recovery-probe`` forced the three lane cells with the least setup room to RVT in the written
+lane and ran the same check, which failed as it must::
+
+    FAIL  lane_func_slow all u_correlator.accumulator[1][3][15]$_SDFF_PP0_/D: 0.9 ps against a guard of 60.0 ps
+    FAIL  lane_func_slow all u_correlator.accumulator[1][3][22]$_SDFF_PP0_/D: 4.3 ps against a guard of 60.0 ps
+    FAIL  141038 guards in 8 sessions, 9 broken, with 3 forced swaps
+    PASS  the check failed with 3 cells forced to RVT
+
+The worst slack of each timing view and group, in the router's timer on its own extraction, before
+and after, is given below. Hold is unchanged wherever it was least. Setup moved where the guards
+allow: the lane alone down to its 60 ps, and the top's SRAM write paths from 179.7 to 84.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Group
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - lane alone, func
+     - all
+     - 88.4 to 60.2
+     - 12.9 to 12.9
+   * - top on the lane's views, func
+     - all
+     - 25.9 to 25.9 (``scan_out[2]``)
+     - 12.8 to 12.8
+   * - top on the lane's views, func
+     - SRAM pins
+     - 179.7 to 84.3
+     - 19.5 to 19.5
+   * - flat, func
+     - all
+     - 27.3 to 27.3 (``scan_out[2]``)
+     - 9.0 to 9.0 (inside a lane)
+   * - flat, func
+     - lane pins
+     - 27.3 to 27.3
+     - 51.5 to 53.2
+   * - flat, func
+     - SRAM pins
+     - 179.7 to 84.3
+     - 19.5 to 19.5
+   * - flat, shift
+     - lane pins
+     - over 5 ns
+     - 33.1 to 41.7
+
+Sign-off
+--------
+
+``signoff run signoff/lane_9gs.toml -j 6 --record`` on the recovered lane gave SIGNOFF PASS (28
+passed; lock, macros, antenna, rebuilt and levels not applicable, record written), with frozen 25 of
+25, DRC, LVS, equivalence with the synthesised netlist and the RTL, faults 1 of 1. The swapped implant
+shapes left no DRC marker. The top ran ``--only bench,slack,power,frozen,levels --record`` (all five
+passed, frozen 25 of 25), and ``timc_eco1`` ``--only bench,power --record`` to renew the record of
+release 1.3's bench. Sign-off's figures before (release-7) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane_9gs
+     - timc_9gs
+   * - setup, func, SS
+     - +95.0 to +64.5 ps
+     - +51.2 to +51.1 ps
+   * - setup of register inputs, func, SS
+     - +95.0 to +64.5 ps
+     - +74.0 to +51.1 ps (``scan_in[2]`` to ``u_lane1/scan_in[0]``)
+   * - hold, every mode and corner
+     - +12.7 ps, unchanged
+     - +12.0 ps, unchanged
+   * - power at full load, TT
+     - 7.888 to 7.764 mW
+     - 75.469 to 74.794 mW
+
+Own checks
+----------
+
+``make checks GRADE=1`` on the recovered layouts passed floorplan, SLVT, clocks, both scan checks and
+both reset checks. Flat timing and the lane-model check failed first on the dates of their inputs:
+the lane had been rebuilt after the top by the second stage run, so its netlist was newer than the
+top's. With the dates put in order (the files are unchanged) both passed. The clock figures equal
+release 1.3's: clk_dac reaches the top's flops at 326.1 ps at SS (326.05 ps on sign-off's
+extraction), with 27.6 ps of skew, the lane's at 164.2 ps with 5.2 ps, and the offsets between the
+synchronous clocks at the lanes are at most 14.1 ps at SS and 17.2 ps at FF. The recipes now build
+the views after the level's extraction, so a clean run makes them in that order.
+
+Thresholds and leakage
+----------------------
+
+``scripts/vt_share.py`` on the layouts before and after, with the kit's state-averaged leakage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SLVT share
+     - LVT share
+     - Leakage at TT (uW)
+     - Leakage at SS (uW)
+   * - lane_9gs
+     - 16.7 to 3.6 %
+     - 22.3 to 10.5 %
+     - 44.7 to 15.3
+     - 299.0 to 116.4
+   * - timc_9gs
+     - 8.2 to 1.7 %
+     - 6.4 to 3.1 %
+     - 92.1 to 31.2
+     - 613.3 to 243.1
+   * - whole design
+     - 13.3 to 2.8 %
+     - 15.9 to 7.6 %
+     - 271.0 to 92.3
+     - 1,809.4 to 708.7
+
+Not run here: sign-off's DRC, LVS and IR drop at the top on the recovered layout, and the power runs
+at SS. The clean rebuild release-8 runs the whole sign-off.
