@@ -661,3 +661,20 @@ its own layout, so the chip's timing of the block's ports must be repeated with 
      - section 9
      - 7.86 mW and 0.163 % a lane (signoff-lane9gs-1), 75.4 mW and 1.54 % for the top with the
        lanes and SRAMs (release-6), 39.2 mW for the standard cells of the whole design (checks-9gs-3)
+
+13.4 Release 1.4
+----------------
+
+Release 1.4 hands off the grade after its leakage recovery (Wollongong-TIMC Specification, section
+10.10). The outline, pins, placement, wires and clock network are release 1.3's, and only the
+threshold of some cells differs, so the GDS differs from release 1.3's in the threshold implant
+layers alone. The netlist differs in cell masters, and the Liberty views carry the new timing and
+leakage: the lane keeps at least 60 ps of setup slack in its own constraints in the router's
+timer, paths through its pins at least 45 ps in flat timing, and hold is unchanged. A chip that took
+release 1.3's views of the grade must take release 1.4's in their place, under the same names.
+
+In the muted window the grade's standard cells leak 0.71 mW at SS and 0.09 mW at TT by sign-off's
+power analysis, against 1.85 and 0.26 mW in release 1.3, which is less than the 8 GS/s product's
+(0.76 mW at SS by the kit's Liberty and 0.10 mW at TT). The muted ratio of the whole design is 4.2 %
+at TT and 6.4 % at SS. Full-load power at TT is 74.8 mW for the top with the lanes and SRAMs and
+7.76 mW a lane (run recovery-1).

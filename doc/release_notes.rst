@@ -44,6 +44,12 @@ releases are listed below.
      - 1.0 ns (8 GS/s product) and 0.888 ns (9 GS/s grade)
      - 8 GS/s and 9 GS/s
      - both products signed off; release 1.1's generated report fails (section 5.3)
+   * - 1.4
+     - f52319f
+     - release-8
+     - 1.0 ns (8 GS/s product) and 0.888 ns (9 GS/s grade)
+     - 8 GS/s and 9 GS/s
+     - (release-8 running)
 
 Each release stays buildable from its own commit.
 
@@ -423,7 +429,122 @@ R12-2 of the Wollongong-TIMC Design Review. The points below stay open.
 - Release 1.1's open points of section 3.3 stay with the 8 GS/s product, and the grade's layout
   points of section 4.2 stay with the grade.
 
-6. DRC coverage
+6. Release 1.4
+==============
+
+Release 1.4 recovers the 9 GS/s grade's standard-cell leakage on its routed layouts and closes
+the one miss of release 1.3. The 8 GS/s product's layouts, RTL and bench are release 1.3's, and so
+are the grade's function, outline, pins, placement, routing and clock network. The testbench is
+release 1.3's, locked, with the bench patch and its fault.
+
+6.1 Changes
+-----------
+
+- The leakage recovery of the Wollongong-TIMC Specification, section 10.10: a scripted stage on the
+  grade's routed lane and then its top swaps cell masters from SLVT to LVT and from LVT to RVT
+  within timing guards, and writes the recovered database, netlist, extraction, GDS and views
+  beside the flow's (``tools/recovery.mk``, ``scripts/recovery.py``). Sign-off, the own checks and
+  the hand-off of the grade read the recovered files.
+- Each grade level's ``[frozen]`` table now starts at its release 1.3 database and keeps outline,
+  pins, pin order, placement, clock tree, logic and every metal and via layer, with goals of no
+  cell added, removed or moved and no net rerouted. The drop-in against release 1.1 is the own
+  check ``drop-in``, as before.
+- Release 1.1's cross-ratio and idle report compares the power windows of the top and the lane by
+  test, figure names and length, and states their offset (run report-window-1).
+- Bench patch ``patches/31-tb-readme-lag.patch`` corrects the lag formula in the bench's README.
+- The records of ``lane_9gs``, ``timc_9gs`` and ``timc_eco1`` are renewed.
+
+6.2 Results
+-----------
+
+The figures before and after the recovery are given below. They come from run recovery-1, on
+release-7's layouts, and the clean rebuild release-8 gave the same layouts. The first two leakage
+rows are the kit's Liberty summed over the placed cells, each at the mean of its leakage states, and
+the next two sign-off's power analysis of the final netlists with their parasitics. SS at 0.63 V
+and 100 C is the kit's only hot Liberty and slow silicon, so its figures are a lower bound of hot
+leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane_9gs before
+     - lane_9gs after
+     - timc_9gs before
+     - timc_9gs after
+     - design before
+     - design after
+   * - RVT, LVT, SLVT share (%)
+     - 61.0, 22.3, 16.7
+     - 85.9, 10.5, 3.6
+     - 85.3, 6.4, 8.2
+     - 95.2, 3.1, 1.7
+     - 70.8, 15.9, 13.3
+     - 89.6, 7.6, 2.8
+   * - standard-cell leakage at TT, Liberty (uW)
+     - 44.7
+     - 15.3
+     - 92.1
+     - 31.2
+     - 271.0
+     - 92.3
+   * - standard-cell leakage at SS, Liberty (uW)
+     - 299.0
+     - 116.4
+     - 613.3
+     - 243.1
+     - 1,809.4
+     - 708.7
+   * - leakage in the muted window at TT, sign-off's power analysis (mW)
+     - 0.043
+     - 0.015
+     - 0.089
+     - 0.029
+     - 0.261
+     - 0.087
+   * - the same at SS (mW)
+     - 0.304
+     - 0.118
+     - 0.630
+     - 0.239
+     - 1.845
+     - 0.710
+   * - muted ratio at TT and SS
+     -
+     -
+     -
+     -
+     - 4.6 %, 9.5 %
+     - 4.2 %, 6.4 %
+   * - standard-cell power at full load, TT (mW)
+     -
+     -
+     -
+     -
+     - 39.35
+     - 38.67
+   * - sign-off setup, func, SS (ps)
+     - +95.0
+     - +64.5
+     - +51.2
+     - +51.1
+     -
+     -
+   * - sign-off hold, FF (ps)
+     - +12.7
+     - +12.7
+     - +12.0
+     - +12.0
+     -
+     -
+
+The grade's whole design now leaks less than the 8 GS/s product's (761.0 uW at SS and 102.5 uW at
+TT on release 1.1's layouts). Insertion delay, skew and the offsets between the synchronous clocks
+read as in release 1.3. The stage's passes, the cells it kept at their threshold by group, the
+slack of each timing view and group in the router's timer and the probe of its final check are in
+run recovery-1.
+
+7. DRC coverage
 ===============
 
 DRC was run on part of each die. The sign-off command checks a die of more than 36 windows of about
@@ -436,7 +557,7 @@ lies outside the rules that stock blocks break, and markers in those rules are n
 (release-review-1). On release 1.1's top the deck found 107,282 markers in those rules, against
 107,166 on 1.0, and no other violation (timc-eco1-1).
 
-7. Cell counts
+8. Cell counts
 ==============
 
 The plan expected about 26,000 cells a lane (Wollongong-TIMC Specification, section 1). Synthesis

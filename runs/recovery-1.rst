@@ -212,6 +212,197 @@ allow: the lane alone down to its 60 ps, and the top's SRAM write paths from 179
      - over 5 ns
      - 33.1 to 41.7
 
+Slack by path group
+-------------------
+
+``make grade-levels`` timed release 1.3's layouts and the recovered ones (``LEVELS_LANE_DIR`` and
+``LEVELS_TOP_DIR`` set to the recovered folders) by path group, in openroad on an extraction made as
+sign-off makes it and in the router's timer. Each level's extraction reads release 1.3's DEF, whose
+wires are the recovered layout's. The worst slack in ps of each group in the functional mode, setup
+at SS and hold at FF, is given below, before and after, with each design's worst over both modes
+in shift. Of the router's timer only each level's worst is listed. Its port groups read lower than
+openroad's, by up to 25 ps at the lane's ``acc_tap`` inputs and 26 ps at the top's scan ports
+(G-1), and its register groups within 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Group
+     - Setup at SS
+     - Hold at FF
+   * - lane alone, openroad
+     - all
+     - +95.0 to +64.5
+     - +12.7 to +12.7
+   * - lane alone, openroad
+     - clk_dac
+     - +99.3 to +64.5
+     - +12.7 to +12.7
+   * - lane alone, openroad
+     - clk_half
+     - +945.6 to +919.9
+     - +18.8 to +18.8
+   * - lane alone, openroad
+     - clk_qtr
+     - +3162.2 to +3162.4
+     - +15.4 to +15.4
+   * - lane alone, openroad
+     - cross-ratio
+     - +613.4 to +613.4
+     - +23.5 to +23.5
+   * - lane alone, openroad
+     - input acc_tap*
+     - +151.2 to +96.1
+     - +55.5 to +63.8
+   * - lane alone, openroad
+     - input coef_*
+     - +152.1 to +139.8
+     - +15.7 to +15.7
+   * - lane alone, openroad
+     - input rep_*
+     - +95.0 to +66.1
+     - +22.9 to +25.4
+   * - lane alone, openroad
+     - input rst_*
+     - +125.1 to +66.3
+     - +25.3 to +29.9
+   * - lane alone, openroad
+     - input win_*
+     - +164.9 to +120.1
+     - +17.5 to +17.5
+   * - lane alone, openroad
+     - output acc_data*
+     - +1012.8 to +979.8
+     - +62.2 to +68.7
+   * - lane alone, openroad
+     - output out_*
+     - +176.4 to +143.4
+     - +55.9 to +55.9
+   * - lane alone, openroad
+     - scan ports
+     - +164.0 to +164.0
+     - +20.1 to +20.1
+   * - lane alone, openroad
+     - all, shift
+     - +1438.4 to +1383.3
+     - +12.7 to +12.7
+   * - lane alone, router's timer
+     - all
+     - +91.5 to +64.4
+     - +12.7 to +12.7
+   * - lane alone, router's timer
+     - all, shift
+     - +1412.5 to +1357.3
+     - +12.7 to +12.7
+   * - top on views, openroad
+     - all
+     - +51.2 to +51.1
+     - +12.0 to +12.0
+   * - top on views, openroad
+     - clk_dac
+     - +173.5 to +52.0
+     - +12.8 to +12.8
+   * - top on views, openroad
+     - clk_half
+     - +371.2 to +149.6
+     - +12.7 to +12.7
+   * - top on views, openroad
+     - clk_qtr
+     - +288.8 to +72.4
+     - +12.0 to +12.0
+   * - top on views, openroad
+     - cross-ratio
+     - +182.6 to +88.8
+     - +26.1 to +26.1
+   * - top on views, openroad
+     - input in_*
+     - +122.4 to +122.4
+     - +36.0 to +36.0
+   * - top on views, openroad
+     - observation
+     - +470.2 to +470.2
+     - +15.6 to +15.6
+   * - top on views, openroad
+     - output dac_*
+     - +123.0 to +87.7
+     - +51.6 to +51.6
+   * - top on views, openroad
+     - ring
+     - +448.9 to +448.9
+     - +16.8 to +16.8
+   * - top on views, openroad
+     - scan ports
+     - +51.2 to +51.1
+     - +34.0 to +36.8
+   * - top on views, openroad
+     - tap update
+     - +469.3 to +307.8
+     - +146.0 to +171.0
+   * - top on views, openroad
+     - all, shift
+     - +5049.5 to +5049.5
+     - +12.0 to +12.0
+   * - top on views, router's timer
+     - all
+     - +24.8 to +24.8
+     - +12.0 to +12.0
+   * - top on views, router's timer
+     - all, shift
+     - +4998.0 to +4998.0
+     - +12.0 to +12.0
+   * - flat, router's timer
+     - all
+     - +27.3 to +27.3
+     - +9.0 to +9.0
+   * - flat, router's timer
+     - clk_dac
+     - +88.4 to +44.0
+     - +12.9 to +12.9
+   * - flat, router's timer
+     - clk_half
+     - +379.4 to +140.6
+     - +13.4 to +13.4
+   * - flat, router's timer
+     - clk_qtr
+     - +268.4 to +46.9
+     - +12.8 to +12.8
+   * - flat, router's timer
+     - cross-ratio
+     - +179.7 to +84.3
+     - +9.0 to +9.0
+   * - flat, router's timer
+     - input in_*
+     - +119.7 to +119.7
+     - +35.5 to +35.5
+   * - flat, router's timer
+     - observation
+     - +469.5 to +469.5
+     - +15.8 to +15.8
+   * - flat, router's timer
+     - output dac_*
+     - +102.7 to +66.9
+     - +39.6 to +39.7
+   * - flat, router's timer
+     - ring
+     - +445.5 to +445.5
+     - +17.3 to +17.3
+   * - flat, router's timer
+     - scan ports
+     - +27.3 to +27.3
+     - +35.6 to +38.5
+   * - flat, router's timer
+     - tap update
+     - +451.8 to +284.9
+     - +141.5 to +165.3
+   * - flat, router's timer
+     - all, shift
+     - +4989.7 to +4989.7
+     - +9.0 to +9.0
+
+The top's own groups give up most (clk_qtr from +288.8 to +72.4 ps, clk_dac from +173.5 to +52.0
+ps), since they had the most room. No group's hold figure fell.
+
 Sign-off
 --------
 
@@ -282,5 +473,56 @@ Thresholds and leakage
      - 271.0 to 92.3
      - 1,809.4 to 708.7
 
-Not run here: sign-off's DRC, LVS and IR drop at the top on the recovered layout, and the power runs
-at SS. The clean rebuild release-8 runs the whole sign-off.
+The same leakage as sign-off's power analysis finds it, on the final netlists with their parasitics
+and the testbench's activity, and the power of the whole design's standard cells, came from ``make
+recovery-power`` (sixteen power runs, both windows of both levels before and after, at TT and SS).
+Its table, in mW, is given below. The muted ratio is the specification's target at TT, and is given
+at SS from the same windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Corner
+     - Full load
+     - Muted
+     - Muted ratio
+     - Leakage, full load
+     - Leakage, muted
+   * - release 1.3
+     - TT
+     - 39.350
+     - 1.805
+     - 4.6 %
+     - 0.227
+     - 0.261
+   * - recovered
+     - TT
+     - 38.675
+     - 1.631
+     - 4.2 %
+     - 0.073
+     - 0.087
+   * - release 1.3
+     - SS
+     - 32.978
+     - 3.141
+     - 9.5 %
+     - 1.573
+     - 1.845
+   * - recovered
+     - SS
+     - 31.283
+     - 2.006
+     - 6.4 %
+     - 0.587
+     - 0.710
+
+The leakage of a lane fell from 0.304 to 0.118 mW at SS in the muted window and that of the top's
+own cells from 0.630 to 0.239 mW. The SRAMs' 1.031 mW of Liberty leakage is left out of every
+figure. The power analysis agrees with the Liberty sum within 2 % (1.845 against 1.809 mW at SS
+before, 0.710 against 0.709 mW after). Full-load power at TT, with the lanes and SRAMs, is 74.8 mW
+at the top (75.5 mW in release-7).
+
+Not run here: sign-off's DRC, LVS and IR drop at the top on the recovered layout. The clean rebuild
+release-8 runs the whole sign-off.
