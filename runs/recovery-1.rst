@@ -156,6 +156,45 @@ refused. A probe moved one rectangle of pin A of ``INVx2_ASAP7_75t_L`` by one gr
 the LVT LEF; the stage's LEF comparison then refused both pairs that involve that master (``LEF
 differs from INVx2_ASAP7_75t_R beyond the implant layers``) and allowed the other 422.
 
+The SLVT cells left after the recovery are listed below by what keeps each one (``slvt_left.tsv``:
+a clock network, or the timing view and group whose guard left its path no room).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept by
+     - Guard
+     - Lane
+     - Top
+   * - clock network (tree, gates, chains, SRAM clock buffers, muxes, port and repair buffers)
+     - no swap
+     - 70
+     - 271
+   * - lane alone, setup
+     - 60 ps
+     - 428
+     -
+   * - top on the lane's views, setup
+     - 20 ps
+     -
+     - 237
+   * - flat, setup through a lane pin
+     - 45 ps
+     - 1
+     - 71
+   * - flat, setup
+     - 20 ps
+     -
+     - 30
+   * - paths at an SRAM pin, setup
+     - 60 ps
+     -
+     - 17
+   * - total
+     -
+     - 499
+     - 626
+
 Check of every guard
 --------------------
 
@@ -408,8 +447,10 @@ Sign-off
 
 ``signoff run signoff/lane_9gs.toml -j 6 --record`` on the recovered lane gave SIGNOFF PASS (28
 passed; lock, macros, antenna, rebuilt and levels not applicable, record written), with frozen 25 of
-25, DRC, LVS, equivalence with the synthesised netlist and the RTL, faults 1 of 1. The swapped implant
-shapes left no DRC marker. The top ran ``--only bench,slack,power,frozen,levels --record`` (all five
+25, DRC, LVS, equivalence with the synthesised netlist and the RTL, faults 1 of 1. The deck ran its
+258 rules and found no violation, and 13,724 markers in the stock rules, as on release 1.3's lane,
+so no swap had to be given back for an implant shape. The stage has no DRC step of its own; the
+sign-off DRC of each recovered level is the check. The top ran ``--only bench,slack,power,frozen,levels --record`` (all five
 passed, frozen 25 of 25), and ``timc_eco1`` ``--only bench,power --record`` to renew the record of
 release 1.3's bench. Sign-off's figures before (release-7) and after:
 
