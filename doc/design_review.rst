@@ -401,9 +401,10 @@ R12-3 is noted for a later release and changes nothing here. Weakness G-1 stays 
    * - R12-3
      - The grade lane's SLVT share rose from 3.65 % to 16.73 % with +95.0 ps of setup slack,
        against the repair aim of 60 ps.
-     - Noted for a later release; release 1.3 changes no layout.
-     - (none in this release)
-     - open
+     - Noted for a later release; release 1.3 changes no layout. Release 1.4's leakage recovery
+       swaps the lane's cells with room to higher thresholds.
+     - runs recovery-1 and release-8
+     - closed in release 1.4: 3.60 % SLVT at +64.5 ps of setup slack
 
 A review of release 1.3 rebuilt commit b4b090b from a fresh clone and read the bench patch in full
 (rows R13-1 to R13-4). The plan of release 1.4, the leakage recovery of the grade in the
@@ -427,7 +428,7 @@ L-6). Weakness G-1 stays listed as it is.
        offset and why it leaves the ratio unchanged, and still fails on another test or length.
      - run report-window-1 (passes on release-7's tables, fails on a window of another length and
        on one of another test), and the clean rebuild release-8
-     - closed
+     - closed: release-8's report passed and ``make signoff`` exited 0
    * - R13-2
      - The bench patch's README gives the lag as -8 + 2 floor(x + 1/2), the bench and section 4.1
        -4 + 2 floor(x + 1/2).
@@ -445,7 +446,7 @@ L-6). Weakness G-1 stays listed as it is.
      - The grade's levels are recorded again on the recovered layouts (``--record``), and the
        rest where a figure moves.
      - the record check of the clean rebuild release-8
-     - closed
+     - closed: passed at all five levels
    * - L-1
      - The plan excluded tree buffers, gates, dividers and muxes, but not the delay chains that the
        flow adds after the tree builder (the lane's chains behind clk_half and clk_qtr, the top's

@@ -49,7 +49,7 @@ releases are listed below.
      - release-8
      - 1.0 ns (8 GS/s product) and 0.888 ns (9 GS/s grade)
      - 8 GS/s and 9 GS/s
-     - (release-8 running)
+     - both products signed off, ``make signoff`` exits 0
 
 Each release stays buildable from its own commit.
 
@@ -543,6 +543,31 @@ TT on release 1.1's layouts). Insertion delay, skew and the offsets between the 
 read as in release 1.3. The stage's passes, the cells it kept at their threshold by group, the
 slack of each timing view and group in the router's timer and the probe of its final check are in
 run recovery-1.
+
+6.3 Sign-off and release
+------------------------
+
+A fresh clone of commit f52319f rebuilt every level and recovered the grade's leakage in 175
+minutes (run release-8). Its sign-off gave SIGNOFF PASS at all five levels with the release bars,
+the lock check passing at each, and the record checks passed on the commit's records. Every own
+check passed (10 on the 8 GS/s product, 11 on the grade), both reports passed, and ``make signoff``
+and ``make handoff`` exited 0. The recovered DEFs are identical to those of recovery-1. The stage
+took 571 s at the lane and 1,163 s at the top. The grade's frozen checks found 4,293 and 4,462
+cells resized, and none added, removed or moved, and no net rerouted.
+
+6.4 Open items
+--------------
+
+Release 1.4 closes review points R13-1, R13-2 and R13-4 and L-1 to L-6 of the Wollongong-TIMC
+Design Review, and R12-3 with the recovery of the lane's SLVT cells. The points below stay open.
+
+- The top's third pass of the recovery still left paths of the tap update under their 45 ps
+  lane-pin guard after its tenth round and was given back whole, so the top's stage stopped after
+  three passes with 626 SLVT cells left (recovery-1).
+- The bench's twelve runs take 58 to 66 s together, against sign-off's guidance of 40 s (R13-3).
+- Weakness G-1 stays as it is.
+- Release 1.1's open points of section 3.3 stay with the 8 GS/s product, and the grade's layout
+  points of section 4.2 stay with the grade.
 
 7. DRC coverage
 ===============

@@ -10,41 +10,41 @@ in ASAP7 and is closed at the slow corner (SS, 0.63 V, 100 C). It has two levels
 distributor, the output stage, the capture and replay unit, the tap-update engine, the register-ring
 bridge, clock and reset generation and all eight SRAMs. It comes as two products with the same RTL,
 outline and pins: the 8 GS/s product runs clk_dac at 1.0 ns on release 1.1's layouts, and the 9 GS/s
-grade runs it at 0.888 ns (1.125 GHz) on release 1.2's layouts, as a drop-in replacement for it.
+grade runs it at 0.888 ns (1.125 GHz) on release 1.2's layouts after a leakage recovery, as a
+drop-in replacement for it.
 
 ![Placed top, lanes in one column](runs/timc_small.png)
 
-**Status.** Both products are signed off. Release 1.3 is commit 735888e. A clean clone of it
-rebuilt every layout and ran sign-off with the release bars (run release-7). It gave SIGNOFF PASS at
-`lane`, `timc`, `timc_eco1`, `lane_9gs` and `timc_9gs`. All own checks passed on both tops (10
-and 11), and the record check passed on the commit's own records.
+**Status.** Both products are signed off. Release 1.4 is commit f52319f. A clean clone of it
+rebuilt every layout, recovered the grade's leakage and ran sign-off with the release bars (run
+release-8, 175 minutes). It gave SIGNOFF PASS at `lane`, `timc`, `timc_eco1`, `lane_9gs` and
+`timc_9gs`, every own check passed on both tops (10 and 11), both cross-ratio and idle reports
+passed, and `make signoff` and `make handoff` exited 0. The record check passed on the commit's own
+records.
 
-**One miss stays open: `make signoff` exited 2.** Release 1.1's generated cross-ratio and idle
-report failed its comparison of the power windows. The top now runs the corrected bench and the
-lane keeps release 1.0's, so their windows start 21 ns apart (see Open).
-
-Release 1.3 changes no RTL and no layout. It corrects release 1.1's testbench with a bench patch
-of its own (`patches/`): the divider phase is set, every lag check is exact, and the sweep test runs
-at four phases of the observation clock. It also corrects the Wollongong-TIMC Specification,
-section 4.1, and the grade now passes the checks that the old bench failed at its period (run
-bench-phase-1). The releases, the DRC coverage and the cell counts are given in the Wollongong-TIMC
-Release Notes.
+Release 1.4 recovers the 9 GS/s grade's leakage. A scripted stage on the grade's routed lane and
+top swaps cell masters from SLVT to LVT and from LVT to RVT, only where every timing guard holds,
+and moves no cell or wire. The grade's standard cells now leak 0.71 mW at SS in the muted window,
+against 1.85 mW in release 1.3, by sign-off's power analysis (run recovery-1). Release 1.4 also closes release 1.3's one miss, the window comparison
+of release 1.1's cross-ratio and idle report. The releases, the DRC coverage and the cell counts are
+given in the Wollongong-TIMC Release Notes, and `runs/lane_9gs_vt.png` shows the grade's lane by
+threshold before and after the recovery.
 
 ## Targets and results
 
 The specification's targets are compared below with the latest measured figures of each product.
-Each figure names the run that gave it, and the run records are in `runs/`. The clean rebuild of
-release 1.3 (release-7) rebuilt every layout. It gave the same slack, area, DRC, LVS, IR-drop, clock
-and own-check figures as the runs named, apart from the power figures of its record (run
-record release-7). The top's figures of
+Each figure names the run that gave it, and the run records are in `runs/`. The grade's columns are
+those of its recovered layouts (run recovery-1, on release-7's layouts). The clean rebuild of
+release 1.4 (release-8) rebuilt every layout and gave the same figures as the runs named (run record
+release-8). The top's figures of
 release 1.1 are those of the ECO's top, unless a 1.0 run is named. Figures of the top rest on the
 lane's timing views and on typical-only SRAM views, so they are estimates.
 
 | Target | Limit | 1.1 lane | 1.1 top | 9 GS/s lane | 9 GS/s top | Run |
 |---|---|---|---|---|---|---|
-| setup, func and shift, SS and FF, extracted, 5% OCV | slack >= 0 | +94.2 ps (func, SS) | +54.0 ps (func, SS) | +95.0 ps (func, SS) | +51.2 ps (func, SS) | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, signoff-timc9gs-2 |
-| hold, every mode and corner | slack >= 0 | +13.6 ps (FF) | +10.2 ps (FF) | +12.7 ps (FF) | +12.0 ps (FF) | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, signoff-timc9gs-2 |
-| flat timing, all four lanes with their parasitics, every endpoint | slack >= 0 |  | setup +27.5 ps (func, SS), hold +6.7 ps (FF, inside a lane) | | setup +27.3 ps (func, SS), hold +9.0 ps (FF, inside a lane) | checks-eco1-1, checks-9gs-3 |
+| setup, func and shift, SS and FF, extracted, 5% OCV | slack >= 0 | +94.2 ps (func, SS) | +54.0 ps (func, SS) | +64.5 ps (func, SS; +95.0 ps before the recovery) | +51.1 ps (func, SS; +51.2 ps before) | signoff-lane-3, signoff-eco1-1, recovery-1 |
+| hold, every mode and corner | slack >= 0 | +13.6 ps (FF) | +10.2 ps (FF) | +12.7 ps (FF) | +12.0 ps (FF) | signoff-lane-3, signoff-eco1-1, recovery-1 |
+| flat timing, all four lanes with their parasitics, every endpoint | slack >= 0 |  | setup +27.5 ps (func, SS), hold +6.7 ps (FF, inside a lane) | | setup +27.3 ps (func, SS), hold +9.0 ps (FF, inside a lane) | checks-eco1-1, recovery-1 |
 | lane timing views against flat timing | within the least slack at a lane pin | at most 5.9 ps too kind |  | at most 24.3 ps too kind | | checks-eco1-1, checks-9gs-3 |
 | die area | 4,000 um2 lane, 50,000 um2 top | 3,901.5 um2 | 49,858 um2 | 3,901.5 um2 | 49,858 um2 | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, signoff-timc9gs-2 |
 | skew within a domain | 100 ps lane, 80 ps top | 8.9 ps (clk_dac) | 30.5 ps (clk_dac) | 5.2 ps (clk_dac) | 27.6 ps (clk_dac) | checks-3, checks-eco1-1, checks-9gs-3 |
@@ -52,9 +52,11 @@ lane's timing views and on typical-only SRAM views, so they are estimates.
 | divided clock insertion delay | 714 ps lane, 420 ps top | 174.8 ps (320.2 ps from the top's port) | 337.3 ps (clk_qtr) | 160.6 ps (clk_qtr; 314.6 ps from the top's port, clk_half) | 324.1 ps (clk_qtr) | checks-eco1-1, checks-9gs-3 |
 | offset between the synchronous clocks at each lane's flops | planned under 40 ps |  | 11.5 ps at SS, 15.0 ps at FF | | 14.1 ps at SS, 17.2 ps at FF | checks-eco1-1, checks-9gs-3 |
 | clock slew at TT | 60 ps | 28.8 ps | 33.4 ps | 29.0 ps | 30.5 ps | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, signoff-timc9gs-2 |
-| SLVT share of cells | <= 28 % | 3.65 % | 4.18 % (3.86 % of the whole design) | 16.73 % | 8.22 % (13.32 % of the whole design) | checks-eco1-1, checks-9gs-3 |
-| muted standard-cell power | <= 15 % of full load | 0.6 % | 18.1 % of its own (4.0 % of the whole design) | 0.9 % | 19.4 % of its own (4.6 % of the whole design) | checks-eco1-1, checks-9gs-3 |
-| power at full load (TT, sustained window) |  | 6.78 mW | 68.9 mW with lanes and SRAMs | 7.89 mW | 75.5 mW with lanes and SRAMs (standard cells of the whole design 39.4 mW) | signoff-lane-3, signoff-eco1-1, release-7 |
+| SLVT share of cells | <= 28 % | 3.65 % | 4.18 % (3.86 % of the whole design) | 3.60 % (16.73 % before the recovery) | 1.69 % (2.83 % of the whole design, 13.32 % before) | checks-eco1-1, recovery-1 |
+| standard-cell leakage in the muted window at TT, sign-off's power analysis |  | 0.014 mW | 0.043 mW (0.098 mW for the whole design) | 0.015 mW (0.043 mW before the recovery) | 0.029 mW (0.087 mW for the whole design, 0.261 mW before) | release-7, recovery-1 |
+| standard-cell leakage in the muted window at SS, the same way (a lower bound of hot leakage) |  | not run (0.109 mW by the kit's Liberty) | not run (0.327 mW, and 0.761 mW for the whole design, by the kit's Liberty) | 0.118 mW (0.304 mW before) | 0.239 mW (0.710 mW for the whole design, 1.845 mW before) | recovery-1 |
+| muted standard-cell power | <= 15 % of full load | 0.6 % | 18.1 % of its own (4.0 % of the whole design) | 0.6 % | 19.0 % of its own (4.2 % of the whole design, 4.6 % before; 6.4 % at SS, 9.5 % before) | checks-eco1-1, recovery-1 |
+| power at full load (TT, sustained window) |  | 6.78 mW | 68.9 mW with lanes and SRAMs | 7.76 mW | 74.8 mW with lanes and SRAMs (standard cells of the whole design 38.7 mW) | signoff-lane-3, signoff-eco1-1, recovery-1 |
 | static IR drop at full load | 0.5 % lane, 2.5 % top | 0.132 % | 1.46 % | 0.163 % | 1.54 % with the lanes' power | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, release-6 |
 | DRC | no violation beyond the rules that stock blocks break | 0 on 36 of 45 windows, 13,843 markers in 7 stock rules | 0; 107,282 markers in stock rules (107,166 on 1.0, on 106 of 528 windows) | 0, 13,724 markers in stock rules | 0, 107,702 markers in stock rules | signoff-lane-3, signoff-eco1-1, release-review-1, signoff-lane9gs-1, signoff-timc9gs-2 |
 | LVS as sign-off runs it: GDS against the database, shorts and opens, with no device extraction | clean | clean | clean | clean | clean | signoff-lane-3, signoff-eco1-1, signoff-lane9gs-1, signoff-timc9gs-2 |
@@ -72,13 +74,6 @@ lane's timing views and on typical-only SRAM views, so they are estimates.
 
 ## Open
 
-Release 1.1's report (`doc/cross_ratio.rst`) fails in release-7. Its idle ratio adds the top's
-power to four times the lane's, and requires both from the same bench windows. `timc_eco1` runs the
-corrected bench and `lane` release 1.0's, so the windows are equally long but start 21 ns apart.
-The own power check, which makes the same sum, passes at 4.0 %. The fix is to take the lane's
-power from a run of the corrected bench, or to compare windows by test and length. It has not been
-made (release-7).
-
 The 8 GS/s product keeps release 1.1's open points below. The Wollongong-TIMC Release Notes, section
 3.3, give their causes.
 
@@ -91,7 +86,7 @@ The 8 GS/s product keeps release 1.1's open points below. The Wollongong-TIMC Re
   or observe are neither covered nor counted. The Wollongong-TIMC Integration Notes, section 12,
   list them.
 
-The 9 GS/s grade keeps the points below (Release Notes, sections 4.2 and 5.3).
+The 9 GS/s grade keeps the points below (Release Notes, sections 4.2, 5.3 and 6.3).
 
 - Sign-off's top figure reads the scan-out ports up to 41.7 ps kinder than flat timing, because
   the timers place the port budget's reference apart on the lanes' views. Flat timing closes them
@@ -101,8 +96,12 @@ The 9 GS/s grade keeps the points below (Release Notes, sections 4.2 and 5.3).
   tracks, and detailed routing ends with no violation at either level.
 - The lane stands at 59.6 % after hold repair, 0.9 points over release 1.1, with 449 hold buffers
   against 426 (lane9gs-2).
-- The lane's SLVT share is 16.73 % against release 1.1's 3.65 %, with +95.0 ps of setup slack
-  against the repair aim of 60 ps. This is noted for a later release (review point R12-3).
+- The leakage recovery's guards bind the tap update, whose paths from the lanes' `acc_data` into
+  the engine keep 45 ps in flat timing. The top's third pass still left some of them under that
+  guard after its tenth round, so it was given back whole and the stage stopped after three passes.
+  The top keeps 626 SLVT cells: 271 on clock networks, 237 on paths held at their guard in the
+  top's own timing on the lane's views, 71 on lane-pin paths, 30 in flat timing and 17 on SRAM
+  paths (recovery-1).
 
 Both products share the testbench's open points:
 
@@ -132,7 +131,10 @@ beside the flow, and the run ends with a line `N passed, N failed` (1,149 s in c
 its own under `build/`. Release 1.1 rebuilds release 1.0 to GDS and applies the ECO to the routed
 top. `make bench-src` applies the bench patches of `patches/` to release 1.1's patched bench, in
 `build/bench/src`, which `timc_eco1`, `lane_9gs` and `timc_9gs` build; `lane` and `timc` keep the
-bench of `tb/`. The grade builds `lane_9gs` and `timc_9gs` from release 1.1's sources with clk_dac at 888 ps.
+bench of `tb/`. The grade builds `lane_9gs` and `timc_9gs` from release 1.1's sources with clk_dac at 888 ps,
+and `make recovery` then recovers their leakage on the routed layouts into
+`build/lane_9gs/recovered` and `build/timc_9gs/recovered`, which the grade's sign-off, own checks
+and hand-off read.
 The sign-off command then runs on `lane`, `timc`, `timc_eco1`, `lane_9gs` and `timc_9gs`, one run at
 a time, with the release bars, and the own checks and the cross-ratio and idle report run on each
 product's top (`make checks ECO=1`, `make checks GRADE=1`, `make report`, into `build/checks-eco1`,
@@ -144,7 +146,10 @@ the Wollongong-TIMC Integration Notes, sections 2 and 13, describe.
 Other targets are `make final-LEVEL` and `make abstract-LEVEL` for `lane`, `timc`, `lane_9gs` and
 `timc_9gs`, `make grade-first` (release 1.1 timed at the grade's period), `make grade-levels` (each
 grade level against the flat design on the same endpoints, on the built grade layouts), `make
-checks`, `make report RUN=name` and `make pictures`. `python3 model/self_test.py` runs the reference model's
+checks`, `make report RUN=name`, `make pictures`, and for the recovery `make recovery-probe` (its
+final check on the lane with three cells forced to RVT, which must fail), `make recovery-figures
+RUN=name` (threshold shares, leakage and the lane's picture) and `make recovery-power` (sign-off's
+power check before and after the recovery at TT and SS). `python3 model/self_test.py` runs the reference model's
 self-test, and `python3 model/make_vectors.py` regenerates the test vectors in `tests/cases`.
 
 The project needs the sign-off command `signoff`, the synthesis, place-and-route, simulation and
