@@ -749,3 +749,23 @@ The runs are listed below in the order in which they were made.
      - 0 (lane_9gs)
      - as release-6
      - recovery-1.rst
+   * - release-8
+     - all five
+     - clean rebuild of f52319f with the release bars and the lock compared: recovery of the grade (571 s lane, 1,163 s top, the layouts of recovery-1), SIGNOFF PASS at lane, timc, timc_eco1, lane_9gs and timc_9gs; own checks 10 and 11 passed; both reports passed; make signoff and make handoff exit 0, 175 minutes; hand-off 32 and 34 files
+     - +54.0 (timc_eco1), +51.1 (timc_9gs)
+     - 0
+     - +10.2 (timc_eco1, FF), +12.0 (timc_9gs, FF)
+     - as release-6
+     - 0
+     - as release-6
+     - release-8.rst
+   * - ci-10
+     - all five
+     - make ci from a clean clone of 41c08f7 (the code of f52319f): 19 passed, 0 failed, 931 s
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - ci-10.rst

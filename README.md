@@ -125,7 +125,7 @@ endpoints, unmatched constraints, illegal macros and open supplies, the equivale
 1.1 lane's netlist against the RTL, the floorplan and scan checker, and the sign-off command's early
 checks on all four levels. The grade's top is checked early on a netlist synthesized against the 1.1
 lane's view, since CI builds no layout of the grade's lane. The sign-off checks run in two streams
-beside the flow, and the run ends with a line `N passed, N failed` (1,149 s in ci-9).
+beside the flow, and the run ends with a line `N passed, N failed` (931 s in ci-10).
 
 `make signoff THREADS=8 RELEASE=1 RUN=name` builds both products side by side, each in folders of
 its own under `build/`. Release 1.1 rebuilds release 1.0 to GDS and applies the ECO to the routed
