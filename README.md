@@ -25,10 +25,10 @@ records.
 Release 1.4 recovers the 9 GS/s grade's leakage. A scripted stage on the grade's routed lane and
 top swaps cell masters from SLVT to LVT and from LVT to RVT, only where every timing guard holds,
 and moves no cell or wire. The grade's standard cells now leak 0.71 mW at SS in the muted window,
-against 1.85 mW in release 1.3, by sign-off's power analysis (run recovery-1). Release 1.4 also closes release 1.3's one miss, the window comparison
-of release 1.1's cross-ratio and idle report. The releases, the DRC coverage and the cell counts are
-given in the Wollongong-TIMC Release Notes, and `runs/lane_9gs_vt.png` shows the grade's lane by
-threshold before and after the recovery.
+against 1.85 mW in release 1.3, by sign-off's power analysis (run recovery-1). Release 1.4 also
+closes release 1.3's one miss, the window comparison of release 1.1's cross-ratio and idle report.
+The releases, the DRC coverage and the cell counts are given in the Wollongong-TIMC Release Notes,
+and `runs/lane_9gs_vt.png` shows the grade's lane by threshold before and after the recovery.
 
 ## Targets and results
 
