@@ -129,8 +129,8 @@ their ``test=`` argument. The findings are listed below.
      - ``obs_valid`` drops for some cycles inside a block, and the stored block mixes samples from
        two different times.
      - medium
-     - ``obs_valid`` must stay high over all 256 stored words. A gap, or no valid word within 512
-       clk_obs cycles of the trigger, discards the block and counts it in ``DISCARD_COUNT``.
+     - ``obs_valid`` must stay high over all 256 stored words. A gap, or no valid word in the span of
+       the Interface and Register Map, section 5, discards the block and counts it in ``DISCARD_COUNT``.
      - ``test=sweep``
 
 The tap-update multicycle of the specification, section 6.3, is covered by an assertion in the top's

@@ -119,8 +119,8 @@ within 331.2 ps at SS (runs checks-3 and release-1), against limits of 350 ps an
 
 The three resets may be asserted at any time and in any order. Each is released inside the block
 through its own synchronizer, so the chip needs no reset sequencing. Transmit starts 15 clk_dac
-cycles after ``rst_dac_n`` rises. The reset of one domain alone has the effects given in the
-Wollongong-TIMC Interface and Register Map, section 10.
+cycles after ``rst_dac_n`` rises. The first word taken, and the effects of the reset of one domain
+alone, are given in the Wollongong-TIMC Interface and Register Map, section 10.
 
 4. Port budgets
 ===============

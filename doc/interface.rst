@@ -357,10 +357,10 @@ sample ``k`` of observed word ``j`` is observed sample ``i = 4j + k``, taken of 
 
 After the capture trigger reaches the clk_obs domain, the first word with ``obs_valid`` high is word
 0, and the next 255 words are stored. ``obs_valid`` must stay high from word 0 to word 255. A cycle
-with ``obs_valid`` low in that span discards the block. A block is also discarded if no word with
-``obs_valid`` high arrives within 512 clk_obs cycles of the trigger. A discarded block is counted in
-``DISCARD_COUNT`` and is not replayed. ``obs_valid`` is ignored while ``rst_obs_n`` is low and while
-no capture is armed.
+with ``obs_valid`` low in that span discards the block. A block is also discarded if none of the
+words registered on clk_obs edges 4 to 514, counted as for word 0 in the Wollongong-TIMC
+Specification, section 4.1, is valid. A discarded block is counted in ``DISCARD_COUNT`` and is not
+replayed. ``obs_valid`` is ignored while ``rst_obs_n`` is low and while no capture is armed.
 
 6. Register ring
 ================
@@ -383,13 +383,13 @@ low. The bytes are listed below.
      - bit 7 = 1, bits 6:0 zero
    * - 1
      - command: 0x01 write, 0x02 read
-     - bits 3:0 the command, bits 6:4 the status, bit 7 = 1
+     - bits 3:0 the low four bits of the request's command byte, bits 6:4 the status, bit 7 = 1
    * - 2
      - register address
      - register address
    * - 3
      - write data bits 15:8 (read: zero)
-     - data bits 15:8 (write: the data written)
+     - data bits 15:8 (section 8)
    * - 4
      - write data bits 7:0 (read: zero)
      - data bits 7:0
@@ -404,8 +404,9 @@ consumed and dropped, counted in ``RING_ERROR_COUNT``, and answered with no resp
 For a consumed request the node sends one response, starting at least two clk_ring cycles after the
 last request byte. The response statuses are 0 (done), 1 (unknown address), 2 (unknown command),
 3 (aborted by a reset) and 4 (busy: the register is held by the update engine, and nothing was
-written). The ring controller keeps at most one request outstanding in the ring. Bytes that arrive
-while the node is sending its response are dropped and counted in ``RING_ERROR_COUNT``.
+written). The ring controller keeps at most one request outstanding in the ring. A byte whose
+forwarding cycle falls on the node's response or on the cycle after it is dropped with the rest of
+its run, and each byte is counted in ``RING_ERROR_COUNT``.
 
 6.2 Access handshake
 --------------------
@@ -418,8 +419,10 @@ own synchronizer. Each side also ignores the other side's toggle until two of it
 after that reset is released, so that a reset of one side can never be taken as a new toggle.
 
 A request that arrives while ``rst_dac_n`` is low, or whose handshake is cut by either reset, is
-answered with status 3 if ``rst_ring_n`` is high, and performs no access. A register write is
-performed exactly once, or not at all when the response says status 3.
+answered with status 3 if ``rst_ring_n`` is high, and performs no access. A request whose last
+byte arrives within three clk_ring cycles after ``rst_dac_n`` rises can still be answered with
+status 3, with nothing done. A later one is performed once the registers have left reset. A register
+write is performed exactly once, or not at all when the response says status 3.
 
 7. Registers
 ============
@@ -641,8 +644,9 @@ Wollongong-TIMC Specification, section 4.6. While a swap is held, requests are t
 A sample of zero has a positive sign, both for the regressors and in the lag search. ``TAP_DATA``
 reads zero for a tap at or above ``T`` and ignores writes to it. A discarded block sets the outcome
 in ``LAST_RESULT`` to 6 and leaves its lag field, ``LAST_EXCITATION`` and ``LAST_LEVEL`` unchanged.
-A write response echoes the data written, and a read of an unknown address returns zero. When more
-than one status applies, unknown command wins over unknown address, and unknown address over busy.
+A read answered with status 0 or 1 returns the register's value (zero for status 1). Every other
+response carries the request's data bytes. When more than one status applies, unknown command wins
+over unknown address, and unknown address over busy.
 
 9. When requests meet
 =====================
@@ -683,11 +687,12 @@ held swap on apply only with ``SWAP_IN_MUTE`` set, or while it is being cleared.
      - merged with the clear that ends the update
    * - Write of a counter in the same cycle as one of its events
      - the counter is cleared and the event is lost
-   * - A request for this node while its previous access is still outstanding
+   * - A run for this node of any length while its previous access is still outstanding
      - dropped, each byte counted in ``RING_ERROR_COUNT``
    * - ``TAP_DATA`` write during a commit or store
      - allowed, so the words written can mix old and new values of that tap
-   * - Writes to ``MU``, ``PHI``, ``DELAY`` and the thresholds during a capture
+   * - Writes to ``MU``, ``PHI``, ``DELAY``, ``EXC_THRESHOLD``, ``EXC_MIN``, ``LAG_MARGIN`` and
+       ``LEVEL_TOL`` during a capture
      - take effect from the next capture; ``MU`` from the next update
    * - Capture requested while a swap is held
      - ignored, ``IGNORED_COUNT`` incremented
@@ -733,8 +738,11 @@ Each reset is asserted asynchronously and released through a synchronizer on its
 ``rst_dac_n`` is low the divider gates pass every clk_dac edge, so that the synchronous resets of the
 clk_half and clk_qtr logic act. After ``rst_dac_n`` rises, the divider starts on the third clk_dac
 edge, and the clk_dac, clk_half and clk_qtr resets are released together on the fifteenth, which is a
-clk_qtr edge after two divided clk_qtr edges with every gate open. The effect of each reset alone is
-listed below.
+clk_qtr edge after two divided clk_qtr edges with every gate open. The first word taken is the one at
+``in_data`` in the cycle that the fifteenth clk_dac edge after the rise of ``rst_dac_n`` starts, or
+the sixteenth when the rise meets an edge. After ``rst_ring_n`` rises, the node takes ring bytes from
+the cycle that the second clk_ring edge starts (the third when the rise meets an edge); earlier bytes
+are lost. The effect of each reset alone is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -746,12 +754,14 @@ listed below.
      - distributor, lanes (active and shadow sets to zero, accumulators to zero), capture, replay,
        engine (master taps to zero, mask cleared, a held swap, commit or load dropped), registers to
        their reset values, the path counted as muted; ``dac_data`` and ``dac_frame`` are low from the
-       cycle after assertion until valid words pass again
+       cycle after assertion until valid words pass again; at power-up they can hold any value until
+       the second clk_dac edge with ``rst_dac_n`` low
      - an observation capture in progress is aborted; a ring access in progress is answered
        with status 3
    * - ``rst_obs_n``
      - observation capture returns to idle
-     - a capture waiting for the observation is discarded (``DISCARD_COUNT``)
+     - a capture waiting for the observation, or requested while ``rst_obs_n`` is low, is
+       discarded (``DISCARD_COUNT``)
    * - ``rst_ring_n``
      - ring node and its side of the handshake; a packet in progress is lost
      - an access in progress in the register file completes, and its response is not sent

@@ -636,7 +636,7 @@ case analysis. In ``shift`` both are 1 and ``scan_clk`` at 100 MHz is the only c
 defined at the lane on all three clock ports. Scan uses twelve chains, two in each lane and four at
 the top, on ``scan_in`` and ``scan_out`` as numbered in the Wollongong-TIMC Interface and Register
 Map, section 2. Every clock gate takes ``scan_en`` as test enable, except the root and divider
-gates, which take ``scan_mode``.
+gates, which take ``scan_mode``, and the lane's four gates, which take either.
 
 6.6 Resets
 ----------
